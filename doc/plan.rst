@@ -1,0 +1,713 @@
+=========================
+Kimball-OEN order encoder
+=========================
+
+Kimball-OEN turns order records from the host DMA into the length-prefixed
+binary messages of the exchange and hands them to the MAC. Records arrive as
+256-bit AXI4-Stream beats, one beat a cycle on a 1.0 GHz core clock. For each
+order the encoder looks up a template of field widths, computes the position of
+every present field in one pass, drops the absent fields, appends up to four
+strings from an on-chip pool and packs the result into a continuous byte stream
+of 32 bytes a cycle. Templates are written through a register port on its own
+clock, and strings are loaded by records on the same stream as the orders.
+
+The block is one flat level named ``oen`` in the ASAP7 PDK, with ten SRAM
+macros. A partition would only add interface budgets, because about 50,000
+cells and ten macros fit one placement and one sign-off run.
+
+This document is the specification of the block and its implementation. The
+ports, formats, registers and ordering rules seen from outside are specified in
+``doc/interface.rst``, memory BIST and the TAP in ``doc/test.rst``, and the test
+plan in ``doc/verification.rst``.
+
+
+Targets
+=======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Target
+     - Value
+   * - Timing
+     - all clocks at their periods below, at SS (0.63 V, 100 C) with 5% OCV, and
+       hold also at FF, closed in all four modes
+   * - Clock uncertainty
+     - 30 ps setup and 8 ps hold, on all clocks
+   * - Latency and egress throughput
+     - as defined, with their conditions, in ``doc/interface.rst`` (Latency and
+       throughput)
+   * - Static IR drop
+     - 3% per rail at 1.25 times the power case, in functional and BIST modes
+   * - SLVT share
+     - at most 28% of cells
+   * - Scan
+     - 16 chains balanced to within 10 flops, lockup latches at clock changes
+   * - Outline
+     - tall 2:1 rectangle at 46% utilization, fixed at RTL freeze
+   * - Routing layers
+     - signals on M1 to M7, M8 and M9 carry power only
+
+The power case is a stream of back-to-back shortest messages with every field
+and string present. That is 32 fields of one byte and four strings of length
+zero, giving records of two beats and messages of 43 bytes. Each 256x64 macro
+counts 3 mW and each 128x64 macro 2 mW, as if it read in each cycle.
+
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 30 40
+
+   * - Clock
+     - Port
+     - Period
+     - Domain
+   * - core
+     - ``clk``
+     - 1.0 ns (10 ns in scan shift)
+     - datapath, memories, BIST controller, core side of the register port
+   * - register port
+     - ``cfg_clk``
+     - 5.0 ns (10 ns in scan shift)
+     - register port
+   * - test access
+     - ``tck``
+     - 20 ns
+     - TAP controller
+
+The three clocks are mutually asynchronous in all modes except scan shift, in
+which the tester drives ``clk`` and ``cfg_clk`` from one waveform, so the two
+are timed together.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 12 60
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - What is timed
+   * - ``func``
+     - 0
+     - 0
+     - the encoder in operation
+   * - ``shift``
+     - 1
+     - 1
+     - scan chains, lockup latches and all ports, on the shift clock
+   * - ``capture``
+     - 1
+     - 0
+     - at-speed capture with the test logic in place
+   * - ``mbist``
+     - 0
+     - 0
+     - the BIST controller and the memory paths it drives
+
+``rst_n`` and ``cfg_rst_n`` are asynchronous active-low inputs. Each passes a
+two-flop synchronizer (``oen_sync``) whose first stage samples the raw reset
+level, and then acts as a synchronous active-high reset inside its domain. The
+synchronizer flops themselves have no reset. No functional flop has an
+asynchronous reset, because no ASAP7 scan flop has one, and flops that hold
+only data have no reset at all. ``cfg_rst_n`` is also synchronized into
+``clk``, where it resets the core side of the register port. ``trst_n`` resets
+the TAP controller asynchronously, as IEEE 1149.1 requires. What each reset
+does at the ports is specified in ``doc/interface.rst``.
+
+
+Units and pipeline
+==================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 45 15
+
+   * - Unit
+     - Instance
+     - Function
+     - Macros
+   * - record ingress
+     - ``u_ingress``
+     - input register, framing and checks, record queue, admission, string
+       pool operations in stream order
+     -
+   * - template store
+     - ``u_template_store``
+     - 256 templates of 32 width codes
+     - 2 x 256x64
+   * - offset engine
+     - ``u_offset_engine``
+     - slot and message offsets, lane rotations, message length
+     -
+   * - string pool
+     - ``u_string_pool``
+     - 256 strings of up to 32 bytes, one read or load write a cycle
+     - 4 x 256x64
+   * - byte packer
+     - ``u_packer``
+     - body buffer, compactor with the field lanes, ring of compacted slots,
+       aligner with the running pointer, window, string sets and flush
+     -
+   * - egress buffer
+     - ``u_egress``
+     - 128 assembled beats, cut-through when empty, output register and skid
+     - 4 x 128x64
+   * - register port
+     - ``u_regs``
+     - registers, template commit and fetch, counters, crossing to ``clk``
+     -
+   * - memory BIST
+     - ``u_mbist``
+     - March C- controller, compare, grouped schedule
+     -
+   * - TAP
+     - ``u_tap``
+     - IEEE 1149.1 controller, IDCODE, BYPASS, BIST control and status
+     -
+
+The number of field lanes is the parameter ``FIELDS_PER_CYCLE`` of the top. It
+is fixed at RTL freeze from the cell count of the first synthesis, and the
+design is correct at 16 and at 32.
+
+Record path
+-----------
+
+The ingress captures each beat in its input register. Framing is by
+``s_axis_tlast`` alone. Each record takes an entry in a record queue of eight,
+which holds its header fields, its results and its progress through the
+packer. At the edge after the header, its template number addresses both
+template-store macros, and the width codes are registered one edge later,
+masked by the bitmap.
+
+The offset engine computes, for each field i, the slot offset S(i), which is
+the sum of the widths of the fields before i, and the message offset M(i), the
+same sum over present fields only. From them it forms the rotation of each
+lane and the message length L. It resolves all 32 fields in three stages at
+either lane count.
+
+The ingress checks each beat as it arrives (the drop causes are listed in
+``doc/interface.rst``). A record is released to the aligner only after its last
+beat has passed all checks, and a dropped record sends no byte.
+
+Strings
+-------
+
+An order reads the pool once for each present string of non-zero length. A
+string of length zero needs only its length byte and takes no read. Reads and
+the writes of string loads are issued in queue order, one a cycle. Loads and
+orders therefore take effect in stream order. The strings read for an order are
+captured in one of two string sets, which hold all four strings of a record
+until the aligner has placed them.
+
+Packer
+------
+
+The packer works in two steps, so that the fields are gathered while the body
+arrives and the running pointer enters only at the end.
+
+The compactor takes the layout of an order from the offset engine and writes
+the seven header bytes into the first 32-byte slot of a ring. It then makes one
+pass for each body beat that holds a present field, taking the beat from the
+body buffer, or straight from the stream input in the cycle it arrives. In a
+pass each lane takes one present field of the beat, rotates the beat by
+(7 + M(i) - S(i)) mod 32 bytes, so that body byte S(i) lands on byte
+(7 + M(i)) mod 32, and masks the bytes of that field. The merged lanes are
+written into the ring slot that the message has reached, with the overflow in
+the slot after it. At 32 lanes each beat takes one pass. At 16 lanes lane l
+serves fields l and l + 16, and a beat with present fields in both halves
+takes two passes. Body beats that hold no present field take none. The ring
+then holds the header and present fields of each order as dense bytes, counted
+from message byte 0.
+
+The aligner takes released orders in queue order. In each step it places up to
+32 bytes of the message, a ring slot rotated up by P bytes or string bytes from
+the string set of the order, each string as its length byte followed by its
+bytes. Its bytes go into an assembly window three beats (96 bytes) wide, whose
+oldest beat leaves for the egress when it is full. The aligner holds when the
+bytes of a step would not fit, and the hold reaches the ingress through the
+ring, the body buffer and the admission rule.
+
+The running pointer P is the byte of the output beat at which the current
+message starts. It advances by L mod 32 once a message, in one cycle. Only the
+rotation of the aligner depends on P, which keeps the pointer loop out of the
+lanes.
+
+A flush is decided in the step that places the last bytes of a message. When no
+further record has been released by then, the beat holding those bytes leaves
+with ``m_axis_tlast`` and P returns to 0. The next message then starts in byte
+0 of a new beat.
+
+Egress
+------
+
+Finished beats enter the egress buffer, or go straight to the output register
+by cut-through when the buffer is empty. ``m_axis_tready`` drives the load
+enable of the output register and the skid behind it directly. The skid holds
+the beats already on their way to the output when ready falls, including one
+read from the buffer macros, which take a cycle. ``m_axis_tready`` is the one
+stream input that is not captured in a flop first, because a registered ready
+would either lose the beat shown when ready falls or halve the rate. The buffer
+never reads an entry in the cycle in which it is written, and the cut-through
+path serves that case.
+
+Latency budget
+--------------
+
+Latency is counted from the edge that accepts the header beat (edge 0) to the
+edge at which the MAC samples the first byte of the message. The table holds
+for a record with n body beats and nothing ahead of it, at P = 0, at both lane
+counts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 65 35
+
+   * - Step
+     - Edge
+   * - header accepted into the input register
+     - 0
+   * - template address taken by the macros
+     - 1
+   * - width codes registered, masked by the bitmap
+     - 2
+   * - offset engine
+     - 3, 4, 5
+   * - compactor writes the header into the first ring slot
+     - 6
+   * - first lane pass
+     - 7
+   * - record released, once its last beat is checked
+     - R = max(7, n + 1)
+   * - aligner places the first slot in the window
+     - R + 1
+   * - first beat in the output register by cut-through
+     - R + 2
+   * - first byte sampled by the MAC
+     - R + 3
+
+The first byte is therefore sampled at edge max(10, n + 4) once the first ring
+slot is complete at the release. A nine-beat record with dense fields gives 12.
+The slot is complete once the passes that bring its first 25 field bytes are
+done, and passes run one a cycle from edge 7. A record whose first 25 field
+bytes are spread thinly over many body beats waits for those passes. With one
+8-byte field in each of eight body beats the limit is met exactly (edge 13). A
+record whose body beats hold only one or two present bytes each misses it, and
+this case is open (``doc/design_review.rst``, R18).
+
+Admission
+---------
+
+A record that arrives behind other work waits for it. The ingress therefore
+accepts a header only when the work committed ahead of it still lets the record
+meet the latency limit. The work ahead is bounded in three ways:
+
+- Output beats ahead of the first byte of the new record, which are the beats
+  held in the egress and the bytes of earlier records not yet sent. With
+  ``m_axis_tready`` high they leave one a cycle from edge 1, and the beat that
+  holds the new first byte follows them. At most 12 may therefore be ahead.
+- Cycles until the aligner is free for the new record. Each earlier order adds
+  its steps after the time at which it can be placed.
+- Pool operations queued ahead of the first read of the new record, which must
+  leave its strings in their set before the aligner needs them.
+
+The ingress keeps each bound from the state two edges before it takes the
+header, for timing, and its limits allow for those two edges.
+
+The rule costs no throughput. Under the throughput workload a header is
+admitted as soon as 12 beats or fewer are ahead. Those beats keep the egress
+busy up to edge 12, and the first beat of the new record is ready behind them,
+because it is placed at edge 10.
+
+While the registered copy of ``m_axis_tready`` is low, the rule is suspended
+and the egress buffer absorbs the pause while the ingress goes on accepting
+records. Once ready is high again, no header is accepted until the backlog has
+drained far enough for a new record to meet the limit. Only records accepted
+during the pause are outside the limit.
+
+Rate
+----
+
+A record occupies the encoder for at least max(b, s, p, L / 32) cycles, where b
+is its number of beats, s the number of pool reads (present strings of non-zero
+length), p the lane passes of its body beats, and L the message length in
+bytes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 6 6 12 8 14 14
+
+   * - Traffic
+     - b
+     - s
+     - p
+     - L
+     - Cycles a record
+     - Bytes a cycle
+   * - throughput workload
+     - 9
+     - 4
+     - 8
+     - 395
+     - 12.34
+     - 32
+   * - power case
+     - 2
+     - 0
+     - 1 (2 at 16 lanes)
+     - 43
+     - 2
+     - 21.5
+   * - header alone, four strings of 32 bytes
+     - 1
+     - 4
+     - 0
+     - 139
+     - 4.34
+     - 32
+   * - header alone, four strings of 6 bytes
+     - 1
+     - 4
+     - 0
+     - 35
+     - 4
+     - 8.75
+
+The throughput workload is bound by the egress, and admission throttles the
+ingress to match. The power case is bound by the ingress. Short records with
+strings are bound by the string reads.
+
+Sizes
+-----
+
+Assembly window
+   A step writes up to 32 bytes that start anywhere in a beat, so it covers two
+   window beats, while the oldest beat may be leaving in the same cycle. Three
+   beats let a step go ahead in each cycle in which a beat leaves.
+
+Longest message
+   7 + 32 x 8 + 4 x (1 + 32) = 395 bytes. The shortest is the 7-byte header
+   alone.
+
+Body buffer and ring
+   Beats wait in the body buffer only until their lane pass, and a beat whose
+   pass is due is taken straight from the stream input. The buffer holds 8
+   beats, one whole body. The ring holds 8 slots (256 bytes). The aligner
+   starts on a released message while its later passes still run, so the ring
+   need not hold the 263 bytes of header and fields of the longest message.
+
+Egress buffer
+   4 x 128 words of 8 bytes give 4096 bytes, or 128 beats. With the packer
+   producing a beat each cycle, a MAC pause of up to 128 cycles that starts
+   with the buffer empty is absorbed before the packer holds and the hold
+   reaches ``s_axis_tready``. The level counts the buffer, the output register
+   and the skid. It can exceed 128 and therefore has 9 bits.
+
+
+Register port and crossings
+===========================
+
+The identification register and the four template staging words live in the
+``cfg_clk`` domain. All other registers live in the core domain and is
+reached through a four-phase handshake. The register side raises a request
+level, which crosses into ``clk`` through an ``oen_sync``, with address,
+direction and data held stable behind it. A responder in the core domain
+performs the access and raises an answer level that carries done or error and
+the read data back through an ``oen_sync``. The register side then completes
+the access on the port and drops its request, the responder drops its answer,
+and the handshake is idle again.
+
+The responder is reset by ``cfg_rst_n`` synchronized into ``clk``, not by the
+core reset. It keeps running through a core reset and answers each request
+once. It alone decides the outcome. When the core is in reset in the cycle in
+which the responder sees a request, it answers error and does nothing, and
+otherwise it performs the access and answers done. A register-port reset
+returns both ends of the handshake to idle.
+
+A template commit writes the four staged words into both template-store macros
+in one cycle. It takes the template-store port ahead of a header read, which
+then waits one cycle, and the wait of a commit is therefore bounded. A
+template fetch uses the same port, in register-port order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 22 50
+
+   * - Crossing
+     - Direction
+     - Scheme
+   * - ``rst_n``
+     - into ``clk``
+     - reset synchronizer
+   * - ``cfg_rst_n``
+     - into ``cfg_clk`` and ``clk``
+     - reset synchronizers
+   * - register request
+     - ``cfg_clk`` to ``clk``
+     - level through ``oen_sync``, address, direction, data and staged
+       template held stable behind it
+   * - register answer
+     - ``clk`` to ``cfg_clk``
+     - level through ``oen_sync``, result and read data held stable behind it
+   * - BIST start
+     - ``tck`` to ``clk``
+     - level through ``oen_sync``
+   * - BIST done and busy
+     - ``clk`` to ``tck``
+     - levels through ``oen_sync``, fail bits held stable while done is high
+       and sampled only then
+   * - ``trst_n``
+     - ``tck`` domain
+     - asynchronous reset of the TAP controller  All crossings in the block are
+       of these kinds, and each is listed with its scheme in the sign-off
+       configuration.
+
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 16 22 32
+
+   * - Macro
+     - Count
+     - Size (um)
+     - Pins
+     - Use
+   * - ``fakeram_256x64``
+     - 6
+     - 16.72 x 42.0
+     - 139 signal pins, one edge, M4
+     - template store (2), string pool (4)
+   * - ``fakeregfile_128x64``
+     - 4
+     - 8.36 x 33.6
+     - 210 signal pins, one edge, M4
+     - egress buffer, separate read and write ports
+
+Each organization fills its macros with no spare bits:
+
+- Template store. Template t is word t of both macros. Fields 0 to 15 are in
+  macro 0 and fields 16 to 31 in macro 1, with the code of field i at bits
+  [4(i mod 16) + 3 : 4(i mod 16)], 16 codes to a 64-bit word.
+- String pool. String s is word s of all four macros, with bytes 8m to 8m + 7
+  in macro m. One read returns a whole string.
+- Egress buffer. Beat k is word k of all four macros, with bytes 8m to 8m + 7
+  in macro m. The write mask is tied to all ones.
+
+Each macro sits behind a wrapper (``oen_sram_sp_256x64``,
+``oen_sram_2p_128x64``) that holds the BIST multiplexers and forces the chip,
+read and write enables low while ``test_mode`` is high, to keep scan from
+writing or reading a macro. In ``test_mode`` the wrapper also loads a 64-bit
+observation register, clocked through an ``oen_clock_gate`` enabled by
+``test_mode``, with the XOR fold of all multiplexed macro inputs (data,
+address and enables), and drives its read data from that register. Scan capture
+thus observes the functional and BIST paths up to the macro pins and controls
+the logic behind the read data. Outside ``test_mode`` the read data is that of
+the macro, valid in the cycle after the read edge.
+
+Clock gates (``oen_clock_gate``, on ``ICGx1_ASAP7_75t_R`` with its test enable
+on ``scan_en``) and synchronizers (``oen_sync``) are wrapped too. The simulation
+model of the two-port macro that comes with the platform does not match its
+LEF, and the project writes its own models of both macros from the LEF and
+Liberty.
+
+Both macros have typical-corner timing only, with 218 ps from clock to read
+data and 50 ps of setup and hold. They take a 10% derate, which makes 240 ps to
+read data, and each macro output is registered before it enters wide logic.
+All figures that rest on these views are estimates.
+
+
+Floorplan
+=========
+
+Outline
+-------
+
+The die takes the outline of the targets, with cells, taps and macros counted
+over the core. Its size is set at RTL freeze from the synthesized area. Before
+freeze the flow starts from about 115 x 230 um and follows the synthesized
+area. On that outline the ten macros take 5,337 um2, about a fifth of the area,
+and 46% leaves about 6,800 um2 for cells and taps. Taps, the clock tree and
+timing repair raise the utilization by several points after placement.
+
+Placement of the units
+----------------------
+
+The data flow forms a U that opens to the west. Records enter at the upper
+west, run east through decode and the template store to the packer in the
+middle, and return west to the egress in the lower west.
+
+- The ingress and body buffer stand in the upper west, next to their pins.
+- The two template-store macros stand side by side just east of the ingress
+  decode, pins facing west toward it, because the header register drives their
+  address pins at the first edge after the header.
+- The offset engine and packer fill the middle, between the template store and
+  the string pool.
+- The four string-pool macros stand in a column along the east edge, unrotated,
+  pins facing west toward the packer. Read data has a cycle of its own to
+  reach the string sets beside the aligner, which lets the pool stand furthest
+  from the pins and keeps the middle free. The column of 4 x 42.0 = 168 um fits
+  the height.
+- The four egress-buffer macros stand in the lower west in two stacks of two,
+  which face each other (MY and R0) across a channel that holds the output
+  register and skid. One column of four would need 134.4 um plus halos, more
+  than the lower half.
+- The register port, TAP, BIST controller and reset synchronizers sit in a band
+  under the north edge, next to their pins.
+
+Macros are placed R0 or MY only, each with a halo, and with a channel on the
+pin side wide enough for its pins to escape on M4 and M5. The single-port
+macros have a pin pitch of 0.30 um and the two-port macros of 0.16 um.
+The macros block M1 to M4 only, and signals cross them on M5 to M7. A macro
+stands flush with the core edge where the row beside it would be shorter than
+14 um, because such a row gets no tap. The placement scripts find macros and
+pins by query and derive all coordinates from the die size. The outline can
+then change at freeze without an edit to them.
+
+Pins
+----
+
+Both streams stand on the west edge, ingress in the upper half and egress in
+the lower half, in the bit order of the DMA and MAC given in
+``doc/interface.rst``. West pins use M4 and M6. The clocks, resets, register
+port, scan and TAP pins stand on the north edge on M5 and M7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 20 20 20
+
+   * - Edge segment
+     - Pins
+     - Length on the start outline
+     - Tracks on both layers
+     - Share of tracks
+   * - west, upper half (ingress)
+     - 291
+     - 115 um
+     - about 4,190 (M4, M6)
+     - 7%
+   * - west, lower half (egress)
+     - 291
+     - 115 um
+     - about 4,190 (M4, M6)
+     - 7%
+   * - north
+     - 119
+     - 115 um
+     - about 4,190 (M5, M7)
+     - 3%
+
+A stream half has a pin pitch of 0.40 um, which leaves room for the pins to
+alternate between the two layers.
+
+Power grid
+----------
+
+There is one supply pair, VDD and VSS.
+
+- M1 and M2 carry the followpins of the cell rows.
+- M5 and M6 carry straps over the cells.
+- The macros are joined at their M4 power pins by M5 straps in a macro grid.
+- M7 carries sparse straps only where the stack needs them.
+- M8 and M9 carry nothing but a power mesh.
+
+Bumps lie over the whole block on a 50 um pitch for each rail, with VDD and VSS
+offset by 25 um, and each rail is fed at the M9 straps under the pad of each
+bump. The drop scales with the current, and sign-off therefore holds the power
+case itself to 3 / 1.25 = 2.4%. The power case moves at most 21.5 bytes a
+cycle, against 32 for the throughput workload. The run records therefore also
+give the drop on the throughput workload, as a figure of the project. The pitch
+and width of the mesh start as estimates and are sized from the first IR run,
+because the expected 2 to 3 W/mm2 leaves the limit tight.
+
+Synthesis maps to LVT and RVT only. SLVT cells enter only through timing
+repair, and a project script counts their share.
+
+
+Timing budgets
+==============
+
+Port budgets are the delays outside the block, given per port in
+``doc/interface.rst``. They count from the mean clock arrival at the registers,
+so each port register sits on a branch of the clock tree balanced to the mean.
+The clock pins of the macros are taken off the macro tree of the tree builder
+and hung on the register tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Item
+     - Budget
+     - Derivation or reason
+   * - derate on the macros
+     - 10%
+     - the macros have typical views only
+   * - macro read to first register
+     - 240 ps of 1000 (estimate)
+     - 218 ps from the typical view plus 10%
+   * - compactor lane, aligner rotation
+     - one cycle each
+     - the synthesis figures are in ``runs/``
+   * - ``s_axis_*`` inside the block
+     - 570 ps
+     - 1000 ps less 400 outside and 30 uncertainty
+   * - ``m_axis_*`` and ``m_axis_tready`` inside
+     - 520 ps
+     - 1000 ps less 450 outside and 30 uncertainty, and the ready path to the
+       output register and skid must stay shallow
+   * - ``cfg_*`` inside the block
+     - 2470 ps
+     - 5000 ps less 2500 outside and 30 uncertainty
+   * - ``tdo`` inside the block
+     - half the ``tck`` period
+     - launched on the falling edge, its outside budget counts to the next
+       falling edge where the tester strobes it
+   * - crossings between clocks
+     - 1.0 ns maximum, no hold check
+     - data is held stable behind a synchronized level for the whole handshake
+   * - ``rst_n``, ``cfg_rst_n``
+     - 1.0 ns maximum, no clock relation
+     - synchronized inside the block
+   * - ``trst_n``
+     - 10 ns maximum, no clock relation
+     - asynchronous reset of the TAP controller
+
+
+Test
+====
+
+Every flop in the ``clk`` and ``cfg_clk`` domains is a scan flop, the
+observation registers of the memory wrappers included. The flops of the TAP
+controller are left out of the chains, because they hold the test access state
+and reset asynchronously, and they are tested through IDCODE and BYPASS.
+
+The flops are stitched into 16 chains after the first global placement, in
+placement order, and balanced to within 10 flops by the largest-first
+assignment with pairwise swaps of "A New Test Technique of SOC Test Based on
+Embedded Cores for Reducing SOC Test Time" (sections II and III). A DLLx1
+lockup latch is placed wherever a chain passes between ``clk`` and ``cfg_clk``
+flops. No chain ends on the first stage of a synchronizer. The ASAP7 scan flop
+has only an inverted output. Chains therefore invert where they pass through
+it, and the chain description records the inversions. That description
+(chain, order, length, clock of each segment, lockup latches and inversions) is
+generated by the scan stitching step.
+
+Clock gates take ``scan_en`` as their test enable. Gated registers then shift,
+and their enables stay testable. ``scan_out`` is gated by ``scan_en`` and stays
+low outside shift. ``test_mode`` disables the macros and selects the
+observation registers of the wrappers (see Memories).
+
+Memory BIST runs March C- on all ten macros in groups, one group after another,
+started and read through the TAP. The groups follow the power-constrained
+scheduling of "Integrated Test Scheduling, Test Parallelization and TAM Design"
+(sections 3.1, 4 and 5.2). ``doc/test.rst`` derives them and describes the
+check of the BIST-mode IR drop of each group.
+
+The scan shift simulation through every chain and the BIST run through the TAP
+both run on the final routed netlist.
