@@ -1,0 +1,310 @@
+============
+Verification
+============
+
+The encoder is verified at its top ports by a self-checking testbench
+(``tb/oen_tb.sv``, top module ``oen_tb``) against a reference model
+(``model/oen_model.py``). Both are written from the specification in
+``doc/interface.rst`` and treat the design as a black box. The testbench drives
+the two streams, the register port and the TAP, predicts every message byte,
+every drop and every register value, and checks the latency of each order
+record. It runs in Verilator (``--binary --timing``) in twelve runs, which
+together take well under the 40 s that the sign-off bench check allows.
+
+
+Reference model
+===============
+
+The model is a Python description of what the ports show. It holds the 256
+templates, the 256 pool entries, the counters and LAST_ERROR, and the register
+map with its error rules. ``Encoder.apply`` takes one record, as the beats up to
+its ``s_axis_tlast``, and returns its drop cause or its message, and a string
+load updates the pool in stream order. ``RegisterPort.access`` gives the read
+data and ``cfg_err`` of one register access.
+
+The model is checked by ``model/test_model.py`` (pytest). The tests work the
+message format byte by byte on hand-worked examples, including the example of
+the interface document, check L at its bounds of 7 and 395, each drop cause and
+their priority, the ignored header bits, a dropped load that writes nothing and
+the register map. One test regenerates the case files and requires them to
+match the committed ones.
+
+Case files
+----------
+
+The model writes the stimulus and the expected results of two runs into
+``tests/cases/`` with ``python3 model/oen_model.py cases tests/cases``. Each
+line of a case file is one 320-bit operation in hexadecimal, read with
+``$readmemh``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 74
+
+   * - Code
+     - Operation
+     - Content
+   * - 8'h01
+     - beat
+     - [255:0] tdata, [287:256] tkeep, [288] tlast, [303:296] idle cycles
+       before the beat
+   * - 8'h02
+     - record
+     - the model's outcome of the beats above it: [2:0] cause, [15:8] header
+       byte 1, [31:16] L, [32] string load
+   * - 8'h03
+     - message
+     - 32 expected message bytes, ceil(L / 32) lines after the record
+   * - 8'h04
+     - write
+     - [7:0] address, [39:8] data, [40] expected ``cfg_err``
+   * - 8'h05
+     - read
+     - [7:0] address, [39:8] expected data, [71:40] compare mask, [72]
+       expected ``cfg_err``
+   * - 8'h06
+     - drain
+     - wait until every record is sent and the egress is idle
+   * - 8'hFF
+     - end
+     -
+
+``malformed.hex`` holds every drop cause, and ``registers.hex`` every register
+and every ``cfg_err`` case. Register operations wait until the streams are
+idle.
+
+
+Testbench
+=========
+
+Scoreboard
+----------
+
+The testbench mirrors the model in SystemVerilog, so that runs with random or
+timing-dependent traffic need no precomputed result. When the last beat of a
+record is accepted, the scoreboard computes its drop cause, updates the pool or
+queues the expected message, in stream order. The template of a record is the
+one that the mirror holds when its header is accepted. A record accepted while
+a template commit is open on its template is given both the old and the new
+message, and the checker takes whichever the design sends. The mirror follows
+every answered register access, so TPL_DATA, templates, TPL_RDATA, the counters
+and LAST_ERROR are predicted exactly.
+
+In the runs that play a case file, the scoreboard's outcome of each record and
+each register read is compared with the model's before the design's output is
+compared with either. The two models are thus held to each other.
+
+Egress checker
+--------------
+
+The checker concatenates the kept bytes of each beat that the MAC samples,
+parses messages by their length prefix and compares each byte with the
+expected message. It fails on any of the following:
+
+- a byte that differs from the expected message, or a message that is not
+  expected;
+- a beat without ``m_axis_tlast`` whose ``m_axis_tkeep`` is not all ones, or a
+  ``m_axis_tlast`` beat whose keep is not the low r bits with r from 1 to 32;
+- a ``m_axis_tlast`` that does not fall on the last byte of a message, so that
+  the message after a flush must start in byte 0 of a new beat;
+- a beat that changes or is withdrawn while ``m_axis_tready`` is low;
+- a message still expected when the run ends.
+
+Latency
+-------
+
+Latency is counted in ``clk`` edges from the edge that accepts a header to the
+edge at which the beat holding the first byte of its message is sampled. The
+limit of 13 is asserted on every order record that the testbench presented back
+to back and for which ``m_axis_tready`` was high at the edge before the header
+and at every edge since. All other records are counted as exempt. A stall of
+``s_axis_tready`` inside a record counts against the design.
+
+Ports and resets
+----------------
+
+The register port driver holds a request until ``cfg_ack``, takes
+``cfg_rdata`` and ``cfg_err`` in that cycle and keeps ``cfg_req`` low for one
+cycle before the next request. A monitor fails on a ``cfg_ack`` with no open
+request, on an answer longer than one cycle and on ``cfg_ack`` after the third
+cycle of ``cfg_rst_n`` low. A wait of 400 ``cfg_clk`` cycles for an answer
+fails.
+
+Every reset is held low for at least four cycles of its clock, as the
+integration notes require. A core reset is applied at a falling edge of
+``clk``. Counting the first edge
+that samples ``rst_n`` low as edge 1, the testbench requires ``s_axis_tready``
+and ``m_axis_tvalid`` low from edge 3 while ``rst_n`` is low and at the first
+two edges after it rises, and it forgets the expected messages after edge 2,
+since a burst in flight is cut. Every pool entry is then treated as unknown and
+written again before use. Each run has a watchdog of 400,000 ``clk`` edges.
+
+The TAP driver changes ``tms`` and ``tdi`` on the falling edge of ``tck`` and
+samples ``tdo`` on the rising edge. The testbench follows the TAP state from
+``tms`` and requires ``tdo`` low at every rising edge outside Shift-IR and
+Shift-DR, and while ``trst_n`` is low. ``scan_out`` must stay low in every
+run.
+
+
+Runs
+====
+
+A run is selected with ``+test=NAME``. ``+seed=N`` changes the random traffic,
+and ``+period_ns`` sets the ``clk`` period (1.0 ns by default). ``cfg_clk`` runs
+at 5.0 ns and ``tck`` at 20 ns, offset so that no two clock edges meet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 64 24
+
+   * - Run
+     - What it shows
+     - Findings
+   * - workload
+     - Nine-beat records with all 32 fields of 8 bytes and four 32-byte
+       strings, 120 messages of 395 bytes, byte-exact, with ``m_axis_tready``
+       high. Its P steps by 11, so all 32 values are reached.
+     - R1, R5, R6, R9
+   * - latency
+     - Field 31 alone with four short strings after idle gaps of 0 to 4
+       cycles. Then 385-byte messages with a full first body beat, which move
+       P by one byte each, and the run fails unless all 32 values of P are
+       reached. Then short records of random length after idle gaps of 0 to 4
+       cycles, so that releases meet flush decisions in every cycle. Then
+       nine-beat records with at most one field in each body beat, and 600
+       records on six random templates with sparse fields.
+     - R1, R2, R3
+   * - power
+     - 600 back-to-back two-beat records with 32 fields of one byte and four
+       strings of length 0 (43-byte messages), byte-exact.
+     - power case
+   * - random
+     - Six random templates and one empty one, pool loads among the orders, 7%
+       malformed records, idle gaps before and inside records, and
+       ``m_axis_tready`` at 65% with MAC pauses, byte-exact. Then 600 records
+       of the same kind at full rate, held to the latency limit. The counters
+       are read at the end.
+     - R6
+   * - strings
+     - 360 one-beat records with four strings at full input rate, with random
+       lengths, lengths of 32 and lengths of 6. Every record is held to the
+       latency limit.
+     - R5, R9
+   * - pause
+     - Mixed traffic with MAC pauses of 1 to 150 cycles. The ingress must take
+       at least 40 beats during each pause of 89 cycles or more, STATUS must
+       show a level during a pause, and records must again meet the latency
+       limit within 400 cycles after each pause.
+     - R5, R12
+   * - config
+     - 24 template commits, alternating two layouts of equal length, on the
+       template that the traffic uses. A record accepted during a commit must
+       match the whole old or the whole new template. Then orders and loads
+       alternate on the same four pool entries at full rate, and templates are
+       read back through TPL_FETCH.
+     - R13, R15
+   * - malformed
+     - The model's case of every drop cause, at the last beat and mid-record,
+       with the priority between causes. Each drop is followed by an intact
+       record and a read of its counter and LAST_ERROR. A dropped load must
+       leave its entry unchanged. CONTROL clears the counters.
+     - R4, R16
+   * - registers
+     - The model's case of every register, every ``cfg_err`` case, width codes
+       9 to 15 in every position, commit and fetch on six templates, the
+       counters after traffic and CONTROL with bit 0 clear and set. Then STATUS
+       during a MAC pause, while a record is partly received and after the
+       drain.
+     - R17
+   * - reset_core
+     - Core resets of 4 to 200 cycles in mid-traffic with register accesses
+       around them, accesses during a long reset (core registers refused, ID
+       and TPL_DATA served) and an access and a record in the first cycle
+       after each. Then a core reset of four cycles at every ``clk`` cycle
+       from 4 before to 36 after the request of a template commit. The
+       template read back must be the old one after ``cfg_err`` and the new
+       one otherwise.
+     - R7, R15, R17
+   * - reset_cfg
+     - Register-port resets of 20 to 50 ns in mid-traffic with accesses open,
+       and an access in the first cycle after each. TPL_DATA must read 0 after
+       it. A request held through the reset must be answered once after it.
+       Then a register-port reset at every 1 ns step from 6 ns before to 34 ns
+       after the request of a template commit, with traffic on other
+       templates. The template read back must be whole, old or new. Traffic
+       and counters must be unharmed.
+     - R7, R15, R17
+   * - tap
+     - IDCODE after ``trst_n`` and by instruction, Capture-IR, BYPASS under
+       eight codes, ``trst_n`` alone in mid-traffic, a BIST run through
+       MBIST_CTRL and MBIST_STATUS with ten pass bits, the stream held while
+       it runs, done and fail held and then cleared with the start bit, a run
+       stopped by ``trst_n`` and one stopped by a core reset, and traffic
+       after the macros are written again. Last, string loads under
+       ``test_mode`` with ``scan_en`` toggling must leave the pool unchanged.
+     - R10
+
+
+Figures
+=======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 14 50
+
+   * - Line
+     - Run
+     - Meaning
+   * - ``FIGURE egress_bytes_per_cycle``
+     - workload
+     - bytes sent divided by the ``clk`` edges from the first beat of the
+       workload to its last, with ``m_axis_tready`` high (goal 31.5)
+   * - ``FIGURE first_byte_latency_cycles``
+     - workload
+     - the largest latency over the workload's records (limit 13)
+   * - ``FIGURE cycles``
+     - workload
+     - ``clk`` edges of the whole run
+   * - ``FIGURE power_from_ns``, ``FIGURE power_to_ns``
+     - power
+     - a window of steady traffic, from the 50th to the 550th message, for the
+       activity of the power case
+
+Every run ends with a summary line (messages, bursts, latency checked and
+exempt) and ``BENCH PASS``, or stops at the first fault with ``BENCH FAIL``,
+the reason and the ``clk`` edge.
+
+
+Running
+=======
+
+The model's tests and the case files::
+
+    python3 -m pytest model
+    python3 model/oen_model.py cases tests/cases
+
+One run, from the project root::
+
+    verilator --binary --timing -Itb --top-module oen_tb -Mdir build/tb/obj \
+        rtl/oen_pkg.sv rtl/*.sv sim/*.v tb/oen_tb.sv
+    build/tb/obj/Voen_tb +test=latency +period_ns=1.0
+
+The sign-off bench check builds and runs the same twelve runs
+(``signoff run signoff/oen.toml --only bench``).
+
+
+Limits of the testbench
+=======================
+
+- The order in which BIST runs its groups is not visible at the ports. The
+  ``tap`` run sees only the whole run (ingress held, duration of at least one
+  March C- pass over 256 words, pass bits), and a fail bit is never seen set,
+  because no fault can be put into a macro from the ports.
+- Counters are never taken past 32 bits, so their wrap is not shown.
+- Scan, ``test_mode`` and the observation registers of the wrappers are not
+  exercised here. They are covered by the scan shift simulation.
+- The flush decision against a release in the same cycle cannot be observed
+  directly. The ``latency`` run sweeps the idle gap so that the case occurs,
+  and both outcomes are legal at the ports.
+- Latency is checked only on records presented back to back. Records with
+  idle cycles inside them, as in the ``random`` run, are counted as exempt.

@@ -1,0 +1,958 @@
+  // record builders
+  function automatic logic [127:0] uniform_code(input int width, input int fields);
+    logic [127:0] code = '0;
+    for (int i = 0; i < fields; i++) code[4 * i +: 4] = 4'(width);
+    return code;
+  endfunction
+
+  function automatic logic [127:0] random_code(input int percent);
+    logic [127:0] code = '0;
+    for (int i = 0; i < 32; i++) begin
+      if (chance(percent)) code[4 * i +: 4] = 4'(1 + random_below(8));
+    end
+    return code;
+  endfunction
+
+  function automatic logic [63:0] strings4(input int index0, input int length0, input int index1, input int length1,
+                                           input int index2, input int length2, input int index3, input int length3);
+    return {8'(length3), 8'(index3), 8'(length2), 8'(index2), 8'(length1), 8'(index1), 8'(length0), 8'(index0)};
+  endfunction
+
+  function automatic Record header_only(input logic [7:0] kind, input logic [7:0] number);
+    Record r = new;
+    logic [255:0] head = random_beat();
+    head[7:0] = kind;
+    head[15:8] = number;
+    r.data.push_back(head);
+    r.keep.push_back(FULL_KEEP);
+    r.gap.push_back(0);
+    return r;
+  endfunction
+
+  function automatic Record order_record(input int number, input logic [31:0] bitmap, input logic [3:0] mask,
+                                         input logic [63:0] references);
+    Record r = header_only(KIND_ORDER, 8'(number));
+    logic [127:0] code = template_code[number];
+    int beats;
+    if (!template_known[number]) fail($sformatf("bench error: order on template %0d, never written", number));
+    r.data[0][47:16] = bitmap;
+    r.data[0][51:48] = mask;
+    r.data[0][127:64] = references;
+    beats = int'((body_bytes(code) + 31) / 32);
+    for (int j = 0; j < beats; j++) begin
+      r.data.push_back(random_beat());
+      r.keep.push_back(j == beats - 1 ? last_keep(code) : FULL_KEEP);
+      r.gap.push_back(0);
+    end
+    return r;
+  endfunction
+
+  function automatic Record load_record(input int index, input logic [255:0] value);
+    Record r = header_only(KIND_LOAD, 8'(index));
+    r.data.push_back(value);
+    r.keep.push_back(FULL_KEEP);
+    r.gap.push_back(0);
+    return r;
+  endfunction
+
+  function automatic Record random_order(input int templates[$], input int first_string, input int strings);
+    int number = templates[random_below(templates.size())];
+    logic [31:0] bitmap = 32'(random64()) & defined_fields(template_code[number]);
+    logic [63:0] references = '0;
+    for (int k = 0; k < 4; k++) begin
+      references[16 * k +: 8] = 8'(first_string + random_below(strings));
+      references[16 * k + 8 +: 8] = 8'(chance(25) ? 32 : random_below(33));
+    end
+    return order_record(number, bitmap, 4'(random_below(16)), references);
+  endfunction
+
+  // one record broken in one way; the driver sets tlast on the record's final beat
+  function automatic Record broken_record(input Record r, input int cause);
+    int number = int'(r.data[0][15:8]);
+    logic [31:0] undefined = ~defined_fields(template_code[number]);
+    case (cause)
+      CAUSE_KIND: r.data[0][7:0] = chance(50) ? 8'h00 : 8'(3 + random_below(250));
+      CAUSE_FRAME: begin
+        if (r.data.size() > 1 && chance(50)) begin
+          void'(r.data.pop_back());
+          void'(r.keep.pop_back());
+          void'(r.gap.pop_back());
+        end else begin
+          r.keep[r.keep.size() - 1] = FULL_KEEP;
+          repeat (1 + random_below(3)) begin
+            r.data.push_back(random_beat());
+            r.keep.push_back(FULL_KEEP);
+            r.gap.push_back(0);
+          end
+        end
+      end
+      CAUSE_KEEP: begin
+        int j = random_below(r.keep.size());
+        r.keep[j] = r.keep[j] ^ (32'h1 << random_below(32));
+      end
+      CAUSE_FIELD: begin
+        if (undefined == '0) r.data[0][7:0] = 8'h7F;
+        else begin
+          int i;
+          do i = random_below(32); while (!undefined[i]);
+          r.data[0][16 + i] = 1'b1;
+        end
+      end
+      default: begin
+        int k = random_below(4);
+        r.data[0][48 + k] = 1'b1;
+        r.data[0][72 + 16 * k +: 8] = 8'(33 + random_below(223));
+      end
+    endcase
+    return r;
+  endfunction
+
+  // common steps
+  task automatic start_run();
+    for (int i = 0; i < 256; i++) begin
+      template_known[i] = 1'b0;
+      template_open[i] = 1'b0;
+      pool_known[i] = 1'b0;
+      pool_planned[i] = 1'b0;
+    end
+    for (int p = 0; p < 32; p++) pointer_seen[p] = 1'b0;
+    staging = '{default: '0};
+    fetched = '{default: '0};
+    fetched_known = 1'b1;
+    clear_counters();
+    rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    trst_n = 1'b0;
+    #40.0;
+    ports_live = 1'b1;
+    @(negedge clk);
+    rst_n = 1'b1;
+    @(negedge cfg_clk);
+    cfg_rst_n = 1'b1;
+    @(negedge tck);
+    trst_n = 1'b1;
+    wait_ingress_ready();
+  endtask
+
+  task automatic load_strings(input int first, input int count);
+    for (int i = first; i < first + count; i++) begin
+      send(load_record(i, random_beat()));
+      pool_planned[i] = 1'b1;
+    end
+  endtask
+
+  task automatic finish_run();
+    ready_percent = 100;
+    drain();
+    if (expected.size() != 0) fail("messages still expected at the end");
+    if (failed) $finish;
+    $display("messages %0d, bursts %0d, headers %0d, beats in %0d, latency checked %0d (largest %0d), exempt %0d, clk edges %0d",
+             messages_seen, bursts_seen, headers_accepted, beats_accepted, latency_checked, latency_max, latency_exempt, cycle);
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  function automatic void require(input bit condition, input string reason);
+    if (!condition) fail(reason);
+  endfunction
+
+  // workload: 9-beat records, 395-byte messages
+  task automatic run_workload();
+    real rate;
+    start_run();
+    write_template(0, uniform_code(8, 32));
+    load_strings(0, 4);
+    drain();
+    measuring = 1'b1;
+    for (int n = 0; n < 120; n++) send(order_record(0, FULL_KEEP, 4'hF, strings4(0, 32, 1, 32, 2, 32, 3, 32)));
+    drain();
+    measuring = 1'b0;
+    require(messages_seen >= 100, "fewer than 100 workload messages");
+    require(latency_checked >= 100, "fewer than 100 workload records under the latency limit");
+    rate = real'(measure_bytes) / real'(measure_last_edge - measure_first_edge + 1);
+    $display("FIGURE egress_bytes_per_cycle %0.2f", rate);
+    $display("FIGURE first_byte_latency_cycles %0d", latency_max);
+    $display("FIGURE cycles %0d", cycle);
+  endtask
+
+  // latency: sparse records, every running pointer, flush against release
+  task automatic run_latency();
+    int missing = 0;
+    int bursts_before;
+    int templates[$];
+    start_run();
+    write_template(0, uniform_code(8, 32));
+    write_template(5, 128'h654321);
+    load_strings(0, 8);
+    drain();
+
+    for (int n = 0; n < 25; n++) begin
+      Record r = order_record(0, 32'h8000_0000, 4'hF, strings4(n % 8, 1 + n % 3, 1, 2, 2, 3, (n + 3) % 8, 4));
+      r.gap[0] = n % 5;
+      send(r);
+    end
+    drain();
+    require(latency_checked >= 25, "field 31 records were not all under the latency limit");
+
+    // 385-byte messages advance the pointer by one byte each, and output-bound records keep one burst
+    for (int n = 0; n < 40; n++) begin
+      Record r = order_record(0, FULL_KEEP, 4'hF, strings4(n % 8, 32, (n + 1) % 8, 32, 2, 32, 3, 22));
+      r.probe = 1'b1;
+      send(r);
+    end
+    drain();
+    for (int p = 0; p < 32; p++) begin
+      if (!pointer_seen[p]) missing++;
+    end
+    $display("running pointer values reached with a full first beat: %0d of 32", 32 - missing);
+    require(missing == 0, "not every running pointer value was reached");
+
+    bursts_before = bursts_seen;
+    for (int gap = 0; gap <= 4; gap++) begin
+      for (int n = 0; n < 14; n++) begin
+        Record r = order_record(5, 32'(random64()) & 32'h3F, 4'(random_below(16)),
+                                strings4(random_below(8), random_below(13), random_below(8), random_below(13),
+                                         random_below(8), random_below(13), random_below(8), random_below(13)));
+        r.gap[0] = gap;
+        send(r);
+      end
+      wait_sent();
+    end
+    drain();
+    require(bursts_seen - bursts_before >= 10, "sparse records gave too few flushes");
+
+    // nine-beat records with at most one field in each body beat, among full ones
+    for (int n = 0; n < 120; n++) begin
+      logic [31:0] bitmap = '0;
+      Record r;
+      for (int beat = 0; beat < 8; beat++) begin
+        if (chance(70)) bitmap[4 * beat + random_below(4)] = 1'b1;
+      end
+      if (n % 7 == 3) bitmap = FULL_KEEP;
+      r = order_record(0, bitmap, 4'(random_below(16)),
+                       strings4(random_below(8), random_below(33), random_below(8), random_below(33),
+                                random_below(8), random_below(33), random_below(8), random_below(33)));
+      r.gap[0] = chance(50) ? 0 : random_below(5);
+      send(r);
+    end
+    drain();
+
+    // random templates with sparse fields over several body beats
+    for (int number = 30; number < 36; number++) begin
+      write_template(number, random_code(40 + 10 * (number - 30)));
+      templates.push_back(number);
+    end
+    for (int n = 0; n < 600; n++) begin
+      Record r = random_order(templates, 0, 8);
+      r.gap[0] = chance(60) ? 0 : random_below(4);
+      send(r);
+    end
+    drain();
+  endtask
+
+  // power: back-to-back 43-byte messages, every field and string present
+  task automatic run_power();
+    real from_ns;
+    real to_ns;
+    start_run();
+    write_template(1, uniform_code(1, 32));
+    load_strings(0, 4);
+    drain();
+    for (int n = 0; n < 600; n++) send(order_record(1, FULL_KEEP, 4'hF, strings4(0, 0, 1, 0, 2, 0, 3, 0)));
+    wait (messages_seen >= 50);
+    from_ns = $realtime;
+    wait (messages_seen >= 550);
+    to_ns = $realtime;
+    drain();
+    $display("FIGURE power_from_ns %0.1f", from_ns);
+    $display("FIGURE power_to_ns %0.1f", to_ns);
+  endtask
+
+  // random traffic and backpressure on both streams
+  task automatic run_random();
+    int templates[$];
+    start_run();
+    for (int number = 20; number < 26; number++) begin
+      write_template(number, random_code(number == 20 ? 100 : 70));
+      templates.push_back(number);
+    end
+    write_template(26, '0);
+    templates.push_back(26);
+    load_strings(100, 16);
+    gap_percent = 30;
+    inner_gap_percent = 10;
+    ready_percent = 65;
+    for (int n = 0; n < 450; n++) begin
+      int roll = random_below(100);
+      if (roll < 10) begin
+        send(load_record(100 + random_below(16), random_beat()));
+      end else if (roll < 17) begin
+        send(broken_record(random_order(templates, 100, 16), 1 + random_below(5)));
+      end else begin
+        send(random_order(templates, 100, 16));
+      end
+      if (n % 100 == 50) pause_request = 20 + random_below(120);
+    end
+    drain();
+
+    // the same traffic at full rate, where every record meets the latency limit
+    ready_percent = 100;
+    inner_gap_percent = 0;
+    gap_percent = 20;
+    for (int n = 0; n < 600; n++) begin
+      if (random_below(100) < 8) send(load_record(100 + random_below(16), random_beat()));
+      else send(random_order(templates, 100, 16));
+    end
+    drain();
+    require(latency_checked > 500, "too few random records under the latency limit");
+    check_counters();
+  endtask
+
+  // one-beat records with four strings at full input rate
+  task automatic run_strings();
+    start_run();
+    write_template(2, '0);
+    load_strings(0, 32);
+    drain();
+    for (int n = 0; n < 360; n++) begin
+      int length = n < 120 ? -1 : (n < 240 ? 32 : 6);
+      logic [63:0] references = '0;
+      for (int k = 0; k < 4; k++) begin
+        references[16 * k +: 8] = 8'(random_below(32));
+        references[16 * k + 8 +: 8] = 8'(length < 0 ? random_below(33) : length);
+      end
+      send(order_record(2, '0, 4'hF, references));
+    end
+    drain();
+    require(latency_checked == 360, "not every one-beat record was under the latency limit");
+  endtask
+
+  // MAC pauses
+  bit traffic_on = 0;
+  int traffic_templates[$];
+  int traffic_strings = 0;
+
+  task automatic traffic();
+    while (traffic_on) begin
+      @(negedge clk);
+      if (send_queue.size() < 2 && !reset_busy && cycle > settle_edge) begin
+        for (int i = 0; i < traffic_strings; i++) begin
+          if (!pool_planned[i]) begin
+            send(load_record(i, random_beat()));
+            pool_planned[i] = 1'b1;
+          end
+        end
+        send(random_order(traffic_templates, 0, traffic_strings));
+      end
+    end
+  endtask
+
+  task automatic run_pause();
+    int lengths[$] = '{1, 2, 3, 5, 8, 13, 21, 34, 55, 89, 150, 150};
+    start_run();
+    write_template(0, uniform_code(8, 32));
+    write_template(4, uniform_code(8, 4));
+    write_template(7, random_code(60));
+    traffic_templates = '{0, 0, 4, 7};
+    traffic_strings = 8;
+    traffic_on = 1'b1;
+    fork
+      traffic();
+    join_none
+    repeat (300) @(negedge clk);
+    foreach (lengths[n]) begin
+      longint beats_before = beats_accepted;
+      int checked_before;
+      pause_request = lengths[n];
+      wait (pause_request == 0);
+      if (lengths[n] == 150 && n == lengths.size() - 1) begin
+        logic [31:0] status;
+        bit error;
+        bit abandoned;
+        repeat (60) @(negedge clk);
+        cfg_access(1'b0, REG_STATUS, '0, status, error, abandoned);
+        $display("STATUS during a pause: %08x", status);
+        require(!error && status[8:0] != 0 && !status[16], "STATUS shows an empty, idle core during a MAC pause");
+      end
+      while (pause_left > 0) @(negedge clk);
+      $display("pause of %0d cycles: %0d beats accepted meanwhile", lengths[n], beats_accepted - beats_before);
+      if (lengths[n] >= 89) require(beats_accepted - beats_before >= 40, "ingress stopped during a MAC pause");
+      checked_before = latency_checked;
+      repeat (400) @(negedge clk);
+      require(latency_checked > checked_before, "no record came back under the latency limit after a pause");
+    end
+    traffic_on = 1'b0;
+    drain();
+    check_counters();
+  endtask
+
+  // template commits and string loads in mid-traffic
+
+  task automatic run_config();
+    logic [127:0] layout [2];
+    logic [31:0] bitmap = ~(32'h1 << 1 | 32'h1 << 30);
+    logic [31:0] value;
+    int ambiguous;
+    start_run();
+    layout[0] = {4'd8, 4'd4, {28{4'd2}}, 4'd8, 4'd4};
+    layout[1] = {4'd4, 4'd8, {28{4'd2}}, 4'd4, 4'd8};
+    write_template(6, layout[0]);
+    write_template(0, uniform_code(8, 32));
+    write_template(2, '0);
+    write_template(4, uniform_code(8, 4));
+    load_strings(0, 8);
+    load_strings(40, 4);
+    drain();
+
+    traffic_templates = '{6, 6, 6, 0};
+    traffic_strings = 8;
+    traffic_on = 1'b1;
+    fork
+      traffic();
+    join_none
+    for (int n = 0; n < 24; n++) begin
+      for (int w = 0; w < 4; w++) reg_write(REG_TPL_DATA + 8'(w), layout[(n + 1) % 2][32 * w +: 32]);
+      reg_write(REG_TPL_COMMIT, 32'd6);
+      repeat (random_below(40)) @(negedge clk);
+    end
+    traffic_on = 1'b0;
+    drain();
+    $display("records read during a commit: %0d took the old template, %0d the new", old_taken, new_taken);
+    require(old_taken + new_taken > 0, "no record met a template commit");
+
+    // orders and loads alternate on the same strings
+    for (int n = 0; n < 160; n++) begin
+      int index = 40 + random_below(4);
+      if (n % 2 == 1) send(load_record(index, random_beat()));
+      else send(order_record(n % 4 == 0 ? 2 : 4, n % 4 == 0 ? 32'h0 : 32'hF, 4'hF,
+                             strings4(40, 32, 41, random_below(33), 42, 32, 43, random_below(33))));
+    end
+    drain();
+
+    foreach (traffic_templates[i]) begin
+      reg_write(REG_TPL_FETCH, 32'(traffic_templates[i]));
+      for (int w = 0; w < 4; w++) reg_check(REG_TPL_RDATA + 8'(w));
+    end
+    reg_write(REG_TPL_FETCH, 32'd4);
+    for (int w = 0; w < 4; w++) reg_check(REG_TPL_RDATA + 8'(w));
+    check_counters();
+  endtask
+
+  // case files written by the reference model
+  localparam logic [7:0] OP_BEAT = 8'h01;
+  localparam logic [7:0] OP_RECORD = 8'h02;
+  localparam logic [7:0] OP_MESSAGE = 8'h03;
+  localparam logic [7:0] OP_WRITE = 8'h04;
+  localparam logic [7:0] OP_READ = 8'h05;
+  localparam logic [7:0] OP_DRAIN = 8'h06;
+  localparam logic [7:0] OP_END = 8'hFF;
+
+  logic [319:0] case_operations [0:4095];
+
+  task automatic play_case(input string path);
+    Record r;
+    int position = 0;
+    int records = 0;
+    for (int i = 0; i < 4096; i++) case_operations[i] = '0;
+    $readmemh(path, case_operations);
+    forever begin
+      logic [319:0] operation = case_operations[position];
+      logic [31:0] data;
+      bit error;
+      bit abandoned;
+      bit wanted_error;
+      logic [31:0] wanted;
+      logic [31:0] mask;
+      if (failed) return;
+      position++;
+      case (operation[319:312])
+        OP_BEAT: begin
+          if (r == null) r = new;
+          r.data.push_back(operation[255:0]);
+          r.keep.push_back(operation[287:256]);
+          r.gap.push_back(int'(operation[303:296]));
+          if (operation[288] != (case_operations[position][319:312] == OP_RECORD)) begin
+            fail($sformatf("%s: tlast not on the last beat of a record at line %0d", path, position));
+          end
+        end
+        OP_RECORD: begin
+          int length = int'(operation[31:16]);
+          if (r == null) fail($sformatf("%s: record without beats at line %0d", path, position));
+          r.model_known = 1'b1;
+          r.model_cause = int'(operation[2:0]);
+          r.model_load = operation[32];
+          for (int b = 0; b < length; b++) begin
+            if (b % BEAT_BYTES == 0) begin
+              operation = case_operations[position];
+              position++;
+              if (operation[319:312] != OP_MESSAGE) fail($sformatf("%s: message bytes missing at line %0d", path, position));
+            end
+            r.model_message.push_back(operation[8 * (b % BEAT_BYTES) +: 8]);
+          end
+          send(r);
+          r = null;
+          records++;
+        end
+        OP_WRITE: begin
+          drain();
+          expect_register(1'b1, operation[7:0], operation[39:8], wanted_error, wanted, mask);
+          if (wanted_error != operation[40]) fail($sformatf("model and bench disagree on cfg_err of a write to %02x", operation[7:0]));
+          cfg_access(1'b1, operation[7:0], operation[39:8], data, error, abandoned);
+          if (error != operation[40]) begin
+            fail($sformatf("write %08x to %02x: cfg_err %0d, expected %0d", operation[39:8], operation[7:0], error, operation[40]));
+          end
+        end
+        OP_READ: begin
+          drain();
+          expect_register(1'b0, operation[7:0], '0, wanted_error, wanted, mask);
+          if (wanted_error != operation[72] || ((wanted ^ operation[39:8]) & mask & operation[71:40]) != '0) begin
+            fail($sformatf("model and bench disagree on a read of %02x: %08x against %08x", operation[7:0], operation[39:8], wanted));
+          end
+          cfg_access(1'b0, operation[7:0], '0, data, error, abandoned);
+          if (error != operation[72] || ((data ^ operation[39:8]) & operation[71:40]) != '0) begin
+            fail($sformatf("read of %02x gave %08x (cfg_err %0d), expected %08x (cfg_err %0d)",
+                           operation[7:0], data, error, operation[39:8], operation[72]));
+          end
+        end
+        OP_DRAIN: drain();
+        OP_END: break;
+        default: fail($sformatf("%s: unreadable operation at line %0d", path, position));
+      endcase
+    end
+    drain();
+    $display("%s: %0d records played", path, records);
+    require(records > 0, "case file held no record");
+  endtask
+
+  task automatic run_malformed();
+    start_run();
+    play_case("tests/cases/malformed.hex");
+    for (int c = 1; c <= 5; c++) require(count_drop[c] == 0, "counters not cleared at the end of the malformed case");
+  endtask
+
+  task automatic run_registers();
+    logic [31:0] status;
+    bit error;
+    bit abandoned;
+    start_run();
+    play_case("tests/cases/registers.hex");
+
+    // egress level while the MAC pauses
+    pause_request = 600;
+    wait (pause_request == 0);
+    for (int n = 0; n < 6; n++) send(order_record(0, FULL_KEEP, 4'hF, strings4(0, 32, 1, 32, 2, 32, 3, 32)));
+    repeat (120) @(negedge clk);
+    cfg_access(1'b0, REG_STATUS, '0, status, error, abandoned);
+    $display("STATUS during a pause: %08x", status);
+    require(!error && status[8:0] != 0 && !status[16], "STATUS shows an empty, idle core during a MAC pause");
+    while (pause_left > 0) @(negedge clk);
+    drain();
+
+    // a record partly received keeps the core busy
+    begin
+      Record r = order_record(0, FULL_KEEP, 4'h1, strings4(0, 3, 0, 0, 0, 0, 0, 0));
+      r.gap[3] = 300;
+      send(r);
+      repeat (60) @(negedge clk);
+      cfg_access(1'b0, REG_STATUS, '0, status, error, abandoned);
+      require(!error && !status[16], "STATUS idle while a record is partly received");
+    end
+    drain();
+    reg_read(REG_STATUS, status);
+    require((status & 32'h0001_01FF) == 32'h0001_0000, "STATUS not idle and empty after the drain");
+    check_counters();
+  endtask
+
+  // reset of the core alone
+  function automatic bit overlaps_core_reset();
+    real rise = core_rise_time < core_fall_time ? $realtime : core_rise_time;
+    return core_fall_time >= 0.0 && cfg_answer_time >= core_fall_time && cfg_raise_time <= rise + 15.0;
+  endfunction
+
+  task automatic probe_during_core_reset();
+    logic [31:0] data;
+    bit error;
+    bit abandoned;
+    repeat (10) @(negedge clk);
+    cfg_access(1'b0, REG_CNT_RECORDS, '0, data, error, abandoned);
+    require(error, "counter read while the core is in reset did not give cfg_err");
+    cfg_access(1'b0, REG_ID, '0, data, error, abandoned);
+    require(!error && data == ID_VALUE, "ID read while the core is in reset failed");
+    cfg_access(1'b1, REG_TPL_COMMIT, 32'd3, data, error, abandoned);
+    require(error, "template commit while the core is in reset did not give cfg_err");
+    cfg_access(1'b0, REG_TPL_RDATA, '0, data, error, abandoned);
+    require(error, "TPL_RDATA read while the core is in reset did not give cfg_err");
+    cfg_access(1'b1, REG_TPL_DATA + 8'd2, 32'h8765_4321, data, error, abandoned);
+    require(!error, "staging write while the core is in reset failed");
+  endtask
+
+  task automatic run_reset_core();
+    int pulses[$] = '{4, 5, 6, 7, 12, 30, 200};
+    logic [127:0] layout [2];
+    logic [31:0] data;
+    bit error;
+    bit abandoned;
+    start_run();
+    write_template(0, uniform_code(8, 32));
+    write_template(4, uniform_code(8, 4));
+    write_template(3, uniform_code(2, 20));
+    write_template(7, random_code(60));
+    traffic_templates = '{0, 4, 7, 3};
+    traffic_strings = 6;
+    traffic_on = 1'b1;
+    fork
+      traffic();
+    join_none
+
+    foreach (pulses[n]) begin
+      repeat (100 + random_below(200)) @(negedge clk);
+      offer_after_reset = n % 2 == 1;
+      if (pulses[n] == 200) begin
+        reg_write(REG_TPL_FETCH, 32'd0);
+        reg_check(REG_TPL_RDATA);
+        fork
+          core_reset(pulses[n]);
+          probe_during_core_reset();
+        join
+      end else begin
+        fork
+          core_reset(pulses[n]);
+          begin
+            repeat (random_below(4)) @(negedge clk);
+            cfg_access(1'b0, REG_CNT_RECORDS, '0, data, error, abandoned);
+            if (error && !overlaps_core_reset()) begin
+              fail($sformatf("counter read gave cfg_err away from a core reset (request %0.2f to %0.2f ns, rst_n low %0.2f to %0.2f ns)",
+                             cfg_raise_time, cfg_answer_time, core_fall_time, core_rise_time));
+            end
+          end
+        join
+      end
+      cfg_access(1'b0, REG_CNT_LOADS, '0, data, error, abandoned);
+      if (error && !overlaps_core_reset()) begin
+        fail($sformatf("counter read after a core reset gave cfg_err too late (request %0.2f to %0.2f ns, rst_n low %0.2f to %0.2f ns)",
+                       cfg_raise_time, cfg_answer_time, core_fall_time, core_rise_time));
+      end
+      if (!error && data > count_loads) fail($sformatf("CNT_LOADS %0d after a core reset, more than the %0d loads since", data, count_loads));
+      $display("core reset of %0d cycles: first access after it %s", pulses[n], error ? "refused" : "answered");
+      if (pulses[n] == 200) begin
+        reg_check(REG_TPL_RDATA);
+        reg_check(REG_LAST_ERROR);
+      end
+    end
+    traffic_on = 1'b0;
+    drain();
+    check_counters();
+
+    // core reset in each cycle around a template commit
+    layout[0] = {4'd8, 4'd4, {28{4'd2}}, 4'd8, 4'd4};
+    layout[1] = {4'd4, 4'd8, {28{4'd2}}, 4'd4, 4'd8};
+    write_template(9, layout[0]);
+    for (int offset = -4; offset <= 36; offset++) begin
+      bit refused;
+      for (int w = 0; w < 4; w++) reg_write(REG_TPL_DATA + 8'(w), layout[(offset + 5) % 2][32 * w +: 32]);
+      offer_after_reset = 1'b1;
+      send(order_record(9, ~(32'h1 << 1 | 32'h1 << 30), 4'h0, '0));
+      fork
+        begin
+          if (offset < 0) repeat (-offset) @(negedge clk);
+          cfg_access(1'b1, REG_TPL_COMMIT, 32'd9, data, refused, abandoned);
+        end
+        begin
+          if (offset >= 0) begin
+            wait (cfg_req);
+            repeat (offset) @(negedge clk);
+          end
+          core_reset(4);
+          send(order_record(9, ~(32'h1 << 1 | 32'h1 << 30), 4'h0, '0));
+        end
+      join
+      if (refused) $display("commit with a core reset %0d cycles after its request: refused", offset);
+      wait_ingress_ready();
+      resolve_template(9);
+      send(order_record(9, ~(32'h1 << 1 | 32'h1 << 30), 4'h0, '0));
+      drain();
+    end
+    offer_after_reset = 1'b0;
+    check_counters();
+  endtask
+
+  // reset of the register port alone
+  task automatic port_reset(input real delay_ns, input real width_ns);
+    #(delay_ns);
+    cfg_rst_n = 1'b0;
+    staging = '{default: '0};
+    #(width_ns);
+    cfg_rst_n = 1'b1;
+  endtask
+
+  task automatic run_reset_cfg();
+    real widths[$] = '{20.0, 22.5, 25.0, 50.0, 21.0, 32.0};
+    logic [127:0] layout [2];
+    logic [31:0] data;
+    bit error;
+    bit abandoned;
+    start_run();
+    write_template(0, uniform_code(8, 32));
+    write_template(4, uniform_code(8, 4));
+    write_template(7, random_code(60));
+    traffic_templates = '{0, 4, 7};
+    traffic_strings = 6;
+    traffic_on = 1'b1;
+    fork
+      traffic();
+    join_none
+
+    foreach (widths[n]) begin
+      repeat (100 + random_below(200)) @(negedge clk);
+      reg_write(REG_TPL_DATA + 8'd1, 32'h1234_5678);
+      fork
+        port_reset(real'(random_below(12)) + 0.4, widths[n]);
+        begin
+          cfg_access(1'b0, REG_CNT_MESSAGES, '0, data, error, abandoned);
+          cfg_access(1'b1, REG_TPL_DATA + 8'd3, 32'h0000_0088, data, error, abandoned);
+        end
+      join
+      while (!cfg_rst_n) @(negedge cfg_clk);
+      case (n % 3)
+        0: reg_check(REG_ID);
+        1: reg_check(REG_TPL_DATA + 8'd1);
+        default: begin
+          cfg_access(1'b0, REG_CNT_RECORDS, '0, data, error, abandoned);
+          require(!error && data <= count_records, "counter read in the first cycle after a port reset failed");
+        end
+      endcase
+      reg_check(REG_TPL_DATA + 8'd3);
+      $display("port reset of %0.1f ns in mid-traffic passed", widths[n]);
+    end
+
+    // a request held high through a port reset is a new access after it
+    fork
+      port_reset(7.4, 21.0);
+      cfg_access(1'b1, REG_TPL_DATA + 8'd2, 32'h0000_5678, data, error, abandoned, 1'b1);
+    join
+    require(!error && !abandoned, "write held through a port reset was not answered");
+    reg_check(REG_TPL_DATA + 8'd2);
+    fork
+      port_reset(3.4, 23.0);
+      cfg_access(1'b0, REG_ID, '0, data, error, abandoned, 1'b1);
+    join
+    require(!error && data == ID_VALUE, "read held through a port reset gave a wrong answer");
+    reg_check(REG_TPL_DATA + 8'd2);
+
+    // port reset in each cycle around a template commit, traffic on other templates
+    layout[0] = {4'd8, 4'd4, {28{4'd2}}, 4'd8, 4'd4};
+    layout[1] = {4'd4, 4'd8, {28{4'd2}}, 4'd4, 4'd8};
+    write_template(10, layout[0]);
+    for (int offset = -6; offset <= 34; offset++) begin
+      for (int w = 0; w < 4; w++) reg_write(REG_TPL_DATA + 8'(w), layout[(offset + 7) % 2][32 * w +: 32]);
+      fork
+        cfg_access(1'b1, REG_TPL_COMMIT, 32'd10, data, error, abandoned);
+        begin
+          if (offset >= 0) wait (cfg_req);
+          port_reset(real'(offset < 0 ? 7 + offset : offset) + 0.4, 21.0);
+        end
+      join
+      while (!cfg_rst_n) @(negedge cfg_clk);
+      resolve_template(10);
+      send(order_record(10, ~(32'h1 << 1 | 32'h1 << 30), 4'h0, '0));
+    end
+    traffic_on = 1'b0;
+    drain();
+    check_counters();
+  endtask
+
+  // TAP, BIST through the TAP
+  // the status flags cross into tck through two flops, so a busy capture proves the run was active
+  // up to three tck cycles earlier, and the stream ports are judged only over that span
+  bit bist_watch = 0;
+  real stream_active_times[$];
+
+  always @(negedge clk) begin
+    if (bist_watch && (s_axis_tready || m_axis_tvalid)) stream_active_times.push_back($realtime);
+  end
+
+  task automatic bist_status(output logic [11:0] status);
+    logic [63:0] captured;
+    tap_data(12, 64'(random_below(4096)), captured);
+    status = captured[11:0];
+  endtask
+
+  task automatic run_tap();
+    logic [3:0] captured_ir;
+    logic [63:0] captured;
+    logic [11:0] status;
+    logic [3:0] bypass_codes [$] = '{4'b1111, 4'b0000, 4'b0010, 4'b0101, 4'b0111, 4'b1010, 4'b1100, 4'b1110};
+    longint started;
+    real busy_first;
+    real busy_last;
+    int polls;
+    start_run();
+    write_template(0, uniform_code(8, 32));
+    write_template(4, uniform_code(8, 4));
+    traffic_templates = '{0, 4};
+    traffic_strings = 4;
+    traffic_on = 1'b1;
+    fork
+      traffic();
+    join_none
+
+    // identification and bypass
+    tap_reset();
+    tap_data(32, 64'h0, captured);
+    require(captured[31:0] == IDCODE_VALUE, $sformatf("IDCODE after reset reads %08x", captured[31:0]));
+    tap_instruction(4'b0001, captured_ir);
+    require(captured_ir == 4'b0001, $sformatf("Capture-IR loads %04b", captured_ir));
+    tap_data(32, 64'h0, captured);
+    require(captured[31:0] == IDCODE_VALUE, "IDCODE instruction reads a wrong value");
+    foreach (bypass_codes[i]) begin
+      logic [63:0] pattern = random64();
+      tap_instruction(bypass_codes[i], captured_ir);
+      tap_data(40, pattern, captured);
+      require(captured[39:0] == {pattern[38:0], 1'b0}, $sformatf("instruction %04b does not act as BYPASS", bypass_codes[i]));
+    end
+
+    // trst_n alone in mid-traffic
+    tap_instruction(4'b1111, captured_ir);
+    tap_cycle(1'b1, 1'b0, captured[0]);
+    #13.0;
+    trst_n = 1'b0;
+    #47.0;
+    trst_n = 1'b1;
+    tap_reset();
+    tap_data(32, 64'h0, captured);
+    require(captured[31:0] == IDCODE_VALUE, "trst_n did not select IDCODE");
+    traffic_on = 1'b0;
+    drain();
+    check_counters();
+
+    // BIST run
+    tap_instruction(4'b1000, captured_ir);
+    tap_data(1, 64'h1, captured);
+    require(captured[0] == 1'b0, "start bit set before the run");
+    started = cycle;
+    bist_watch = 1'b1;
+    tap_instruction(4'b1001, captured_ir);
+    busy_first = -1.0;
+    busy_last = -1.0;
+    polls = 0;
+    do begin
+      bist_status(status);
+      polls++;
+      if (status[11]) begin
+        if (busy_first < 0.0) busy_first = tap_capture_time;
+        busy_last = tap_capture_time;
+      end
+      if (polls > 400) fail("BIST never finished");
+    end while (!status[0]);
+    bist_watch = 1'b0;
+    $display("BIST done after about %0d clk edges, status %03x", cycle - started, status);
+    require(busy_first >= 0.0, "BIST never showed busy");
+    foreach (stream_active_times[i]) begin
+      if (stream_active_times[i] >= busy_first && stream_active_times[i] <= busy_last - 60.0) begin
+        fail($sformatf("a stream port was active at %0.1f ns while BIST ran", stream_active_times[i]));
+      end
+    end
+    require(cycle - started >= 10 * 256, "BIST finished faster than March C- on a 256-word macro");
+    require(!status[11], "BIST done while still busy");
+    require(status[10:1] == '0, $sformatf("BIST fail bits %010b", status[10:1]));
+    bist_status(status);
+    require(status[0] && status[10:1] == '0 && !status[11], "BIST status not held after done");
+    tap_instruction(4'b1000, captured_ir);
+    tap_data(1, 64'h0, captured);
+    require(captured[0] == 1'b1, "MBIST_CTRL does not capture the start bit");
+    tap_instruction(4'b1001, captured_ir);
+    repeat (2) bist_status(status);
+    require(!status[0] && status[10:1] == '0, "done and fail did not clear when the start bit fell");
+
+    // trst_n stops a run
+    tap_instruction(4'b1000, captured_ir);
+    tap_data(1, 64'h1, captured);
+    tap_instruction(4'b1001, captured_ir);
+    bist_status(status);
+    bist_status(status);
+    require(status[11], "second BIST run not busy");
+    tap_cycle(1'b1, 1'b0, captured[0]);
+    trst_n = 1'b0;
+    #30.0;
+    trst_n = 1'b1;
+    tap_reset();
+    tap_instruction(4'b1001, captured_ir);
+    repeat (2) bist_status(status);
+    require(!status[11] && !status[0], "trst_n did not stop the BIST run");
+    tap_instruction(4'b1000, captured_ir);
+    tap_data(1, 64'h0, captured);
+    require(captured[0] == 1'b0, "trst_n did not clear the start bit");
+
+    // a core reset stops a run, and the start bit left set starts none
+    tap_instruction(4'b1000, captured_ir);
+    tap_data(1, 64'h1, captured);
+    tap_instruction(4'b1001, captured_ir);
+    repeat (2) bist_status(status);
+    require(status[11], "third BIST run not busy");
+    core_reset(20);
+    repeat (2) bist_status(status);
+    require(!status[11] && !status[0] && status[10:1] == '0, "a core reset did not stop the BIST run");
+    repeat (60) @(negedge clk);
+    bist_status(status);
+    require(!status[11] && !status[0], "a start bit left set restarted BIST after a core reset");
+    tap_instruction(4'b1000, captured_ir);
+    tap_data(1, 64'h0, captured);
+    require(captured[0] == 1'b1, "a core reset cleared the start bit");
+    tap_data(1, 64'h1, captured);
+    tap_instruction(4'b1001, captured_ir);
+    repeat (2) bist_status(status);
+    require(status[11], "BIST did not start again after a core reset");
+    tap_instruction(4'b1000, captured_ir);
+    tap_data(1, 64'h0, captured);
+    tap_instruction(4'b1001, captured_ir);
+    repeat (2) bist_status(status);
+    require(!status[11] && !status[0], "clearing the start bit did not stop the run");
+
+    // the macros lost their contents; write them again and run traffic
+    wait_ingress_ready();
+    for (int i = 0; i < 256; i++) begin
+      template_known[i] = 1'b0;
+      pool_known[i] = 1'b0;
+      pool_planned[i] = 1'b0;
+    end
+    write_template(0, uniform_code(8, 32));
+    write_template(4, uniform_code(8, 4));
+    load_strings(0, 4);
+    drain();
+
+    // test_mode holds the macro enables low, so string loads under it write nothing
+    begin
+      logic [255:0] saved_pool [4];
+      for (int i = 0; i < 4; i++) saved_pool[i] = pool_data[i];
+      ports_live = 1'b0;
+      shadow = 1'b1;
+      test_mode = 1'b1;
+      for (int i = 0; i < 4; i++) send(load_record(i, random_beat()));
+      repeat (20) begin
+        repeat (5 + random_below(10)) @(negedge clk);
+        scan_en = ~scan_en;
+      end
+      @(negedge clk);
+      scan_en = 1'b0;
+      test_mode = 1'b0;
+      core_reset(8);
+      shadow = 1'b0;
+      ports_live = 1'b1;
+      for (int i = 0; i < 4; i++) begin
+        pool_data[i] = saved_pool[i];
+        pool_known[i] = 1'b1;
+        pool_planned[i] = 1'b1;
+      end
+      wait_ingress_ready();
+      reg_write(REG_TPL_FETCH, 32'd0);
+      for (int w = 0; w < 4; w++) reg_check(REG_TPL_RDATA + 8'(w));
+    end
+    traffic_on = 1'b1;
+    fork
+      traffic();
+    join_none
+    repeat (600) @(negedge clk);
+    traffic_on = 1'b0;
+    drain();
+    check_counters();
+  endtask
