@@ -1,0 +1,90 @@
+# gatesyn synthesizes, laypnr places and routes, poppy simulates and eqcheck proves equivalence
+SYNTH := gatesyn
+PNR := laypnr -no_splash -exit -threads 4
+SIM := poppy
+EQUIV := eqcheck
+
+# the constraints take the mean-arrival helper from the sign-off installation
+SDC_HELPER ?= $(abspath $(dir $(realpath $(shell command -v signoff)))../sdc.tcl)
+export SDC_HELPER
+
+SYNTH_THREADS ?= 4
+EQUIV_THREADS ?= 4
+EQUIV_CLOCKS := clk cfg_clk tck
+# timing repair in the flow may bring in SLVT cells
+EQUIV_LIBS := $(SLOW_LIBS) $(SLVT_SLOW_LIBS)
+
+# lint
+LINT_STAMP := $(BUILD)/lint/passed
+
+$(BUILD)/lint/inputs.stamp: FORCE
+	@$(PYTHON) scripts/stamp.py $@ $(RTL_FILES) $(MACRO_MODELS)
+
+$(LINT_STAMP): $(BUILD)/lint/inputs.stamp
+	$(SYNTH) lint --rules chip --portable --top $(TOP) --ours $(MACRO_MODELS) --empty-blackboxes $(RTL_FILES) > $(BUILD)/lint/lint.log 2>&1 \
+	    || { cat $(BUILD)/lint/lint.log; exit 1; }
+	verilator --lint-only -Wall -Wno-DECLFILENAME --top-module $(TOP) $(MACRO_MODELS) $(RTL_FILES) > $(BUILD)/lint/verilator.log 2>&1 \
+	    || { cat $(BUILD)/lint/verilator.log; exit 1; }
+	touch $@
+
+# synthesis
+$(SYNTH_DIR)/inputs.stamp: FORCE
+	@$(PYTHON) scripts/stamp.py $@ --text "top $(TOP)" --text "FIELDS_PER_CYCLE=$(FIELDS_PER_CYCLE)" \
+	    --text "dont_use $(SYNTH_DONT_USE_CELLS)" $(RTL_FILES) $(CONSTRAINT_FILES) tools/synth.tcl $(SLOW_LIBS) $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.stamp
+	@test -f "$(SDC_HELPER)" || { echo "the sign-off installation has no sdc.tcl (SDC_HELPER=$(SDC_HELPER))"; exit 1; }
+	rm -rf $(SYNTH_DIR)/stages
+	SYNTH_OUT=$(SYNTH_DIR) SYNTH_TOP=$(TOP) SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_PARAMETERS="FIELDS_PER_CYCLE=$(FIELDS_PER_CYCLE)" \
+	SYNTH_SOURCES="$(RTL_FILES)" SYNTH_SDC=constraints/func.sdc SYNTH_LIBS="$(SLOW_LIBS)" \
+	SYNTH_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" DONT_USE_CELLS="$(SYNTH_DONT_USE_CELLS)" \
+	    $(SYNTH) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
+	@grep -h "FLOW-040\|PROOF-001" $(SYNTH_DIR)/synth.log
+
+# equivalence of a netlist to the RTL
+# Scan is held off and the scan outputs are left out of both sides. The checker refuses links and
+# inputs in its own folder, so it runs in the real folder with its inputs one folder below.
+$(BUILD)/equiv/reference/inputs.stamp: FORCE
+	@$(PYTHON) scripts/stamp.py $@ --text "FIELDS_PER_CYCLE=$(FIELDS_PER_CYCLE)" $(RTL_FILES) $(SLOW_LIBS)
+
+$(BUILD)/equiv/reference/ref.v: $(BUILD)/equiv/reference/inputs.stamp
+	$(SYNTH) ref --top $(TOP) -G FIELDS_PER_CYCLE=$(FIELDS_PER_CYCLE) $(SLOW_LIBS:%=--lib %) --remove-port scan_out \
+	    --findings $(BUILD)/equiv/reference/findings.txt -o $@ $(RTL_FILES) > $(BUILD)/equiv/reference/ref.log 2>&1 \
+	    || { cat $(BUILD)/equiv/reference/ref.log; exit 1; }
+
+define equiv_recipe
+rm -rf $(1) && mkdir -p $(1)
+$(PYTHON) tools/equiv_job.py --folder $(1) --reference $(BUILD)/equiv/reference/ref.v --findings $(BUILD)/equiv/reference/findings.txt \
+    --netlist $(2) --top $(TOP) $(EQUIV_LIBS:%=--lib %) $(EQUIV_CLOCKS:%=--clock %) --constant scan_en=0 --remove-port scan_out \
+    --threads $(EQUIV_THREADS) $(if $(3),--hints $(3))
+cd "$$(realpath $(1))" && $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; tail -3 run.log; \
+    test $$status -eq 0 || { echo "equivalence of $(2) to the RTL: exit $$status, see $(1)/run.log"; exit 1; }
+touch $(1)/passed
+endef
+
+$(BUILD)/equiv/synth/passed: $(BUILD)/equiv/reference/ref.v $(SYNTH_NETLIST)
+	$(call equiv_recipe,$(BUILD)/equiv/synth,$(SYNTH_NETLIST),$(SYNTH_DIR)/stages)
+
+$(BUILD)/equiv/placed/passed: $(BUILD)/equiv/reference/ref.v $(SYNTH_NETLIST) $(PLACED_NETLIST)
+	$(call flow_defines,PLACED_NETLIST)
+	$(call equiv_recipe,$(BUILD)/equiv/placed,$(PLACED_NETLIST),$(SYNTH_DIR)/stages)
+
+# one bench run in the four-state simulator, for work between sign-off runs
+TEST ?= workload
+sim:
+	mkdir -p $(BUILD)/sim
+	$(SIM) sim -I tb $(MACRO_MODELS) $(RTL_FILES) $(BENCH_FILES) --top oen_tb +test=$(TEST) > $(BUILD)/sim/$(TEST).log 2>&1 \
+	    || { tail -30 $(BUILD)/sim/$(TEST).log; exit 1; }
+	@grep "BENCH" $(BUILD)/sim/$(TEST).log
+	@grep -q "^BENCH PASS" $(BUILD)/sim/$(TEST).log && ! grep -q "BENCH FAIL" $(BUILD)/sim/$(TEST).log
+
+# the programs come with the machine image; each must answer for its version
+.PHONY: tools-check
+tools-check:
+	@for program in $(firstword $(SYNTH)) $(firstword $(PNR)) $(firstword $(SIM)) $(firstword $(EQUIV)) verilator openroad signoff; do \
+	    command -v $$program >/dev/null || { echo "$$program is not installed"; exit 1; }; \
+	done
+	@$(SYNTH) --version | head -1
+	@$(firstword $(PNR)) --version | head -1
+	@$(SIM) --version | head -1
+	@$(EQUIV) --version | head -1
