@@ -1,0 +1,3 @@
+foreach liberty $::env(FLOW_LIBS) {
+    read_liberty $liberty
+}

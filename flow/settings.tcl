@@ -1,0 +1,43 @@
+# floorplan
+set core_utilization 0.46
+set die_aspect 2.0
+set core_margin 2.16
+# empty while the RTL moves; the frozen die width in um afterwards
+set frozen_die_width ""
+
+# macros; the halo beside the pins keeps their escape free of cells, and channels with rows are at least 14 um wide
+set macro_halo_x 2.16
+set macro_halo_y 1.08
+set macro_gap 2.16
+set template_channel 19.44
+set egress_channel 21.6
+set egress_west_strip 17.28
+
+# taps
+set tap_distance 25
+
+# routing layers
+set signal_layers M2-M7
+set clock_layers M4-M7
+set power_layers {M8 M9}
+
+# pins
+set west_pin_layers {M4 M6}
+set north_pin_layers {M5 M7}
+
+# power grid; strap pitches hold a drop of 1.8% at 3.6 W/mm2 with the feed points under the bumps
+set m5_pitch 2.7
+set m6_pitch 5.4
+set m7_pitch 5.4
+set bump_pitch 50.0
+set bump_pad 16.0
+set mesh_width 1.6
+set mesh_pairs_per_bump 7
+
+# placement; the platform keeps its smallest sizes out of repair, and Q-output flops would need an inverter to take a scan flop
+set place_density 0.60
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7*}
+
+# scan
+set scan_chains 16
+set scan_balance 10
