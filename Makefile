@@ -1,0 +1,106 @@
+TOP := oen
+FIELDS_PER_CYCLE ?= 16
+BUILD := build
+PYTHON ?= python3
+SIGNOFF ?= signoff
+SIGNOFF_FLAGS ?=
+CONFIG := signoff/$(TOP).toml
+
+.PHONY: all lint design-files bench function synth place equiv equiv-synth early floorplan-check ci views signoff sim FORCE
+.DELETE_ON_ERROR:
+
+all: synth
+
+FORCE:
+
+# sources
+RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+BENCH_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+MACRO_MODELS := sim/fakeram_256x64.v sim/fakeregfile_128x64.v sim/ICGx1_ASAP7_75t_R.v
+
+# kit views: the slow corner for synthesis, LVT and RVT, with the macros' views last
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+kit_libs = $(foreach vt,$(2),$(LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_$(1)_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib)
+MACROS := fakeram_256x64 fakeregfile_128x64
+MACRO_LIBS := $(MACROS:%=$(LIB_DIR)/%.lib)
+MACRO_LEFS := $(MACROS:%=$(PLATFORM_DIR)/lef/%.lef)
+SLOW_LIBS := $(call kit_libs,SS,L R) $(MACRO_LIBS)
+FAST_LIBS := $(call kit_libs,FF,L R) $(MACRO_LIBS)
+TYPICAL_LIBS := $(call kit_libs,TT,L R) $(MACRO_LIBS)
+SLVT_SLOW_LIBS := $(call kit_libs,SS,SL)
+SLVT_FAST_LIBS := $(call kit_libs,FF,SL)
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
+SLVT_LEF := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+
+# The platform's list without the scan flops and clock gates, which the test logic needs.
+# The Q-output flops are barred too, because they have no scan twin.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
+# Synthesis leaves the scan flops to the flow's swap, so that no scan enable ever carries function.
+SYNTH_DONT_USE_CELLS := $(DONT_USE_CELLS) SDF*_ASAP7*
+
+SDC_FILES := constraints/func.sdc constraints/shift.sdc constraints/capture.sdc constraints/mbist.sdc
+CONSTRAINT_FILES := $(SDC_FILES) $(wildcard constraints/*.tcl)
+
+SYNTH_DIR := $(BUILD)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+
+include tools/tools.mk
+-include flow/flow.mk
+
+# a stage that the flow does not define yet fails when it is asked for
+flow_defines = $(if $($(1)),,$(error flow/flow.mk defines no $(1)))
+
+# checks
+lint: design-files $(LINT_STAMP)
+
+design-files:
+	@test "$(sort $(RTL_FILES))" = "$(sort $(wildcard rtl/*.sv))" \
+	    || { echo "design.json lists other files than rtl/*.sv: $(filter-out $(RTL_FILES),$(wildcard rtl/*.sv)) $(filter-out $(wildcard rtl/*.sv),$(RTL_FILES))"; exit 1; }
+
+bench:
+	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) --only lock,design,bench --out $(BUILD)/signoff/bench
+
+function:
+	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) --only lock,design,bench,mutants --out $(BUILD)/signoff/function
+
+# stages
+synth: $(SYNTH_NETLIST)
+
+place: $(PLACED_DEF)
+	$(call flow_defines,PLACED_DEF)
+
+equiv: $(BUILD)/equiv/placed/passed
+
+equiv-synth: $(BUILD)/equiv/synth/passed
+
+early: $(PLACED_DEF)
+	$(call flow_defines,PLACED_DEF)
+	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
+
+floorplan-check: $(PLACED_DEF)
+	$(call flow_defines,FLOORPLAN_CHECK)
+	$(FLOORPLAN_CHECK)
+
+ci:
+	$(MAKE) design-files
+	$(MAKE) function
+	$(MAKE) synth
+	$(MAKE) place
+	$(MAKE) equiv
+	$(MAKE) early
+	$(MAKE) floorplan-check
+
+# hand-off and sign-off, from the routed database
+views: $(VIEWS)
+	$(call flow_defines,VIEWS)
+
+signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
+	$(call flow_defines,FINAL_DEF)
+	$(call flow_defines,FINAL_GDS)
+	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS)
