@@ -90,7 +90,7 @@
     int serial;
     int beats;
     int ahead;
-    logic [63:0] shape;
+    logic [127:0] shape;
   endclass
 
   // model state
@@ -249,7 +249,7 @@
     e.serial = r.serial;
     e.beats = r.data.size();
     e.ahead = r.ahead;
-    e.shape = {head[63:48], head[47:16], head[15:0]};
+    e.shape = head[127:0];
     expected.push_back(e);
     count_records++;
     count_messages++;
@@ -281,11 +281,17 @@
     return text;
   endfunction
 
+  string history[$];
+
   function automatic void start_message(input longint at_edge, input int position);
     int latency;
     bit subject;
     if (expected.size() == 0) fail("a message starts on the egress while none is expected");
     current = expected.pop_front();
+    history.push_back($sformatf("record %0d: %0d beats, template %0d, bitmap %08x, mask %x, strings %016x, %0d bytes, header at edge %0d, first byte at edge %0d in lane %0d",
+                                current.serial, current.beats, current.shape[15:8], current.shape[47:16], current.shape[51:48],
+                                current.shape[127:64], current.first.size(), current.header_edge, at_edge, position));
+    if (history.size() > 4) void'(history.pop_front());
     match_first = 1'b1;
     match_second = current.alternative;
     received.delete();
@@ -295,9 +301,8 @@
       latency_checked++;
       if (latency > latency_max) latency_max = latency;
       if (latency > LATENCY_LIMIT) begin
-        $display("record %0d: %0d beats, template %0d, bitmap %08x, string mask %x, %0d message bytes starting in lane %0d, %0d messages ahead at its header",
-                 current.serial, current.beats, current.shape[15:8], current.shape[47:16], current.shape[51:48],
-                 current.first.size(), position, current.ahead);
+        foreach (history[i]) $display("  %s", history[i]);
+        $display("record %0d had %0d messages ahead at its header", current.serial, current.ahead);
         fail($sformatf("record %0d: first byte sampled %0d edges after its header (limit %0d), header at edge %0d, m_axis_tready last low at edge %0d",
                        current.serial, latency, LATENCY_LIMIT, current.header_edge, last_ready_low_edge));
       end

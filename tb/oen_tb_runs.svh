@@ -324,7 +324,23 @@
       send(order_record(2, '0, 4'hF, references));
     end
     drain();
-    require(latency_checked == 360, "not every one-beat record was under the latency limit");
+
+    // pairs of one-beat records after an idle pipeline
+    for (int n = 0; n < 120; n++) begin
+      for (int pair = 0; pair < 2; pair++) begin
+        logic [63:0] references = '0;
+        Record r;
+        for (int k = 0; k < 4; k++) begin
+          references[16 * k +: 8] = 8'(random_below(32));
+          references[16 * k + 8 +: 8] = 8'(pair == 0 ? 8 + random_below(25) : random_below(33));
+        end
+        r = order_record(2, '0, 4'hF, references);
+        if (pair == 0) r.gap[0] = 24;
+        send(r);
+      end
+    end
+    drain();
+    require(latency_checked == 600, "not every one-beat record was under the latency limit");
   endtask
 
   // MAC pauses
@@ -673,6 +689,22 @@
       drain();
     end
     offer_after_reset = 1'b0;
+
+    // strings written before a core reset survive it
+    begin
+      logic [255:0] saved_pool [4];
+      load_strings(50, 4);
+      drain();
+      for (int i = 0; i < 4; i++) saved_pool[i] = pool_data[50 + i];
+      core_reset(6);
+      for (int i = 0; i < 4; i++) begin
+        pool_data[50 + i] = saved_pool[i];
+        pool_known[50 + i] = 1'b1;
+      end
+      wait_ingress_ready();
+      for (int n = 0; n < 8; n++) send(order_record(4, 32'hF, 4'hF, strings4(50, 32, 51, 32, 52, 32, 53, 32 - n)));
+      drain();
+    end
     check_counters();
   endtask
 
