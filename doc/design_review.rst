@@ -6,11 +6,13 @@ The architecture of the block was reviewed twice before design work, each time
 from the requirements and the plan alone. Each finding below is a fault shown
 on a concrete case, worked by hand and, where figures were needed, from the
 Liberty and LEF files of the kit. No flow was run for either round. Findings
-R1 to R11 come from the first round and R12 to R17 from the second. R18 was
-found while the RTL was written, against the latency budget of the plan. Each
-fault is fixed in ``doc/plan.rst`` or ``doc/interface.rst`` except the part of
-R18 marked open, and no target was eased. The covering runs are those of the
-testbench, named as in ``doc/verification.rst``, or runs of the flow.
+R1 to R11 come from the first round and R12 to R17 from the second. R18 and R19
+were found in simulation while the RTL was written, against the latency limit.
+Each fault is fixed in ``doc/plan.rst`` or ``doc/interface.rst``, and no target
+was eased. The covering runs are those of the testbench, named as in
+``doc/verification.rst``, or runs of the flow. On the RTL as built, the
+``strings`` and ``pause`` runs fail, so the fixes of R5 and R12 are not yet met
+by the design. Their rows give the failing record.
 
 .. list-table::
    :header-rows: 1
@@ -28,9 +30,9 @@ testbench, named as in ``doc/verification.rst``, or runs of the flow.
        throughput workload also fed the window faster than the egress drains
        it, with no hold.
      - high
-     - A window of three beats with a beat select in each lane, and a hold on
-       the packer input whenever the bytes of a cycle would not fit, reaching
-       the ingress.
+     - A window of three beats, into which the aligner writes each slot across
+       two beats, and a hold on the aligner whenever the bytes of a step would
+       not fit, reaching the ingress.
      - latency, workload
    * - R2
      - P was kept after a flush. A lone 47-byte message flushes 15 bytes, and
@@ -46,9 +48,9 @@ testbench, named as in ``doc/verification.rst``, or runs of the flow.
        bytes, only field 31 present and four short strings, the first byte was
        sampled at edge 15.
      - high
-     - Strings are read in the four edges after the header into string
-       registers, and placed through the lanes with the last body beat while
-       the window has room.
+     - Strings are read from edge 3 into one of two string sets, and the
+       aligner places them in the step of the last slot while the window has
+       room. That record is now sampled at edge 12.
      - latency
    * - R4
      - Malformed records were found after cut-through. A nine-beat record
@@ -56,8 +58,8 @@ testbench, named as in ``doc/verification.rst``, or runs of the flow.
        the MAC has sampled its first beat at edge 8.
      - high
      - A record is released only after its last beat has passed all checks,
-       and the body buffer holds a whole body and the beats that arrive
-       meanwhile. The worst latency becomes 11 edges.
+       and the body buffer holds a whole body. The fields are compacted while
+       the checks run (R19), and the worst latency is 13 edges.
      - malformed
    * - R5
      - Queued work had no bound. One-beat records with four strings arrive
@@ -66,9 +68,12 @@ testbench, named as in ``doc/verification.rst``, or runs of the flow.
        passed the limit by the third record.
      - high
      - A header is accepted only when the work committed ahead lets the record
-       meet the latency limit, at no cost in throughput, and the specification
-       states the rate bound.
-     - workload, strings, pause
+       meet the latency limit, at no cost in throughput on the throughput
+       workload, and the specification states the rate bounds.
+     - workload, strings, pause. The ``strings`` run fails on the RTL as
+       built. Of two one-beat records with four strings sent back to back
+       after an idle gap, the second (45 bytes, one message ahead) is sampled
+       at edge 14.
    * - R6
      - ``m_axis_tready`` was captured in a flop. When the MAC lowers ready
        while beat k is shown, the output register has already loaded beat
@@ -136,7 +141,9 @@ testbench, named as in ``doc/verification.rst``, or runs of the flow.
      - The rule is suspended only while the registered ready is low. Once it is
        high, no header is accepted until the backlog lets a new record meet the
        limit, and only records accepted during the pause are exempt.
-     - pause
+     - pause. It fails on the RTL as built. A nine-beat record accepted
+       eight edges after a pause, with 15 messages ahead, is sampled at edge
+       65.
    * - R13
      - A string load could overtake the pool reads of an earlier order, or a
        later order could read the text from before the load, depending on
@@ -183,24 +190,38 @@ testbench, named as in ``doc/verification.rst``, or runs of the flow.
        request once.
      - reset_core, reset_cfg, registers
    * - R18
-     - Records with sparse fields were outside the latency budget. The first
-       output beat leaves only when full, so it waits for the passes that bring
-       its field bytes. With the packer starting on the body at the release, a
-       nine-beat record with one 8-byte field in each body beat had its first
-       byte sampled at edge 14 at P = 0.
+     - Records with one present byte in each body beat were outside the
+       latency limit. With one compactor pass for each body beat from edge 7,
+       the first output beat waited for every pass, and such a record with
+       nothing ahead was sampled at edge 16.
      - high
-     - The fields are compacted while the body arrives and aligned by P after
-       the release, which brings that record to edge 13. A record whose body
-       beats hold one or two present bytes each still takes one pass a beat
-       and misses the limit. That part is open.
-     - latency (these records at P = 0 are not yet among its cases)
+     - The compactor takes two body beats a pass through a two-beat byte
+       crossbar, so that the passes at edges 7 to 10 bring in the first 25
+       field bytes and the first byte is sampled by edge 13. That four passes
+       suffice is shown by argument and by a random search of 3.4 million
+       layouts, not by a proof.
+     - latency (random templates with sparse fields over several body beats)
+   * - R19
+     - The plan placed the fields through lanes after the release, with P in
+       each lane, so the passes over the body could start only at the
+       release. A nine-beat record with one 8-byte field in each body beat is
+       released at edge 9, and the plan sampled its first byte at edge 14 at
+       P = 0.
+     - high
+     - The fields are compacted into a ring of 32-byte slots while the body
+       arrives, before the release, and an aligner applies P to the slots
+       after it. The field lanes and their parameter are gone, and all 32
+       fields are resolved in each pass. That record is now sampled at edge
+       12.
+     - latency (nine-beat records with at most one field in each body beat)
 
 The reviews also checked the following and found them sound: the memory
-organizations, the lane rotation (field 31 at P = 0, narrow records at P = 15),
-the pin counts against the edges, the packer lane path at SS with derates and
-uncertainty, the port budgets and the scaled form of the IR limit.
+organizations, the rotation of each field to its message byte (field 31 at
+P = 0, narrow records at P = 15), the pin counts against the edges, a cycle of
+the plan's packer path at SS with derates and uncertainty, the port budgets and
+the scaled form of the IR limit.
 
-At 32 lanes the lanes alone come to about 41,000 two-input multiplexer
-equivalents and the block to about 76,000 cells, against an estimate of 50,000
-that about 16 lanes come nearest. This is a matter of size, not a fault, and the
-first synthesis decides the lane count.
+The reviews put the plan at about 76,000 cells with 32 lanes, against an
+estimate of 50,000. This is a matter of size, not a fault. The design as built
+resolves 32 fields a cycle in about 100,000 cells, which the specification's
+limits allow, and ``doc/plan.rst`` (Field rate, Size) gives the figures.

@@ -16,9 +16,8 @@ Ports
 
 The budget of a port is the delay outside the block, counted from the mean
 clock arrival at the port registers, with a minimum of zero. In scan shift
-all ports have a 5 ns budget on the 10 ns shift clock. The top has one
-parameter, ``FIELDS_PER_CYCLE``, which sets the number of field lanes. The
-rules of this document hold at each value that it takes.
+all ports have a 5 ns budget on the 10 ns shift clock. The top has no
+parameters.
 
 .. list-table::
    :header-rows: 1
@@ -452,7 +451,7 @@ and whose beats the host presents back to back, when ``m_axis_tready`` was high
 in the cycle before the header was accepted and has stayed high at every edge
 since. A record accepted while ``m_axis_tready`` was low in the cycle before
 its header is exempt. After a MAC pause the ingress accepts no header until the
-backlog lets a new record meet the limit, so all records accepted after the
+backlog lets a new record meet the limit, so every record accepted after the
 pause is held to it.
 
 The throughput workload is a stream of nine-beat records with all 32 fields

@@ -173,7 +173,7 @@ at 5.0 ns and ``tck`` at 20 ns, offset so that no two clock edges meet.
        cycles, so that releases meet flush decisions in every cycle. Then
        nine-beat records with at most one field in each body beat, and 600
        records on six random templates with sparse fields.
-     - R1, R2, R3
+     - R1, R2, R3, R18, R19
    * - power
      - 600 back-to-back two-beat records with 32 fields of one byte and four
        strings of length 0 (43-byte messages), byte-exact.
@@ -187,8 +187,9 @@ at 5.0 ns and ``tck`` at 20 ns, offset so that no two clock edges meet.
      - R6
    * - strings
      - 360 one-beat records with four strings at full input rate, with random
-       lengths, lengths of 32 and lengths of 6. Every record is held to the
-       latency limit.
+       lengths, lengths of 32 and lengths of 6. Then 120 pairs of such records,
+       each pair back to back after 24 idle cycles. Every record is held to
+       the latency limit.
      - R5, R9
    * - pause
      - Mixed traffic with MAC pauses of 1 to 150 cycles. The ingress must take
@@ -223,7 +224,8 @@ at 5.0 ns and ``tck`` at 20 ns, offset so that no two clock edges meet.
        after each. Then a core reset of four cycles at every ``clk`` cycle
        from 4 before to 36 after the request of a template commit. The
        template read back must be the old one after ``cfg_err`` and the new
-       one otherwise.
+       one otherwise. Last, strings loaded before a core reset must be read
+       unchanged after it.
      - R7, R15, R17
    * - reset_cfg
      - Register-port resets of 20 to 50 ns in mid-traffic with accesses open,
