@@ -23,6 +23,8 @@ module oen_sram_2p_128x64 (
   logic [63:0] macro_rdata;
   logic [15:0] port_control;
   logic        observe_clk;
+  logic [63:0] observe_data;
+  logic [15:0] observe_control;
   logic [63:0] observe;
 
   // port select
@@ -55,9 +57,17 @@ module oen_sram_2p_128x64 (
     .gclk    (observe_clk)
   );
 
+  // the inputs are captured as they are and folded behind the flops, because
+  // the address and enable paths arrive late and an XOR ahead of the flops
+  // would lengthen them in capture
   always_ff @(posedge observe_clk) begin
+    observe_data <= port_wdata;
+    observe_control <= port_control;
+  end
+
+  always_comb begin
     for (int i = 0; i < 64; i++) begin
-      observe[i] <= port_wdata[i] ^ port_control[i % 16];
+      observe[i] = observe_data[i] ^ observe_control[i % 16];
     end
   end
 
