@@ -29,13 +29,13 @@ $(LINT_STAMP): $(BUILD)/lint/inputs.stamp
 
 # synthesis
 $(SYNTH_DIR)/inputs.stamp: FORCE
-	@$(PYTHON) scripts/stamp.py $@ --text "top $(TOP)" --text "FIELDS_PER_CYCLE=$(FIELDS_PER_CYCLE)" \
+	@$(PYTHON) scripts/stamp.py $@ --text "top $(TOP)" \
 	    --text "dont_use $(SYNTH_DONT_USE_CELLS)" $(RTL_FILES) $(CONSTRAINT_FILES) tools/synth.tcl $(SLOW_LIBS) $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.stamp
 	@test -f "$(SDC_HELPER)" || { echo "the sign-off installation has no sdc.tcl (SDC_HELPER=$(SDC_HELPER))"; exit 1; }
 	rm -rf $(SYNTH_DIR)/stages
-	SYNTH_OUT=$(SYNTH_DIR) SYNTH_TOP=$(TOP) SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_PARAMETERS="FIELDS_PER_CYCLE=$(FIELDS_PER_CYCLE)" \
+	SYNTH_OUT=$(SYNTH_DIR) SYNTH_TOP=$(TOP) SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_PARAMETERS="" \
 	SYNTH_SOURCES="$(RTL_FILES)" SYNTH_SDC=constraints/func.sdc SYNTH_LIBS="$(SLOW_LIBS)" \
 	SYNTH_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" DONT_USE_CELLS="$(SYNTH_DONT_USE_CELLS)" \
 	    $(SYNTH) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
@@ -45,10 +45,10 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.stamp
 # Scan is held off and the scan outputs are left out of both sides. The checker refuses links and
 # inputs in its own folder, so it runs in the real folder with its inputs one folder below.
 $(BUILD)/equiv/reference/inputs.stamp: FORCE
-	@$(PYTHON) scripts/stamp.py $@ --text "FIELDS_PER_CYCLE=$(FIELDS_PER_CYCLE)" $(RTL_FILES) $(SLOW_LIBS)
+	@$(PYTHON) scripts/stamp.py $@ $(RTL_FILES) $(SLOW_LIBS)
 
 $(BUILD)/equiv/reference/ref.v: $(BUILD)/equiv/reference/inputs.stamp
-	$(SYNTH) ref --top $(TOP) -G FIELDS_PER_CYCLE=$(FIELDS_PER_CYCLE) $(SLOW_LIBS:%=--lib %) --remove-port scan_out \
+	$(SYNTH) ref --top $(TOP) $(SLOW_LIBS:%=--lib %) --remove-port scan_out \
 	    --findings $(BUILD)/equiv/reference/findings.txt -o $@ $(RTL_FILES) > $(BUILD)/equiv/reference/ref.log 2>&1 \
 	    || { cat $(BUILD)/equiv/reference/ref.log; exit 1; }
 
