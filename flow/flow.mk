@@ -21,7 +21,7 @@ flow_run = @echo "flow: $(2)"; $(flow_env) FLOW_SDC=$(firstword $(SDC_FILES)) \
     $(PNR) flow/$(1).tcl > $(FLOW_DIR)/$(2).log 2>&1 || { tail -30 $(FLOW_DIR)/$(2).log; exit 1; }
 flow_stamp = @$(PYTHON) scripts/stamp.py $@ flow/settings.tcl flow/libraries.tcl flow/load.tcl $(1) --text "threads $(FLOW_THREADS)"
 
-.PHONY: floorplan pdn place-global scan-stitch place-report image
+.PHONY: floorplan pdn place-global scan-stitch place-report place-check-test image
 
 floorplan: $(FLOW_DIR)/1_floorplan.odb
 pdn: $(FLOW_DIR)/2_pdn.odb
@@ -65,15 +65,30 @@ $(FLOW_DIR)/5_place.stamp: FORCE
 $(FLOW_DIR)/5_place.odb $(PLACED_DEF) $(PLACED_NETLIST) &: $(FLOW_DIR)/5_place.stamp $(FLOW_DIR)/4_scan_stitch.odb
 	$(call flow_run,detail_place,5_place)
 
-# utilization, routing overflow and slack of every mode at placement
+# utilization, routing overflow, slack and the checks of every mode at placement; a fault fails its mode
 place-report: $(FLOW_MODES:%=$(FLOW_DIR)/reports/%.txt)
 	@cat $^
 
-$(FLOW_DIR)/reports/%.txt: $(FLOW_DIR)/5_place.odb constraints/%.sdc flow/report_place.tcl flow/load.tcl
+$(FLOW_DIR)/reports/%.txt: $(FLOW_DIR)/5_place.odb constraints/%.sdc $(wildcard constraints/*.tcl) flow/report_place.tcl \
+    flow/check_place.tcl flow/load.tcl flow/settings.tcl flow/libraries.tcl
 	@mkdir -p $(dir $@)
 	@echo "flow: report of mode $*"; $(flow_env) FLOW_SDC=constraints/$*.sdc FLOW_MODE=$* \
 	    $(PNR) flow/report_place.tcl > $(FLOW_DIR)/reports/$*.log 2>&1 || { tail -30 $(FLOW_DIR)/reports/$*.log; exit 1; }
 	@grep "^place:" $(FLOW_DIR)/reports/$*.log > $@
+
+# each check of the report seen to fail on a damaged copy of the constraints or of the placed design
+PLACE_CHECK_CASES := constraints macros supplies clock
+place-check-test: $(PLACE_CHECK_CASES:%=$(FLOW_DIR)/check_test/%.passed)
+
+$(FLOW_DIR)/check_test/%.passed: $(FLOW_DIR)/5_place.odb $(SDC_FILES) $(wildcard constraints/*.tcl) flow/check_place.tcl \
+    flow/check_place_test.tcl flow/load.tcl flow/settings.tcl flow/libraries.tcl
+	@mkdir -p $(dir $@)
+	@echo "flow: check test $*"; $(flow_env) FLOW_SDC=$(firstword $(SDC_FILES)) FLOW_CHECK_CASE=$* \
+	    $(PNR) flow/check_place_test.tcl > $(FLOW_DIR)/check_test/$*.log 2>&1 || { tail -30 $(FLOW_DIR)/check_test/$*.log; exit 1; }
+	@grep "^check test:" $(FLOW_DIR)/check_test/$*.log > $@ && cat $@
+
+# the place stage stands only with every mode's checks passed and each check seen to fail
+place: place-report place-check-test
 
 # picture of the placed block for the documents, drawn with the layout viewer's Python
 image: doc/$(TOP)_placed.png

@@ -1,6 +1,7 @@
 set flow [file dirname [info script]]
 set input 5_place
 source $flow/load.tcl
+source $flow/check_place.tcl
 set mode $::env(FLOW_MODE)
 
 proc figure {name value} {
@@ -27,15 +28,19 @@ figure instances [llength [$block getInsts]]
 # ideal clocks, placement wires
 estimate_parasitics -placement
 slacks placed
-sta::redirect_string_begin
-check_setup -verbose -unconstrained_endpoints -no_clock
-set gaps [sta::redirect_string_end]
-puts $gaps
-foreach {name pattern} {unconstrained_endpoints {There are (\d+) unconstrained endpoints} unclocked_pins {There are (\d+) unclocked}} {
-    set count 0
-    regexp $pattern $gaps -> count
-    figure $name $count
+
+# checks that fail the stage
+set faults [check_constraints $sdc_messages]
+figure sdc_warnings [llength $faults]
+lassign [check_timing_coverage] timing_faults timing_figures
+dict for {name value} $timing_figures {
+    figure $name $value
 }
+set macro_faults [check_macros]
+figure macro_faults [llength $macro_faults]
+set supply_faults [check_supplies]
+figure supply_faults [llength $supply_faults]
+lappend faults {*}$timing_faults {*}$macro_faults {*}$supply_faults
 
 # a trial global route, kept out of the database, for overflow and wire-based slack
 set congestion $::env(FLOW_DIR)/reports/$mode.congestion.rpt
@@ -51,3 +56,13 @@ figure overflow_gcells $markers
 estimate_parasitics -global_routing
 slacks routed
 report_checks -path_delay max -group_path_count 3 -format end
+
+foreach fault [lrange $faults 0 39] {
+    puts "check: $mode $fault"
+}
+if {[llength $faults] > 40} {
+    puts "check: $mode and [expr {[llength $faults] - 40}] more"
+}
+if {[llength $faults] > 0} {
+    error "place: mode $mode fails [llength $faults] checks"
+}
