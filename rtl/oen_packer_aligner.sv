@@ -111,6 +111,8 @@ module oen_packer_aligner
   logic [2:0][31:0][7:0]       window;
   logic [6:0]                  fill;
   logic [1:0]                  out_beat;
+  logic                        out_last;
+  logic [5:0]                  out_count;
   logic [2:0]                  beat_last;
   logic [2:0][5:0]             beat_count;
   logic                        set_turn;
@@ -159,12 +161,32 @@ module oen_packer_aligner
   // sending the oldest window beat
   assign send = pk_valid & pk_ready;
   assign pk_valid = fill >= 7'd32;
-  assign pk_data = window[out_beat];
-  assign pk_last = beat_last[out_beat];
+  // out_beat counts modulo 3, so its fourth code selects beat 0
+  always_comb begin
+    case (out_beat)
+      2'd1: begin
+        pk_data = window[1];
+        out_last = beat_last[1];
+        out_count = beat_count[1];
+      end
+      2'd2: begin
+        pk_data = window[2];
+        out_last = beat_last[2];
+        out_count = beat_count[2];
+      end
+      default: begin
+        pk_data = window[0];
+        out_last = beat_last[0];
+        out_count = beat_count[0];
+      end
+    endcase
+  end
+
+  assign pk_last = out_last;
 
   always_comb begin
     for (int q = 0; q < 32; q++) begin
-      pk_keep[q] = ~beat_last[out_beat] | (6'(q) < beat_count[out_beat]);
+      pk_keep[q] = ~out_last | (6'(q) < out_count);
     end
   end
 
