@@ -88,3 +88,15 @@ tools-check:
 	@$(firstword $(PNR)) --version | head -1
 	@$(SIM) --version | head -1
 	@$(EQUIV) --version | head -1
+
+# cell counts by unit, from a synthesis that keeps each unit as a module
+SYNTH_UNITS := oen_ingress oen_template_store oen_offset_engine oen_string_pool oen_packer_compactor \
+    oen_packer_aligner oen_egress oen_regs oen_mbist oen_tap
+.PHONY: synth-units
+synth-units:
+	mkdir -p $(BUILD)/synth_units
+	SYNTH_OUT=$(BUILD)/synth_units SYNTH_TOP=$(TOP) SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_UNITS="$(SYNTH_UNITS)" \
+	SYNTH_SOURCES="$(RTL_FILES)" SYNTH_SDC=constraints/func.sdc SYNTH_LIBS="$(SLOW_LIBS)" \
+	SYNTH_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" DONT_USE_CELLS="$(SYNTH_DONT_USE_CELLS)" \
+	    $(SYNTH) tools/synth_units.tcl > $(BUILD)/synth_units/synth.log 2>&1 || { tail -30 $(BUILD)/synth_units/synth.log; exit 1; }
+	@grep -h "FLOW-040" $(BUILD)/synth_units/synth.log
