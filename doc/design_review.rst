@@ -10,9 +10,7 @@ R1 to R11 come from the first round and R12 to R17 from the second. R18 and R19
 were found in simulation while the RTL was written, against the latency limit.
 Each fault is fixed in ``doc/plan.rst`` or ``doc/interface.rst``, and no target
 was eased. The covering runs are those of the testbench, named as in
-``doc/verification.rst``, or runs of the flow. On the RTL as built, the
-``strings`` and ``pause`` runs fail, so the fixes of R5 and R12 are not yet met
-by the design. Their rows give the failing record.
+``doc/verification.rst``, or runs of the flow.
 
 .. list-table::
    :header-rows: 1
@@ -70,10 +68,12 @@ by the design. Their rows give the failing record.
      - A header is accepted only when the work committed ahead lets the record
        meet the latency limit, at no cost in throughput on the throughput
        workload, and the specification states the rate bounds.
-     - workload, strings, pause. The ``strings`` run fails on the RTL as
-       built. Of two one-beat records with four strings sent back to back
-       after an idle gap, the second (45 bytes, one message ahead) is sampled
-       at edge 14.
+     - workload, strings, pause. The ``strings`` run first failed here. Of two
+       one-beat records with four strings sent back to back after an idle
+       gap, the second (45 bytes, one message ahead) was sampled at edge 14,
+       because the rule took the first message's beats as already leaving.
+       The rule now tracks the edge at which the MAC samples the beat that
+       holds the next message byte.
    * - R6
      - ``m_axis_tready`` was captured in a flop. When the MAC lowers ready
        while beat k is shown, the output register has already loaded beat
@@ -141,9 +141,10 @@ by the design. Their rows give the failing record.
      - The rule is suspended only while the registered ready is low. Once it is
        high, no header is accepted until the backlog lets a new record meet the
        limit, and only records accepted during the pause are exempt.
-     - pause. It fails on the RTL as built. A nine-beat record accepted
-       eight edges after a pause, with 15 messages ahead, is sampled at edge
-       65.
+     - pause. It first failed here. A nine-beat record accepted eight edges
+       after a pause, with 15 messages ahead, was sampled at edge 65, because
+       the sum of the beats ahead wrapped in a 6-bit register. The sum is now
+       7 bits wide.
    * - R13
      - A string load could overtake the pool reads of an earlier order, or a
        later order could read the text from before the load, depending on
@@ -160,9 +161,10 @@ by the design. Their rows give the failing record.
        is deselected in BIST, and the part reads the wrong string. The macro
        outputs were also unknown in capture.
      - medium
-     - In ``test_mode`` each wrapper captures the XOR fold of its multiplexed
-       macro inputs in an observation register in the chains and drives its
-       read data from it.
+     - In ``test_mode`` each wrapper captures every multiplexed macro input
+       in an observation flop in the chains and drives its read data from the
+       XOR fold of those flops. The fold stands behind the flops so that it
+       does not lengthen the late address and enable paths in capture.
      - scan shift simulation through every chain (no fault simulation is run,
        so the coverage of these paths is not measured)
    * - R15

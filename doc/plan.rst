@@ -591,12 +591,14 @@ Each organization fills its macros with no spare bits:
 Each macro sits behind a wrapper (``oen_sram_sp_256x64``,
 ``oen_sram_2p_128x64``) that holds the BIST multiplexers and forces the chip,
 read and write enables low while ``test_mode`` is high, to keep scan from
-writing or reading a macro. In ``test_mode`` the wrapper also loads a 64-bit
-observation register, clocked through an ``oen_clock_gate`` enabled by
-``test_mode``, with the XOR fold of all multiplexed macro inputs (data,
-address and enables), and drives its read data from that register. Scan capture
-thus observes the functional and BIST paths up to the macro pins and controls
-the logic behind the read data. Outside ``test_mode`` the read data is that of
+writing or reading a macro. In ``test_mode`` the wrapper also loads every
+multiplexed macro input (data, address and enables) into observation flops,
+clocked through an ``oen_clock_gate`` enabled by ``test_mode``, and drives its
+read data from the XOR fold of those flops (74 flops for a single-port macro,
+80 for a two-port one). Scan capture thus observes the functional and BIST
+paths up to the macro pins and controls the logic behind the read data. The
+fold stands behind the flops, because an XOR ahead of them lengthened the late
+address paths by 100 ps in capture. Outside ``test_mode`` the read data is that of
 the macro, valid in the cycle after the read edge.
 
 Clock gates (``oen_clock_gate``, on ``ICGx1_ASAP7_75t_R`` with its test enable
