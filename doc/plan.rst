@@ -617,12 +617,13 @@ Size
 ====
 
 The requirements estimate the block at about 50,000 cells. A synthesis of the
-final RTL (``runs/006-final-rtl.rst``) gives 100,061 cells, twice that. The
-specification's limits give 100,000 cells, and the size check at sign-off
-allows a synthesized count of up to 1.5 times that figure. The design lies
-just above the figure and well inside the check, with no cut in function. The
-table counts the cells of each unit in a synthesis of the same RTL that keeps
-the unit boundaries, which gives 101,847 cells in all.
+final RTL (``runs/006-final-rtl.rst``) gives 102,894 cells, 17,001 of them
+registers, about twice the estimate. The specification's limits give 100,000
+cells as the planned size, and the size check at sign-off allows a synthesized
+count of up to 1.5 times that figure. The design lies just above the planned
+size and well inside the check, with no cut in function. The table counts the
+cells of each unit in a synthesis of the same RTL that keeps the unit
+boundaries, which gives 105,764 cells in all.
 
 .. list-table::
    :header-rows: 1
@@ -632,35 +633,35 @@ the unit boundaries, which gives 101,847 cells in all.
      - Cells (thousands)
      - Main contents
    * - compactor
-     - 45.2
+     - 46.5
      - two-beat byte crossbar, field masks for both beats, body buffer, ring
    * - aligner
-     - 23.5
+     - 25.0
      - slot and string rotations, window, string sets
    * - ingress
-     - 11.4
+     - 12.0
      - checks, record queue, admission
    * - offset engine
-     - 6.4
+     - 7.0
      - three stages and the layout register
    * - egress
-     - 5.9
+     - 6.2
      - output register, skid, buffer control, macro wrappers
    * - register port
      - 3.0
      -
    * - template store
-     - 2.5
+     - 2.4
      - width slots, macro wrappers
    * - memory BIST
      - 1.9
      -
    * - string pool
-     - 1.6
+     - 1.4
      - macro wrappers
-   * - TAP
-     - 0.2
-     -
+   * - top and TAP
+     - 0.4
+     - reset synchronizers, scan outputs, TAP controller
 
 The packer holds two thirds of the cells. The compactor that takes two body
 beats a pass, which the latency limit required (``doc/design_review.rst``,

@@ -1,0 +1,18 @@
+run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
+001-lanes-16,2026-12-20,716180c+,synthesis,-0.391,-357.6,,,,19122,103582,FIELDS_PER_CYCLE=16; ideal clocks before repair; area includes the ten macros
+001-lanes-24,2026-12-20,716180c+,synthesis,-0.468,-719.3,,,,20850,118926,FIELDS_PER_CYCLE=24
+001-lanes-32,2026-12-20,716180c+,synthesis,-0.697,-1107.0,,,,22733,135906,FIELDS_PER_CYCLE=32
+001-lanes-16-reworked,2026-12-20,716180c+,synthesis,-0.121,-19.0,,,,16948,83661,reworked packer; FIELDS_PER_CYCLE=16
+001-lanes-24-reworked,2026-12-20,716180c+,synthesis,-0.166,-95.5,,,,17080,84269,reworked packer; FIELDS_PER_CYCLE=24
+001-lanes-32-reworked,2026-12-20,716180c+,synthesis,-0.092,-13.4,,,,17157,84693,reworked packer; FIELDS_PER_CYCLE=32
+002-equivalence,2026-12-20,716180c+,synthesis,-0.442,-478.8,,,,19147,103702,synthesized and placed netlists proved equal to the RTL; one changed gate refused
+003-first-placement,2026-12-20,716180c+,placement,-0.055,-0.556,0.026,0,,,120330,func mode at placement; early sign-off of all four modes passes
+004-crossings,2026-12-20,716180c+,placement,,,,,,,120330,crossings 13 of 14 (lockup after a reset synchronizer's first stage); structure 5 of 6 (lockups then unlisted)
+005-ci,2026-12-20,716180c+,placement,,,,,,17078,84150,make ci from a fresh copy passes in 23.5 min; early sign-off PARTIAL with all its checks passing
+004-crossings-reworked,2026-12-20,716180c+,placement,,,,,,,,crossings 14 of 14 and structure 7 of 7 on the reworked RTL's placement
+006-final-rtl,2026-12-20,c1e14d3,synthesis,-0.039,,,,,19461,102894,two-beat compactor; flat synthesis; 105764 cells with units kept
+007-placement-func,2026-12-20,c1e14d3,placement,-0.0063,-0.0063,0.0266,0,,,111959,func at placement; trial global route -0.013 WNS; die 154.44 x 308.88 um; utilization 47.3%
+007-placement-capture,2026-12-20,c1e14d3,placement,-0.0063,-0.0063,0.0266,0,,,111959,capture at placement; trial global route -0.0109 WNS
+007-placement-mbist,2026-12-20,c1e14d3,placement,-0.0063,-0.0063,0.0266,0,,,111959,mbist at placement; trial global route -0.013 WNS
+007-placement-shift,2026-12-20,c1e14d3,placement,0.7581,0,-0.0074,0,,,111959,shift at placement; hold before clock tree and repair
+008-bench-mutants,2026-12-20,fdc160f,rtl,,,,,,,,all twelve bench runs pass; mutants pass with three survivors
