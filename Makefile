@@ -1,5 +1,4 @@
 TOP := oen
-FIELDS_PER_CYCLE ?= 16
 BUILD := build
 PYTHON ?= python3
 SIGNOFF ?= signoff
