@@ -5,7 +5,7 @@ SIGNOFF ?= signoff
 SIGNOFF_FLAGS ?=
 CONFIG := signoff/$(TOP).toml
 
-.PHONY: all lint design-files bench function synth place equiv equiv-synth early floorplan-check ci views signoff sim FORCE
+.PHONY: all lint design-files bench function synth place equiv equiv-synth early floorplan-check vt-share ci views signoff sim FORCE
 .DELETE_ON_ERROR:
 
 all: synth
@@ -85,6 +85,10 @@ early: $(PLACED_DEF)
 floorplan-check: $(PLACED_DEF)
 	$(call flow_defines,FLOORPLAN_CHECK)
 	$(FLOORPLAN_CHECK)
+
+# SLVT share of the placed cells, against the specification's 28%
+vt-share: $(PLACED_DEF)
+	$(PYTHON) scripts/vt_share.py --self-test --def $(PLACED_DEF)
 
 ci:
 	$(MAKE) design-files
