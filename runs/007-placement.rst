@@ -35,4 +35,15 @@ the data bits stood ahead of the flops. The fold was moved behind the flops (com
 capture now equals func.
 
 The placed netlist was proved equal to the RTL with ``scan_en`` held at 0 (``make equiv``, exit 0).
-EARLY
+
+The early sign-off on the placed DEF (``make early``) gave SIGNOFF PARTIAL with every check it runs
+passing, in all four modes and at every corner::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  placement    2 of 2 items passed, 30 s
+    PASS  exceptions   3 of 3 items passed, 614 s
+    PASS  constrained  33 of 33 items passed, 617 s
+    PASS  sdc          40 of 40 items passed, 620 s
+    figures: timed_endpoints=1.3699e+05 exceptions=23 excepted_endpoints=1298 max_delays_ns=11
+
+Not run here: the clock tree, routing, extraction and every check of the whole sign-off run.

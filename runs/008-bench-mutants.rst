@@ -6,7 +6,9 @@ with six cores. All twelve bench runs passed (224 s with the build), and the mut
 (697 s): of the mutants drawn, the bench caught enough of the 30 over all modules and of the 20 in
 control logic to meet both bars.
 
-Three mutants survived, and each needs a better test. The reasons below are read from the mutant's
+The same run on the final RTL (commit c1e14d3, inside the continuous integration run of
+``runs/009-ci.rst``) passed the bench in 233 s and the mutants in 547 s, with the same three
+survivors. Three mutants survived, and each needs a better test. The reasons below are read from the mutant's
 place and the runs' stimulus; no trace of the surviving runs was examined.
 
 ========================================== ===================================================

@@ -32,7 +32,7 @@ declared. The figures below come from commit c1e14d3 unless a row says otherwise
 | Latency, header accepted to first byte sampled | 13 cycles | 12 on the throughput workload; every record of every bench run within 13 | bench `workload` and all runs, runs/008 |
 | Egress throughput on the workload | goal 31.5 bytes a cycle | 31.98 | bench `workload` |
 | Static IR drop at 1.25 x the power case | 3% per rail | not measured (no routed design) | |
-| SLVT share | at most 28% of cells | 5.0% at placement (timing repair only) | runs/007 |
+| SLVT share | at most 28% of cells | 5.0% at placement, from timing repair only (`make vt-share`) | runs/007 |
 | Scan | 16 chains within 10 flops, lockups at clock changes | 16 chains of 1,057 to 1,062 flops, 3 lockup latches, synchronizer pairs whole | runs/007 |
 | Outline | tall 2:1 at 46% utilization, fixed at RTL freeze | 154.44 x 308.88 um, 47.3% placed; outline not frozen | runs/007 |
 | Size | about 50,000 cells (estimate; ceiling 100,000 planned, 150,000 allowed at synthesis) | 102,894 cells after synthesis | runs/006 |
@@ -47,7 +47,8 @@ netlist to the RTL, and the early sign-off of the placed design.
 Open: clock tree, routing, fill and GDS; the full sign-off run in every mode
 (timing with extracted parasitics at SS and FF, power, IR, DRC, LVS, gate
 simulation, coverage); the scan shift and BIST simulations of the routed
-netlist and the four-state reset simulation; the SLVT, skew and IR scripts;
+netlist and the four-state reset simulation; the skew and IR scripts and the
+bump feed points in the sign-off configuration;
 RTL freeze and the frozen outline; better tests for the three surviving
 mutants; CI takes about 35 minutes, over the 20-minute aim, mostly in the
 mutants and the early sign-off. The cell count is about twice the plan's
