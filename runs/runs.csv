@@ -16,3 +16,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
 007-placement-mbist,2026-12-20,c1e14d3,placement,-0.0063,-0.0063,0.0266,0,,,111959,mbist at placement; trial global route -0.013 WNS
 007-placement-shift,2026-12-20,c1e14d3,placement,0.7581,0,-0.0074,0,,,111959,shift at placement; hold before clock tree and repair
 008-bench-mutants,2026-12-20,fdc160f,rtl,,,,,,,,all twelve bench runs pass; mutants pass with three survivors
+009-ci,2026-12-20,0883675,placement,,,,0,,,102894,make ci from a fresh clone passes in about 26 min

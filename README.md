@@ -50,8 +50,8 @@ simulation, coverage); the scan shift and BIST simulations of the routed
 netlist and the four-state reset simulation; the skew and IR scripts and the
 bump feed points in the sign-off configuration;
 RTL freeze and the frozen outline; better tests for the three surviving
-mutants; CI takes about 35 minutes, over the 20-minute aim, mostly in the
-mutants and the early sign-off. The cell count is about twice the plan's
+mutants; CI takes about 26 minutes (runs/009), over the 20-minute aim, mostly in
+the mutants and the early sign-off. The cell count is about twice the plan's
 estimate, because the sparse-record latency case needed a two-beat compactor
 (see doc/design_review.rst, R18 and R19).
 
