@@ -51,6 +51,7 @@ SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 
 include tools/tools.mk
 -include flow/flow.mk
+-include flow/ir.mk
 
 # a stage that the flow does not define yet fails when it is asked for
 flow_defines = $(if $($(1)),,$(error flow/flow.mk defines no $(1)))
@@ -87,8 +88,9 @@ floorplan-check: $(PLACED_DEF)
 	$(FLOORPLAN_CHECK)
 
 # SLVT share of the placed cells, against the specification's 28%
-vt-share: $(PLACED_DEF)
-	$(PYTHON) scripts/vt_share.py --self-test --def $(PLACED_DEF)
+VT_DEF ?= $(PLACED_DEF)
+vt-share: $(VT_DEF)
+	$(PYTHON) scripts/vt_share.py --self-test --def $(VT_DEF)
 
 ci:
 	$(MAKE) design-files
@@ -103,7 +105,15 @@ ci:
 views: $(VIEWS)
 	$(call flow_defines,VIEWS)
 
+# The whole sign-off from the sources: the command, then the project's own scripts on the routed design.
+# Every step runs, and the target fails if any of them failed.
+SIGNOFF_JOBS ?= 4
+OWN_CHECKS := scan-sim bist-sim reset-sim ir-bist ir-workload clocks floorplan-check
 signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
 	$(call flow_defines,FINAL_DEF)
 	$(call flow_defines,FINAL_GDS)
-	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS)
+	@status=0; \
+	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/full || status=1; \
+	$(MAKE) vt-share VT_DEF=$(FINAL_DEF) || status=1; \
+	for check in $(OWN_CHECKS); do $(MAKE) $$check NETLIST=$(FINAL_NETLIST) || { echo "own check $$check failed"; status=1; }; done; \
+	exit $$status

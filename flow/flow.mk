@@ -1,6 +1,6 @@
 # physical stages up to a legal placement; each reads the previous stage's database
 FLOW_DIR := $(BUILD)/flow
-FLOW_THREADS := 4
+FLOW_THREADS := 8
 FLOW_LEFS := $(TECH_LEF) $(CELL_LEFS) $(SLVT_LEF) $(MACRO_LEFS)
 FLOW_LIBS := $(SLOW_LIBS) $(SLVT_SLOW_LIBS)
 FLOW_MODES := $(basename $(notdir $(SDC_FILES)))
@@ -10,6 +10,10 @@ PLACED_DEF := $(FLOW_DIR)/$(TOP)_placed.def
 PLACED_NETLIST := $(FLOW_DIR)/$(TOP)_placed.v
 SCAN_CHAINS := $(FLOW_DIR)/scan_chains.json
 POWER_SOURCES := $(FLOW_DIR)/power_sources.toml
+FINAL_DEF := $(FLOW_DIR)/final.def
+FINAL_NETLIST := $(FLOW_DIR)/final.v
+FINAL_SPEF := $(FLOW_DIR)/final.spef
+FINAL_GDS := $(FLOW_DIR)/final.gds
 FLOORPLAN_CHECK = $(PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF) --chains $(SCAN_CHAINS) \
     --settings flow/settings.tcl $(FLOW_LEFS:%=--lef %) && \
     $(PYTHON) scripts/check_floorplan.py --self-test --def $(PLACED_DEF) --chains $(SCAN_CHAINS) \
@@ -65,6 +69,68 @@ $(FLOW_DIR)/5_place.stamp: FORCE
 $(FLOW_DIR)/5_place.odb $(PLACED_DEF) $(PLACED_NETLIST) &: $(FLOW_DIR)/5_place.stamp $(FLOW_DIR)/4_scan_stitch.odb
 	$(call flow_run,detail_place,5_place)
 
+# clock tree, with both corners from here on
+late_env = $(flow_env) FLOW_FAST_LIBS="$(FAST_LIBS) $(SLVT_FAST_LIBS)"
+late_run = @echo "flow: $(2)"; $(late_env) FLOW_SDC=$(or $(3),$(firstword $(SDC_FILES))) \
+    $(PNR) flow/$(1).tcl > $(FLOW_DIR)/$(2).log 2>&1 || { tail -30 $(FLOW_DIR)/$(2).log; exit 1; }
+
+.PHONY: cts
+cts: $(FLOW_DIR)/6_cts.odb
+
+$(FLOW_DIR)/6_cts.stamp: FORCE
+	$(call flow_stamp,flow/cts.tcl flow/clock_nets.tcl flow/supplies.tcl $(SDC_FILES) $(wildcard constraints/*.tcl) $(FAST_LIBS) $(SLVT_FAST_LIBS))
+
+$(FLOW_DIR)/6_cts.odb: $(FLOW_DIR)/6_cts.stamp $(FLOW_DIR)/5_place.odb
+	$(call late_run,cts,6_cts)
+
+# global route with repair on its wires; it stops on overflow
+.PHONY: groute route
+groute: $(FLOW_DIR)/7_groute.odb
+route: $(FLOW_DIR)/8_route.odb
+
+$(FLOW_DIR)/7_groute.stamp: FORCE
+	$(call flow_stamp,flow/groute.tcl)
+
+$(FLOW_DIR)/7_groute.odb: $(FLOW_DIR)/7_groute.stamp $(FLOW_DIR)/6_cts.odb
+	$(call late_run,groute,7_groute)
+
+# detailed route
+$(FLOW_DIR)/8_route.stamp: FORCE
+	$(call flow_stamp,flow/route.tcl flow/route_markers.tcl)
+
+$(FLOW_DIR)/8_route.odb: $(FLOW_DIR)/8_route.stamp $(FLOW_DIR)/7_groute.odb
+	$(call late_run,route,8_route)
+	@grep "^route:" $(FLOW_DIR)/8_route.log
+
+# the last repairs, on extracted wires of the routed database
+.PHONY: eco final gds
+eco: $(FLOW_DIR)/9_eco.odb
+final: $(FINAL_DEF)
+gds: $(FINAL_GDS)
+
+$(FLOW_DIR)/9_eco.stamp: FORCE
+	$(call flow_stamp,flow/eco.tcl flow/route_markers.tcl flow/extract.tcl)
+
+$(FLOW_DIR)/9_eco.odb: $(FLOW_DIR)/9_eco.stamp $(FLOW_DIR)/8_route.odb
+	$(call late_run,eco,9_eco)
+	@grep "^eco:" $(FLOW_DIR)/9_eco.log
+
+# fill, and the DEF, netlist and parasitics of the routed design
+
+$(FLOW_DIR)/10_final.stamp: FORCE
+	$(call flow_stamp,flow/final.tcl flow/supplies.tcl flow/extract.tcl)
+
+$(FLOW_DIR)/10_final.odb $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SPEF) &: $(FLOW_DIR)/10_final.stamp $(FLOW_DIR)/9_eco.odb
+	$(call late_run,final,10_final)
+	@grep "^final:" $(FLOW_DIR)/10_final.log
+
+# GDS streamed by the layout viewer's Python, with the kit's cell layouts; the kit draws none for its fake memories
+KIT_GDS := $(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_*_220121a.gds)
+$(FINAL_GDS): $(FINAL_DEF) scripts/def_to_gds.py
+	@test -n "$(PYTHON_EXE)" || { echo "PYTHON_EXE names no Python with the layout viewer's module"; exit 1; }
+	$(PYTHON_EXE) scripts/def_to_gds.py --def $(FINAL_DEF) --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    $(FLOW_LEFS:%=--lef %) $(KIT_GDS:%=--gds %) --black-box 'fake*' $@
+
 # utilization, routing overflow, slack and the checks of every mode at placement; a fault fails its mode
 place-report: $(FLOW_MODES:%=$(FLOW_DIR)/reports/%.txt)
 	@cat $^
@@ -96,3 +162,34 @@ image: doc/$(TOP)_placed.png
 doc/$(TOP)_placed.png: $(PLACED_DEF) scripts/draw_placement.py scripts/check_floorplan.py
 	@test -n "$(PYTHON_EXE)" || { echo "PYTHON_EXE names no Python with the layout viewer's module"; exit 1; }
 	$(PYTHON_EXE) scripts/draw_placement.py --def $(PLACED_DEF) $(FLOW_LEFS:%=--lef %) $@
+
+# insertion delay and skew of each clock on the routed design, and the port registers' distance from the mean
+.PHONY: clocks picture
+clocks: $(FLOW_DIR)/reports/clocks.txt
+
+$(FLOW_DIR)/reports/clocks.txt: $(FLOW_DIR)/10_final.odb $(FINAL_SPEF) flow/report_clocks.tcl $(SDC_FILES) $(wildcard constraints/*.tcl)
+	@mkdir -p $(dir $@)
+	@echo "flow: clock report"; $(late_env) FLOW_SDC=constraints/func.sdc \
+	    $(PNR) flow/report_clocks.tcl > $(FLOW_DIR)/reports/clocks.log 2>&1 || { tail -30 $(FLOW_DIR)/reports/clocks.log; exit 1; }
+	@grep "^clocks:" $(FLOW_DIR)/reports/clocks.log > $@ && cat $@
+
+# picture of the routed block for the documents
+picture: doc/$(TOP)_routed.png
+
+doc/$(TOP)_routed.png: $(FINAL_GDS) scripts/draw_layout.py
+	@test -n "$(PYTHON_EXE)" || { echo "PYTHON_EXE names no Python with the layout viewer's module"; exit 1; }
+	$(PYTHON_EXE) scripts/draw_layout.py --gds $(FINAL_GDS) $@
+
+# hand-off views: GDS, LEF, a timing view at each corner, netlist, parasitics and the main mode's constraints
+VIEW_DIR := $(FLOW_DIR)/views
+VIEWS := $(FINAL_GDS) $(FINAL_NETLIST) $(FINAL_SPEF) $(VIEW_DIR)/$(TOP).lef $(VIEW_DIR)/$(TOP)_slow.lib $(VIEW_DIR)/$(TOP)_fast.lib $(VIEW_DIR)/$(TOP).sdc
+
+$(VIEW_DIR)/$(TOP).lef $(VIEW_DIR)/$(TOP).sdc $(VIEW_DIR)/$(TOP)_slow.lib &: $(FLOW_DIR)/10_final.odb $(FINAL_SPEF) flow/views.tcl
+	@mkdir -p $(VIEW_DIR)
+	@echo "flow: views, slow corner"; $(flow_env) FLOW_SDC=constraints/func.sdc FLOW_VIEW_CORNER=slow \
+	    $(PNR) flow/views.tcl > $(VIEW_DIR)/slow.log 2>&1 || { tail -30 $(VIEW_DIR)/slow.log; exit 1; }
+
+$(VIEW_DIR)/$(TOP)_fast.lib: $(FLOW_DIR)/10_final.odb $(FINAL_SPEF) flow/views.tcl
+	@mkdir -p $(VIEW_DIR)
+	@echo "flow: views, fast corner"; $(flow_env) FLOW_LIBS="$(FAST_LIBS) $(SLVT_FAST_LIBS)" FLOW_SDC=constraints/func.sdc FLOW_VIEW_CORNER=fast \
+	    $(PNR) flow/views.tcl > $(VIEW_DIR)/fast.log 2>&1 || { tail -30 $(VIEW_DIR)/fast.log; exit 1; }

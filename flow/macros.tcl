@@ -37,7 +37,14 @@ set template [by_name $template]
 set pool [by_name $pool]
 set egress [by_name $egress]
 
+# The macros' signal pins are 24 nm squares on M4 at one edge. The router reaches a column of them
+# cleanly only where their west edges lie 20 nm past an M5 track, so each macro is moved west to that.
 proc put {inst x y orient} {
+    global m5_track_pitch m5_track_offset macro_pin_offset
+    set width [expr {[[$inst getMaster] getWidth] / double([[$inst getBlock] getDbUnitsPerMicron])}]
+    set pin_x [expr {$orient eq "MY" ? $x + $width - 0.024 : $x}]
+    set steps [expr {floor(($pin_x - $m5_track_offset - $macro_pin_offset) / $m5_track_pitch + 1e-6)}]
+    set x [expr {$x - ($pin_x - ($m5_track_offset + $macro_pin_offset + $steps * $m5_track_pitch))}]
     $inst setPlacementStatus PLACED
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
     $inst setPlacementStatus FIRM

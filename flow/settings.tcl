@@ -12,6 +12,10 @@ set macro_gap 2.16
 set template_channel 19.44
 set egress_channel 21.6
 set egress_west_strip 17.28
+# macro pin edges against the M5 tracks, in um
+set m5_track_pitch 0.048
+set m5_track_offset 0.012
+set macro_pin_offset 0.020
 
 # taps
 set tap_distance 25
@@ -41,3 +45,23 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7*}
 # scan
 set scan_chains 16
 set scan_balance 10
+
+# clock tree; LVT buffers, since the tree's insertion delay counts against every port budget
+set clock_root_cell BUFx16f_ASAP7_75t_L
+set clock_cells {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_max_skew 25
+
+# timing repair margins, in ps
+set setup_margin 10
+set hold_margin 15
+
+# repair margins on extracted wires, in ps
+set eco_setup_margin 5
+set eco_hold_margin 10
+
+# fill and the cells that the netlist leaves out
+set fill_cells {}
+foreach vt {R L SL} {
+    lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+set physical_cells [concat TAPCELL_ASAP7_75t_R $fill_cells]

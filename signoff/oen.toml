@@ -1,4 +1,4 @@
-include = "signoff/oen.limits.toml"
+include = ["signoff/oen.limits.toml", "signoff/oen.sources.toml"]
 design = "design.json"
 
 [files]
@@ -88,3 +88,8 @@ reason = "the fail bits are held stable while done is high, and the TAP captures
 [power]
 workload = "test=power"
 mode = "func"
+
+# the bumps' feed points are written by the power grid step, from the die size
+[[rebuilt]]
+committed = "signoff/oen.sources.toml"
+built = "build/flow/power_sources.toml"

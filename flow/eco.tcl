@@ -1,0 +1,27 @@
+set flow [file dirname [info script]]
+set input 8_route
+set ::clock_tree_built 1
+source $flow/load.tcl
+set_propagated_clock [all_clocks]
+source $flow/route_markers.tcl
+source $flow/extract.tcl
+
+# the routed wires' parasitics
+extract_for_timing 9_eco_before
+slack_line eco before
+
+# repair on them; the changed nets alone are routed again
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $eco_setup_margin
+repair_timing -hold -hold_margin $eco_hold_margin
+detailed_placement
+global_route -end_incremental
+set markers_file $::env(FLOW_DIR)/9_eco.drc.rpt
+file delete $markers_file
+detailed_route -output_drc $markers_file -bottom_routing_layer M1 -top_routing_layer M7 -verbose 1
+puts "eco: [route_markers $markers_file] markers left"
+
+extract_for_timing 9_eco_after
+slack_line eco after
+write_db $::env(FLOW_DIR)/9_eco.odb

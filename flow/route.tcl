@@ -1,0 +1,13 @@
+set flow [file dirname [info script]]
+set input 7_groute
+set ::clock_tree_built 1
+source $flow/load.tcl
+set_propagated_clock [all_clocks]
+
+global_route -congestion_report_file $::env(FLOW_DIR)/8_route.congestion.rpt
+set markers_file $::env(FLOW_DIR)/8_route.drc.rpt
+file delete $markers_file
+detailed_route -output_drc $markers_file -bottom_routing_layer M1 -top_routing_layer M7 -verbose 1
+source $flow/route_markers.tcl
+puts "route: [route_markers $markers_file] markers left"
+write_db $::env(FLOW_DIR)/8_route.odb
