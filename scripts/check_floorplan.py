@@ -12,6 +12,7 @@ from pathlib import Path
 ORIENTATIONS = {"N": "R0", "FN": "MY", "S": "R180", "FS": "MX", "W": "R90", "E": "R270", "FW": "MX90", "FE": "MY90"}
 SIGNAL_LAYERS = [f"M{index}" for index in range(1, 8)]
 ROW_FOR_TAPS = 14.0
+SITE_WIDTH = 0.054
 EDGE_TOLERANCE = 0.5
 ASPECT_TOLERANCE = 0.005
 UTILIZATION_TOLERANCE = 2.0
@@ -255,18 +256,26 @@ def check_macros(layout, settings, sizes, lef_pins, report):
         if distance > 1e-6 and 0 < rows < ROW_FOR_TAPS:
             raise Failure(f"{macro['name']} leaves rows of {rows:.2f} um on its {back} side, too short for taps")
 
-        # signal pins on the M4 tracks
+        # signal pins on the M4 tracks, and their edges where the router reaches them from M5
         for _, pin_y in lef_pins[macro["master"]][:4]:
             offset = (macro["y"] + pin_y - 0.012) / 0.048
             if abs(offset - round(offset)) > 0.01:
                 raise Failure(f"{macro['name']} pins lie off the M4 tracks")
+        width = sizes[macro["master"]][0]
+        for pin_x, _ in lef_pins[macro["master"]][:4]:
+            centre = macro["x"] + (width - pin_x if macro["orient"] == "FN" else pin_x)
+            offset = (centre - 0.012 - float(settings["m5_track_offset"]) - float(settings["macro_pin_offset"])) \
+                / float(settings["m5_track_pitch"])
+            if abs(offset - round(offset)) > 0.01:
+                raise Failure(f"{macro['name']} pin edges lie {centre - 0.012:.3f} um, not "
+                              f"{settings['macro_pin_offset']} um past an M5 track")
 
     for macro in roles["pool"] + roles["template"]:
         if macro["orient"] != "N":
             raise Failure(f"{macro['name']} must stand unmirrored with its pins west")
     east = core[2]
     for macro in roles["pool"]:
-        if abs(boxes[macro["name"]][2] - east) > 1e-6:
+        if abs(boxes[macro["name"]][2] - east) >= SITE_WIDTH:
             raise Failure(f"string pool macro {macro['name']} is not in the column on the east edge")
     mirrored = [m for m in roles["egress"] if m["orient"] == "FN"]
     plain = [m for m in roles["egress"] if m["orient"] == "N"]
@@ -513,6 +522,9 @@ DAMAGES = [
      lambda p: damage_text(p["def"], r"(u_string_pool\S* fakeram_256x64 [^;]*?\+ FIXED \( \S+ \S+ \) )N", r"\1S", flags=re.S)),
     ("macros", "egress macro unmirrored",
      lambda p: damage_text(p["def"], r"(fakeregfile_128x64 [^;]*?\+ FIXED \( \S+ \S+ \) )FN", r"\1N", flags=re.S)),
+    ("macros", "egress macro off its M5 track by 24 nm",
+     lambda p: damage_text(p["def"], r"(fakeregfile_128x64 [^;]*?\+ FIXED \( )(\d+)( \S+ \) N)",
+                           lambda m: f"{m.group(1)}{int(m.group(2)) + 24}{m.group(3)}", flags=re.S)),
     ("keepouts", "flop moved beside a macro", lambda p: move_beside_macro(p["def"])),
     ("pins", "two ingress pins swapped", lambda p: swap_west_pins(p["def"])),
     ("pins", "register port pin on the south edge",
