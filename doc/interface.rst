@@ -471,7 +471,8 @@ Handshake
   ``cfg_ack`` is high.
 - ``cfg_ack`` is high for one ``cfg_clk`` cycle, and ``cfg_rdata`` and
   ``cfg_err`` are valid in that cycle. ``cfg_rdata`` is defined only for a read
-  that ends without ``cfg_err``.
+  that ends without ``cfg_err``. In every cycle in which ``cfg_ack`` is low,
+  ``cfg_err`` and ``cfg_rdata`` are low.
 - ``cfg_req`` must then be low for at least one cycle before the next request.
 - ``cfg_err`` = 1 means that the access had no effect, and ``cfg_err`` = 0 that
   it took effect.

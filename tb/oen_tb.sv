@@ -81,9 +81,18 @@ module oen_tb;
     forever #2.5 cfg_clk = ~cfg_clk;
   end
 
+  // tck may be held low for whole nanoseconds once, to move the TAP against clk
+  real tck_hold_ns = 0.0;
+
   initial begin
     #0.37;
-    forever #10.0 tck = ~tck;
+    forever begin
+      #10.0 tck = ~tck;
+      if (!tck && tck_hold_ns > 0.0) begin
+        #(tck_hold_ns);
+        tck_hold_ns = 0.0;
+      end
+    end
   end
 
   always @(posedge clk) cycle <= cycle + 1;

@@ -237,6 +237,8 @@
   real cfg_raise_time = 0.0;
   real cfg_answer_time = 0.0;
   int cfg_accesses = 0;
+  bit cfg_tight = 0;
+  real cfg_end_time = -1.0;
 
   always @(negedge cfg_clk) begin
     if (!ports_live) cfg_low_count = 0;
@@ -255,7 +257,8 @@
     data = '0;
     error = 1'b0;
     abandoned = 1'b0;
-    @(negedge cfg_clk);
+    // with cfg_tight, a request that follows another at once has cfg_req low for a single cycle
+    if (!cfg_tight || $realtime != cfg_end_time) @(negedge cfg_clk);
     while (!cfg_rst_n) @(negedge cfg_clk);
     cfg_req = 1'b1;
     cfg_we = write;
@@ -293,6 +296,7 @@
       if (cfg_ack) fail("cfg_ack high for more than one cycle");
     end
     cfg_expect_ack = 1'b0;
+    cfg_end_time = $realtime;
   endtask
 
   task automatic reg_write(input logic [7:0] address, input logic [31:0] value);
@@ -437,6 +441,44 @@
     tap_cycle(1'b1, 1'b0, out);
     if (out) fail("tdo high in an exit state");
     tap_cycle(1'b0, 1'b0, out);
+  endtask
+
+  // an IR or DR scan that stops in Pause after the first part bits and again before Update
+  task automatic tap_shift_paused(input bit instruction, input int count, input int part, input logic [63:0] value,
+                                  output logic [63:0] captured);
+    bit out;
+    captured = '0;
+    tap_cycle(1'b1, 1'b0, out);
+    if (instruction) tap_cycle(1'b1, 1'b0, out);
+    tap_cycle(1'b0, 1'b0, out);
+    tap_cycle(1'b0, 1'b0, out);
+    for (int i = 0; i < count; i++) begin
+      tap_cycle(i == part - 1 || i == count - 1, value[i], out);
+      captured[i] = out;
+      if (i == part - 1 || i == count - 1) begin
+        repeat (3) begin
+          tap_cycle(1'b0, 1'b0, out);
+          if (out) fail("tdo high in an exit or pause state");
+        end
+        tap_cycle(1'b1, 1'b0, out);
+        if (out) fail("tdo high in a pause state");
+        tap_cycle(i == count - 1, 1'b0, out);
+        if (out) fail("tdo high in an exit state");
+      end
+    end
+    tap_cycle(1'b0, 1'b0, out);
+  endtask
+
+  // from capture straight to exit and update, with nothing shifted
+  task automatic tap_capture_only(input bit instruction);
+    bit out;
+    tap_cycle(1'b1, 1'b0, out);
+    if (instruction) tap_cycle(1'b1, 1'b0, out);
+    tap_cycle(1'b0, 1'b0, out);
+    tap_cycle(1'b1, 1'b0, out);
+    tap_cycle(1'b1, 1'b0, out);
+    tap_cycle(1'b0, 1'b0, out);
+    if (out) fail("tdo high outside a shift state");
   endtask
 
   task automatic tap_instruction(input logic [3:0] code, output logic [3:0] captured);

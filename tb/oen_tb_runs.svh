@@ -179,6 +179,7 @@
   task automatic run_latency();
     int missing = 0;
     int bursts_before;
+    int checked_before;
     int templates[$];
     start_run();
     write_template(0, uniform_code(8, 32));
@@ -236,6 +237,23 @@
       send(r);
     end
     drain();
+
+    // every field present: seven-beat records with four long strings, then widths 1 to 6 mixed,
+    // so the egress sets the pace and each header waits for its turn
+    for (int width = 1; width <= 6; width++) write_template(10 + width, uniform_code(width, 32));
+    checked_before = latency_checked;
+    for (int n = 0; n < 200; n++) begin
+      int number = n < 40 ? 16 : 11 + random_below(6);
+      logic [31:0] bitmap = n < 120 || chance(50) ? FULL_KEEP : FULL_KEEP ^ (32'h1 << random_below(32));
+      logic [63:0] references = '0;
+      for (int k = 0; k < 4; k++) begin
+        references[16 * k +: 8] = 8'(random_below(8));
+        references[16 * k + 8 +: 8] = 8'(n < 40 ? 32 : 16 + random_below(17));
+      end
+      send(order_record(number, bitmap, n < 40 ? 4'hF : 4'(random_below(16)), references));
+    end
+    drain();
+    require(latency_checked - checked_before == 200, "records with every field present were not all held to the latency limit");
 
     // random templates with sparse fields over several body beats
     for (int number = 30; number < 36; number++) begin
@@ -341,6 +359,19 @@
     end
     drain();
     require(latency_checked == 600, "not every one-beat record was under the latency limit");
+
+    // one-beat records and string loads arriving through a long MAC pause
+    pause_request = 300;
+    for (int n = 0; n < 200; n++) begin
+      logic [63:0] references = '0;
+      if (chance(30)) send(load_record(random_below(32), random_beat()));
+      for (int k = 0; k < 4; k++) begin
+        references[16 * k +: 8] = 8'(random_below(32));
+        references[16 * k + 8 +: 8] = 8'd32;
+      end
+      send(order_record(2, '0, 4'hF, references));
+    end
+    drain();
   endtask
 
   // MAC pauses
@@ -577,6 +608,22 @@
     reg_read(REG_STATUS, status);
     require((status & 32'h0001_01FF) == 32'h0001_0000, "STATUS not idle and empty after the drain");
     check_counters();
+
+    // requests one cycle apart, core and register-port accesses and refused ones mixed
+    cfg_tight = 1'b1;
+    for (int n = 0; n < 3; n++) begin
+      logic [7:0] addresses [$] = '{REG_CNT_RECORDS, REG_ID, REG_CNT_MESSAGES, 8'h03, REG_STATUS, REG_CNT_LOADS, 8'h40,
+                                   REG_LAST_ERROR, REG_TPL_DATA + 8'(n), 8'h19, REG_TPL_RDATA + 8'(n), REG_CONTROL};
+      write_template(40 + n, random_code(60));
+      reg_write(REG_TPL_FETCH, 32'(40 + n));
+      foreach (addresses[i]) reg_check(addresses[i]);
+      reg_write(REG_ID, 32'h1);
+      reg_write(REG_TPL_DATA + 8'(n), 32'h9);
+      reg_write(REG_CNT_DROP, '0);
+      for (int w = 0; w < 4; w++) reg_check(REG_TPL_RDATA + 8'(w));
+      check_counters();
+    end
+    cfg_tight = 1'b0;
   endtask
 
   // reset of the core alone
@@ -843,6 +890,21 @@
       require(captured[39:0] == {pattern[38:0], 1'b0}, $sformatf("instruction %04b does not act as BYPASS", bypass_codes[i]));
     end
 
+    // scans through Pause-IR and Pause-DR, and scans with nothing shifted
+    begin
+      logic [63:0] pattern = random64();
+      tap_shift_paused(1'b1, 4, 2, 64'b0001, captured);
+      require(captured[3:0] == 4'b0001, $sformatf("Capture-IR loads %04b in a paused scan", captured[3:0]));
+      tap_shift_paused(1'b0, 32, 13, 64'h0, captured);
+      require(captured[31:0] == IDCODE_VALUE, $sformatf("IDCODE reads %08x in a paused scan", captured[31:0]));
+      tap_shift_paused(1'b1, 4, 1, 64'b1111, captured);
+      tap_shift_paused(1'b0, 40, 17, pattern, captured);
+      require(captured[39:0] == {pattern[38:0], 1'b0}, "BYPASS loses a bit in a paused scan");
+      tap_capture_only(1'b1);
+      tap_data(32, 64'h0, captured);
+      require(captured[31:0] == IDCODE_VALUE, "an IR scan with nothing shifted does not select IDCODE");
+    end
+
     // trst_n alone in mid-traffic
     tap_instruction(4'b1111, captured_ir);
     tap_cycle(1'b1, 1'b0, captured[0]);
@@ -862,6 +924,8 @@
     tap_data(1, 64'h1, captured);
     require(captured[0] == 1'b0, "start bit set before the run");
     started = cycle;
+    // an Update-DR with nothing shifted keeps the start bit, so the run goes on
+    tap_capture_only(1'b0);
     bist_watch = 1'b1;
     tap_instruction(4'b1001, captured_ir);
     busy_first = -1.0;
@@ -939,6 +1003,19 @@
     tap_instruction(4'b1001, captured_ir);
     repeat (2) bist_status(status);
     require(!status[11] && !status[0], "clearing the start bit did not stop the run");
+
+    // a clear that meets the last compare
+    // the start bit falls 5,122 ns after it rose, so the clear acts 5,125 cycles after the rise,
+    // inside the three cycles of the last compare that end at 5,126
+    tap_instruction(4'b1000, captured_ir);
+    tap_data(1, 64'h1, captured);
+    tck_hold_ns = 2.0;
+    repeat (250) tap_cycle(1'b0, 1'b0, captured[0]);
+    tap_data(1, 64'h0, captured);
+    require(captured[0] == 1'b1, "start bit lost during the run");
+    tap_instruction(4'b1001, captured_ir);
+    repeat (2) bist_status(status);
+    require(status == '0, $sformatf("a clear in the last compare left status %03x", status));
 
     // the macros lost their contents; write them again and run traffic
     wait_ingress_ready();
