@@ -83,6 +83,16 @@ $(FLOW_DIR)/6_cts.stamp: FORCE
 $(FLOW_DIR)/6_cts.odb: $(FLOW_DIR)/6_cts.stamp $(FLOW_DIR)/5_place.odb
 	$(call late_run,cts,6_cts)
 
+# hold in scan shift, with that mode's constraints
+.PHONY: test-hold
+test-hold: $(FLOW_DIR)/6_test_hold.odb
+
+$(FLOW_DIR)/6_test_hold.stamp: FORCE
+	$(call flow_stamp,flow/test_hold.tcl $(SDC_FILES) $(wildcard constraints/*.tcl))
+
+$(FLOW_DIR)/6_test_hold.odb: $(FLOW_DIR)/6_test_hold.stamp $(FLOW_DIR)/6_cts.odb
+	$(call late_run,test_hold,6_test_hold,constraints/shift.sdc)
+
 # global route with repair on its wires; it stops on overflow
 .PHONY: groute route
 groute: $(FLOW_DIR)/7_groute.odb
@@ -91,7 +101,7 @@ route: $(FLOW_DIR)/8_route.odb
 $(FLOW_DIR)/7_groute.stamp: FORCE
 	$(call flow_stamp,flow/groute.tcl)
 
-$(FLOW_DIR)/7_groute.odb: $(FLOW_DIR)/7_groute.stamp $(FLOW_DIR)/6_cts.odb
+$(FLOW_DIR)/7_groute.odb: $(FLOW_DIR)/7_groute.stamp $(FLOW_DIR)/6_test_hold.odb
 	$(call late_run,groute,7_groute)
 
 # detailed route

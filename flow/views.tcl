@@ -10,9 +10,8 @@ file mkdir $views
 # one corner a session, whose views alone are loaded, since with both the fast view takes the slow corner's clock-to-output
 set corner $::env(FLOW_VIEW_CORNER)
 read_spef $::env(FLOW_DIR)/final.spef
-# the timing view counts no driving cell at the clock port, which would add its delay to every arc
-set_drive 0 [all_inputs]
-write_timing_model -library_name $top_$corner $views/$top_$corner.lib
+# the view keeps the constraints' driving cell at every input, the clock ports too, so each arc holds its delay
+write_timing_model -library_name ${top}_$corner $views/${top}_$corner.lib
 
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $views/$top.lef
