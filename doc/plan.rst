@@ -774,6 +774,45 @@ because the expected 2 to 3 W/mm2 leaves the limit tight.
 Synthesis maps to LVT and RVT only. SLVT cells enter only through timing
 repair, and a project script counts their share.
 
+Clock tree
+----------
+
+Each of ``clk``, ``cfg_clk`` and ``tck`` gets its own tree from its north-edge
+pin, built from LVT buffers (BUFx4 to BUFx12, with a BUFx16f at the root),
+because the insertion delay counts against every port budget. The tree builder
+is held to 25 ps of skew, and its wires are estimated on M5, where the tree is
+routed. Clock gates take their place in the tree and are balanced with the
+ungated branches.
+
+The tree builder would put the ten macros on a tree of their own. Their clock
+pins are therefore cut before the tree is built and joined afterwards to the
+leaf net of the nearest register of the same clock, so that a macro is clocked
+with the registers around it. ``flow/report_clocks.tcl`` measures the insertion
+delay and skew of each tree on the routed design, and how far the port
+registers lie from the mean arrival.
+
+Hold is repaired after the tree with the func constraints, and then with the
+shift constraints. In scan shift ``clk`` and ``cfg_clk`` come from one waveform,
+so the paths between the register port and the core become hold checks across
+the two trees, whose insertion delays differ by about 220 ps.
+
+Routing
+-------
+
+Signals route on M2 to M7 and clocks on M4 to M7. M8 and M9 carry only the
+power mesh. After detailed routing, one repair round runs on extracted
+parasitics and reroutes the nets that it changes. The rows are then filled
+with filler cells, which have no metal above the rails, so the routed wires
+keep their spacing. No metal density fill is added, because the kit's DRC deck
+has no density rule. The GDS is streamed from the routed
+DEF with the kit's cell layouts. The kit draws no layout for its fake memories,
+which stay black boxes in the GDS.
+
+The macros' signal pins are 24 nm squares on M4 at one edge. The router
+reaches a column of them cleanly only where their west edges lie 20 nm past an
+M5 track, so the floorplan moves each macro west to such a place
+(``runs/010-first-route.rst``).
+
 
 Timing budgets
 ==============
