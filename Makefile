@@ -51,6 +51,7 @@ SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 
 include tools/tools.mk
 -include flow/flow.mk
+-include sim/gate.mk
 -include flow/ir.mk
 
 # a stage that the flow does not define yet fails when it is asked for
@@ -67,7 +68,7 @@ bench:
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) --only lock,design,bench --out $(BUILD)/signoff/bench
 
 function:
-	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) --only lock,design,bench,mutants --out $(BUILD)/signoff/function
+	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/function
 
 # stages
 synth: $(SYNTH_NETLIST)
@@ -92,9 +93,17 @@ VT_DEF ?= $(PLACED_DEF)
 vt-share: $(VT_DEF)
 	$(PYTHON) scripts/vt_share.py --self-test --def $(VT_DEF)
 
+# the bench checks and the flow to placement run side by side; each must pass
 ci:
 	$(MAKE) design-files
-	$(MAKE) function
+	@mkdir -p $(BUILD)
+	@$(MAKE) ci-flow > $(BUILD)/ci-flow.log 2>&1 & flow=$$!; \
+	$(MAKE) function; bench=$$?; \
+	wait $$flow; placed=$$?; cat $(BUILD)/ci-flow.log; \
+	test $$bench -eq 0 -a $$placed -eq 0
+
+.PHONY: ci-flow
+ci-flow:
 	$(MAKE) synth
 	$(MAKE) place
 	$(MAKE) equiv

@@ -88,6 +88,9 @@ reason = "the fail bits are held stable while done is high, and the TAP captures
 [power]
 workload = "test=power"
 mode = "func"
+# the window of back-to-back messages, after the templates and strings are loaded
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"
 
 # the bumps' feed points are written by the power grid step, from the die size
 [[rebuilt]]
