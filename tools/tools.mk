@@ -100,3 +100,6 @@ synth-units:
 	SYNTH_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" DONT_USE_CELLS="$(SYNTH_DONT_USE_CELLS)" \
 	    $(SYNTH) tools/synth_units.tcl > $(BUILD)/synth_units/synth.log 2>&1 || { tail -30 $(BUILD)/synth_units/synth.log; exit 1; }
 	@grep -h "FLOW-040" $(BUILD)/synth_units/synth.log
+
+# gate-level simulation: a netlist from X with the kit's cell models and no timing
+GATE_SIM = $(SIM) sim -nospecify --threads 4 --top gate_tb -I sim/gate
