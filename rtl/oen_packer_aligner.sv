@@ -345,11 +345,19 @@ module oen_packer_aligner
     end
   end
 
+  // reset so that the window fill, which adds this count's change in every cycle, starts known in four-state simulation
+  always_ff @(posedge clk) begin
+    if (rst || load) begin
+      step_placed <= '0;
+    end else if (step) begin
+      step_placed <= placed_next;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (load) begin
       cur_left <= head_seen_mask;
       step_slot <= '0;
-      step_placed <= '0;
       step_slot_end <= (head_seen_field_end < 9'd32) ? head_seen_field_end : 9'd32;
       slot_left <= (head_seen_field_end < 9'd32) ? head_seen_field_end : 9'd32;
       for (int k = 0; k < STRINGS; k++) begin
@@ -357,7 +365,6 @@ module oen_packer_aligner
       end
     end else if (step) begin
       cur_left <= left_next;
-      step_placed <= placed_next;
       if (do_slot) begin
         step_slot <= step_slot + 1'b1;
         step_slot_end <= (step_slot_end + 9'd32 < cur_field_end) ? step_slot_end + 9'd32 : cur_field_end;
