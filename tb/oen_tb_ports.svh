@@ -238,6 +238,7 @@
   real cfg_answer_time = 0.0;
   int cfg_accesses = 0;
   bit cfg_tight = 0;
+  int cfg_hold = 0;
   real cfg_end_time = -1.0;
 
   always @(negedge cfg_clk) begin
@@ -248,6 +249,17 @@
       fail($sformatf("cfg_ack with no request open (address %02x)", cfg_addr));
     end
     if (ports_live && cfg_ack && cfg_low_count > 3) fail("cfg_ack high while the register port is in reset");
+  end
+
+  // outputs idle without cfg_ack
+  // sampled at the rising edge, so that the edge that takes cfg_rst_n low and the first three after it rises are left out
+  int cfg_high_edges = 0;
+
+  always @(posedge cfg_clk) begin
+    cfg_high_edges = cfg_rst_n ? cfg_high_edges + 1 : 0;
+    if (ports_live && cfg_high_edges > 3 && !cfg_ack && (cfg_err || cfg_rdata != '0)) begin
+      fail($sformatf("cfg_err %0d, cfg_rdata %08x without cfg_ack", cfg_err, cfg_rdata));
+    end
   end
 
   task automatic cfg_access(input bit write, input logic [7:0] address, input logic [31:0] value,
@@ -285,13 +297,19 @@
       if (waited > 400) fail($sformatf("register access to %02x never answered", address));
     end
     cfg_answer_time = $realtime;
-    cfg_req = 1'b0;
+    if (abandoned) cfg_req = 1'b0;
     cfg_accesses++;
     if (!abandoned) begin
       data = cfg_rdata;
       error = cfg_err;
       if (write && address == REG_TPL_COMMIT && error) template_open[value[7:0]] = 1'b0;
       if (!error) register_effect(write, address, value);
+      // with cfg_hold, a slow requester keeps cfg_req up for that many cycles after the answer
+      repeat (cfg_hold) begin
+        @(negedge cfg_clk);
+        if (cfg_ack) fail("cfg_ack again while cfg_req is held after the answer");
+      end
+      cfg_req = 1'b0;
       @(negedge cfg_clk);
       if (cfg_ack) fail("cfg_ack high for more than one cycle");
     end

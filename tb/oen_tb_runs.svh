@@ -624,6 +624,25 @@
       check_counters();
     end
     cfg_tight = 1'b0;
+
+    // requests held one to three cycles after the answer, refused ones mixed in
+    for (int n = 0; n < 3; n++) begin
+      logic [7:0] addresses [$] = '{REG_ID, 8'h03, REG_CNT_RECORDS, REG_TPL_DATA + 8'(n), 8'h40, REG_STATUS, 8'h19,
+                                   REG_CONTROL, REG_LAST_ERROR};
+      cfg_hold = n + 1;
+      cfg_tight = n == 1;
+      write_template(44 + n, random_code(60));
+      reg_write(REG_TPL_FETCH, 32'(44 + n));
+      foreach (addresses[i]) reg_check(addresses[i]);
+      reg_write(REG_ID, 32'h1);
+      reg_write(REG_TPL_DATA + 8'(n), 32'h9);
+      reg_write(REG_STATUS, '0);
+      reg_write(8'h40, 32'h1);
+      for (int w = 0; w < 4; w++) reg_check(REG_TPL_RDATA + 8'(w));
+      check_counters();
+    end
+    cfg_hold = 0;
+    cfg_tight = 1'b0;
   endtask
 
   // reset of the core alone
