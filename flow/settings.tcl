@@ -2,8 +2,8 @@
 set core_utilization 0.46
 set die_aspect 2.0
 set core_margin 2.16
-# empty while the RTL moves; the frozen die width in um afterwards
-set frozen_die_width ""
+# fixed at RTL freeze: 154.44 x 308.88 um, 46.3% at the floorplan with the frozen design's cells, taps and macros
+set frozen_die_width 154.44
 
 # macros; the halo beside the pins keeps their escape free of cells, and channels with rows are at least 14 um wide
 set macro_halo_x 2.16
