@@ -125,10 +125,14 @@ Ports and resets
 
 The register port driver holds a request until ``cfg_ack``, takes
 ``cfg_rdata`` and ``cfg_err`` in that cycle and keeps ``cfg_req`` low for one
-cycle before the next request. A monitor fails on a ``cfg_ack`` with no open
-request, on an answer longer than one cycle and on ``cfg_ack`` after the third
-cycle of ``cfg_rst_n`` low. A wait of 400 ``cfg_clk`` cycles for an answer
-fails.
+cycle before the next request. In one part of the ``registers`` run it holds
+``cfg_req`` for one to three cycles after the answer instead, which the
+interface allows. A monitor fails on a ``cfg_ack`` with no open request, on an
+answer longer than one cycle, on ``cfg_ack`` after the third cycle of
+``cfg_rst_n`` low, on a second ``cfg_ack`` while a request is held after its
+answer, and on ``cfg_err`` or ``cfg_rdata`` high in a cycle without
+``cfg_ack``, from the fourth ``cfg_clk`` edge after ``cfg_rst_n`` rises. A wait
+of 400 ``cfg_clk`` cycles for an answer fails.
 
 Every reset is held low for at least four cycles of its clock, as the
 integration notes require. A core reset is applied at a falling edge of
@@ -172,7 +176,9 @@ at 5.0 ns and ``tck`` at 20 ns, offset so that no two clock edges meet.
        reached. Then short records of random length after idle gaps of 0 to 4
        cycles, so that releases meet flush decisions in every cycle. Then
        nine-beat records with at most one field in each body beat, and 600
-       records on six random templates with sparse fields.
+       records on six random templates with sparse fields. Last, 200 records
+       with every field present, widths 1 to 6, the first 40 of them
+       seven-beat records with four 32-byte strings.
      - R1, R2, R3, R18, R19
    * - power
      - 600 back-to-back two-beat records with 32 fields of one byte and four
@@ -189,7 +195,8 @@ at 5.0 ns and ``tck`` at 20 ns, offset so that no two clock edges meet.
      - 360 one-beat records with four strings at full input rate, with random
        lengths, lengths of 32 and lengths of 6. Then 120 pairs of such records,
        each pair back to back after 24 idle cycles. Every record is held to
-       the latency limit.
+       the latency limit. Then 200 one-beat records with four 32-byte strings,
+       and string loads, through a MAC pause of 300 cycles.
      - R5, R9
    * - pause
      - Mixed traffic with MAC pauses of 1 to 150 cycles. The ingress must take
@@ -215,7 +222,9 @@ at 5.0 ns and ``tck`` at 20 ns, offset so that no two clock edges meet.
        9 to 15 in every position, commit and fetch on six templates, the
        counters after traffic and CONTROL with bit 0 clear and set. Then STATUS
        during a MAC pause, while a record is partly received and after the
-       drain.
+       drain. Then three rounds of requests one ``cfg_clk`` cycle apart, and
+       requests held one to three cycles after their answer, mixing core, ID,
+       TPL_DATA and refused accesses.
      - R17
    * - reset_core
      - Core resets of 4 to 200 cycles in mid-traffic with register accesses
@@ -242,7 +251,10 @@ at 5.0 ns and ``tck`` at 20 ns, offset so that no two clock edges meet.
        MBIST_CTRL and MBIST_STATUS with ten pass bits, the stream held while
        it runs, done and fail held and then cleared with the start bit, a run
        stopped by ``trst_n`` and one stopped by a core reset, and traffic
-       after the macros are written again. Last, string loads under
+       after the macros are written again. IR and DR scans through Pause-IR
+       and Pause-DR, and updates with nothing shifted, which must keep the
+       start bit. A start bit cleared in the last compare of a run, after
+       which done, busy and fail must read 0. Last, string loads under
        ``test_mode`` with ``scan_en`` toggling must leave the pool unchanged.
      - R10
 
@@ -295,6 +307,19 @@ The sign-off bench check builds and runs the same twelve runs
 (``signoff run signoff/oen.toml --only bench``).
 
 
+Coverage and mutants
+====================
+
+The sign-off command measures the coverage of the twelve runs together and
+draws mutants of the RTL (``make function``, which CI runs). On the frozen RTL
+the runs reach 100% of the lines and 99.29% of the branches, against 90%. The
+five branches not reached are the saturation of three of the ingress
+admission counts, which the queue depth keeps below their limit, and a body of
+more than eight beats, which needs width codes that the register port
+refuses. The mutants check caught 29 of 30 mutants over all modules and 20 of
+20 in control logic. The survivor inverts an observation flop of egress bank
+3, which shows only in ``test_mode``.
+
 Limits of the testbench
 =======================
 
@@ -304,7 +329,12 @@ Limits of the testbench
   because no fault can be put into a macro from the ports.
 - Counters are never taken past 32 bits, so their wrap is not shown.
 - Scan, ``test_mode`` and the observation registers of the wrappers are not
-  exercised here. They are covered by the scan shift simulation.
+  exercised here. Scan shift through every chain is simulated on the routed
+  netlist (``make scan-sim``), but no simulation captures into the
+  observation registers, so an inverted observation flop of an egress wrapper
+  survives the mutants check.
+- The BIST fail bits are seen set only in the netlist simulation
+  (``make bist-sim-self-test``), which forces a read data bit of each macro.
 - The flush decision against a release in the same cycle cannot be observed
   directly. The ``latency`` run sweeps the idle gap so that the case occurs,
   and both outcomes are legal at the ports.

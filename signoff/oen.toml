@@ -96,3 +96,8 @@ to_ns = "power_to_ns"
 [[rebuilt]]
 committed = "signoff/oen.sources.toml"
 built = "build/flow/power_sources.toml"
+
+# the scan chain summary in the test document is written by the stitching step
+[[rebuilt]]
+committed = "doc/scan_chains.rst"
+built = "build/flow/scan_chains.rst"
