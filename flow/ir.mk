@@ -25,7 +25,6 @@ $(IR_DIR)/bist.txt: $(IR_DB) $(IR_SOURCES) $(IR_LIMITS) $(IR_SCRIPTS) flow/ir_bi
 # from the Liberty views. A probe bound into the bench dumps the design and prints the workload's window.
 IR_GATE_DIR := $(IR_DIR)/gate
 IR_RUNS := workload power
-IR_CELL_LIBS := $(filter-out $(MACRO_LIBS),$(FLOW_LIBS))
 
 define ir_probe
 module ir_probe;
@@ -47,11 +46,12 @@ $(IR_GATE_DIR)/netlist.v: $(IR_DB) flow/ir_netlist.tcl flow/ir_load.tcl
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 # Only the nets between the cells are dumped, which the analysis gives to every pin on them. Tracing
-# inside the cells too took three times as long to build, in 7 GB.
-$(IR_GATE_DIR)/cells.v: $(IR_CELL_LIBS) flow/ir.mk
+# inside the cells too took three times as long to build, in 7 GB. The models are the kit's, as the
+# netlist simulations take them, since timing repair sizes the clock gates too.
+$(IR_GATE_DIR)/cells.v: $(IR_GATE_DIR)/netlist.v scripts/gate_cells.py
 	@mkdir -p $(IR_GATE_DIR)
 	@echo "ir: cell models"
-	@yosys -q -l $(IR_GATE_DIR)/cells.log -p "$(foreach lib,$(IR_CELL_LIBS),read_liberty -ignore_miss_func -ignore_miss_dir $(lib);) write_verilog -noattr $@.body"
+	@$(PYTHON) scripts/gate_cells.py --netlist $< --kit $(KIT_VERILOG) --skip ICGx1_ASAP7_75t_R -o $@.body
 	@{ echo '/*verilator tracing_off*/'; cat $@.body; } > $@.new && rm $@.body
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
