@@ -183,12 +183,12 @@ $(FLOW_DIR)/reports/clocks.txt: $(FLOW_DIR)/10_final.odb $(FINAL_SPEF) flow/repo
 	    $(PNR) flow/report_clocks.tcl > $(FLOW_DIR)/reports/clocks.log 2>&1 || { tail -30 $(FLOW_DIR)/reports/clocks.log; exit 1; }
 	@grep "^clocks:" $(FLOW_DIR)/reports/clocks.log > $@ && cat $@
 
-# picture of the routed block for the documents
+# picture of the routed block for the documents, drawn by the open layout tool without a window
 picture: doc/$(TOP)_routed.png
 
-doc/$(TOP)_routed.png: $(FINAL_GDS) scripts/draw_layout.py
-	@test -n "$(PYTHON_EXE)" || { echo "PYTHON_EXE names no Python with the layout viewer's module"; exit 1; }
-	$(PYTHON_EXE) scripts/draw_layout.py --gds $(FINAL_GDS) $@
+doc/$(TOP)_routed.png: $(FINAL_DEF) flow/image_routed.tcl
+	FLOW_LEFS="$(FLOW_LEFS)" FLOW_DEF=$(FINAL_DEF) FLOW_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	    openroad -no_splash -exit flow/image_routed.tcl > $(FLOW_DIR)/image_routed.log 2>&1 || { tail -20 $(FLOW_DIR)/image_routed.log; exit 1; }
 
 # hand-off views: GDS, LEF, a timing view at each corner, netlist, parasitics and the main mode's constraints
 VIEW_DIR := $(FLOW_DIR)/views
