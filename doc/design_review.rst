@@ -216,6 +216,25 @@ was eased. The covering runs are those of the testbench, named as in
        fields are resolved in each pass. That record is now sampled at edge
        12.
      - latency (nine-beat records with at most one field in each body beat)
+   * - R20
+     - The aligner's count of placed bytes had no reset, and the window fill
+       adds its change in every cycle. From X after power-up, a four-state
+       simulation of the routed netlist kept ``s_axis_tready``,
+       ``m_axis_tvalid`` and ``m_axis_tlast`` unknown for 1,000 cycles after
+       reset, although the hardware adds zero for any held value.
+     - low
+     - The count clears on reset (the last RTL change before freeze).
+     - reset-sim on the routed netlist (``runs/012-netlist-simulations.rst``)
+   * - R21
+     - In scan shift ``clk`` and ``cfg_clk`` come from one waveform, so the
+       paths between the register port and the core, which carry only a
+       maximum delay in operation, become hold checks across trees whose
+       insertion delays differ by about 220 ps. The first routed layout
+       missed hold by up to 161.6 ps on 160 of them.
+     - medium
+     - Hold is repaired with the shift constraints after the clock tree
+       (stage ``6_test_hold``).
+     - sign-off slack in shift mode (``runs/011-first-signoff-timing.rst``)
 
 The reviews also checked the following and found them sound: the memory
 organizations, the rotation of each field to its message byte (field 31 at
