@@ -6,6 +6,19 @@ set_propagated_clock [all_clocks]
 source $flow/route_markers.tcl
 source $flow/extract.tcl
 
+# the route's last markers first, since extraction needs whole nets
+set markers_file $::env(FLOW_DIR)/9_eco.drc.rpt
+file delete $markers_file
+detailed_route -output_drc $markers_file -bottom_routing_layer M1 -top_routing_layer M7 -verbose 1
+set markers [route_markers $markers_file]
+puts "eco: $markers markers left by the route's repair"
+if {$markers > 0} {
+    puts "eco: [reroute_marked $markers_file] nets at the markers routed again"
+    file delete $markers_file
+    detailed_route -output_drc $markers_file -bottom_routing_layer M1 -top_routing_layer M7 -verbose 1
+    puts "eco: [route_markers $markers_file] markers left after that"
+}
+
 # the routed wires' parasitics
 extract_for_timing 9_eco_before
 slack_line eco before
@@ -17,11 +30,15 @@ repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 detailed_placement
 global_route -end_incremental
-set markers_file $::env(FLOW_DIR)/9_eco.drc.rpt
 file delete $markers_file
 detailed_route -output_drc $markers_file -bottom_routing_layer M1 -top_routing_layer M7 -verbose 1
-puts "eco: [route_markers $markers_file] markers left"
-
-extract_for_timing 9_eco_after
-slack_line eco after
+set markers [route_markers $markers_file]
+puts "eco: $markers markers left"
+if {$markers > 0} {
+    error "eco: the repaired route leaves $markers markers"
+}
+# the database is written before extraction, which drops the router's patches
 write_db $::env(FLOW_DIR)/9_eco.odb
+
+extract_for_timing 9_eco
+slack_line eco after

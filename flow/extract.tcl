@@ -1,4 +1,6 @@
-# parasitics of the routed wires, read back into the timer at each corner
+# Parasitics of the routed wires, read back into the timer at each corner. Extraction drops the router's
+# patches from the database in memory, so a stage writes its database before it extracts, and routes again
+# after an extraction before it writes.
 proc extract_for_timing {name} {
     set spef $::env(FLOW_DIR)/$name.spef
     extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules

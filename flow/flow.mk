@@ -104,11 +104,21 @@ $(FLOW_DIR)/7_groute.stamp: FORCE
 $(FLOW_DIR)/7_groute.odb: $(FLOW_DIR)/7_groute.stamp $(FLOW_DIR)/6_test_hold.odb
 	$(call late_run,groute,7_groute)
 
+# hold in scan shift once more, on the global routes
+.PHONY: groute-test
+groute-test: $(FLOW_DIR)/7_groute_test.odb
+
+$(FLOW_DIR)/7_groute_test.stamp: FORCE
+	$(call flow_stamp,flow/groute_test.tcl $(SDC_FILES) $(wildcard constraints/*.tcl))
+
+$(FLOW_DIR)/7_groute_test.odb: $(FLOW_DIR)/7_groute_test.stamp $(FLOW_DIR)/7_groute.odb
+	$(call late_run,groute_test,7_groute_test,constraints/shift.sdc)
+
 # detailed route
 $(FLOW_DIR)/8_route.stamp: FORCE
-	$(call flow_stamp,flow/route.tcl flow/route_markers.tcl)
+	$(call flow_stamp,flow/route.tcl flow/route_markers.tcl flow/extract.tcl)
 
-$(FLOW_DIR)/8_route.odb: $(FLOW_DIR)/8_route.stamp $(FLOW_DIR)/7_groute.odb
+$(FLOW_DIR)/8_route.odb: $(FLOW_DIR)/8_route.stamp $(FLOW_DIR)/7_groute_test.odb
 	$(call late_run,route,8_route)
 	@grep "^route:" $(FLOW_DIR)/8_route.log
 

@@ -1,5 +1,5 @@
 set flow [file dirname [info script]]
-set input 7_groute
+set input 7_groute_test
 set ::clock_tree_built 1
 source $flow/load.tcl
 set_propagated_clock [all_clocks]
@@ -9,5 +9,6 @@ set markers_file $::env(FLOW_DIR)/8_route.drc.rpt
 file delete $markers_file
 detailed_route -output_drc $markers_file -bottom_routing_layer M1 -top_routing_layer M7 -verbose 1
 source $flow/route_markers.tcl
+# markers left here go to the repair stage, whose route must end with none
 puts "route: [route_markers $markers_file] markers left"
 write_db $::env(FLOW_DIR)/8_route.odb

@@ -8,3 +8,27 @@ proc route_markers {path} {
     close $report
     return $markers
 }
+
+# nets named by the markers of a report, routed again from new global routes
+proc reroute_marked {path} {
+    set report [open $path]
+    set names [lsort -unique [regexp -all -inline {net:[^ \n]+} [read $report]]]
+    close $report
+    set block [ord::get_db_block]
+    set nets {}
+    foreach name $names {
+        set net [$block findNet [string range $name 4 end]]
+        if {$net != "NULL" && ![$net isSpecial]} {
+            lappend nets $net
+        }
+    }
+    global_route -start_incremental
+    foreach net $nets {
+        set wire [$net getWire]
+        if {$wire != "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    global_route -end_incremental
+    return [llength $nets]
+}
