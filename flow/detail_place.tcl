@@ -5,6 +5,26 @@ source $flow/load.tcl
 # port buffers and electrical repair on placement wires
 estimate_parasitics -placement
 buffer_ports -buffer_cell BUFx4_ASAP7_75t_R
+
+# buffer_ports leaves out the ports that the case analysis holds, the scan and test pins, so they get theirs here
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clock_ports [get_full_name $source]
+    }
+}
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net == "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in $clock_ports} {
+        continue
+    }
+    set iterms [$net getITerms]
+    if {[llength $iterms] == 1 && [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+        continue
+    }
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets [$net getName]] -buffer_name port_buffer -net_name port_net
+}
 repair_design
 source $flow/supplies.tcl
 

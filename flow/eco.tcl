@@ -4,18 +4,20 @@ set ::clock_tree_built 1
 source $flow/load.tcl
 set_propagated_clock [all_clocks]
 source $flow/route_markers.tcl
+# signals alone, M1 being left to the cells' own pins
+lassign [split $signal_layers -] bottom_layer top_layer
 source $flow/extract.tcl
 
 # the route's last markers first, since extraction needs whole nets
 set markers_file $::env(FLOW_DIR)/9_eco.drc.rpt
 file delete $markers_file
-detailed_route -output_drc $markers_file -bottom_routing_layer M1 -top_routing_layer M7 -verbose 1
+detailed_route -output_drc $markers_file -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
 set markers [route_markers $markers_file]
 puts "eco: $markers markers left by the route's repair"
 if {$markers > 0} {
     puts "eco: [reroute_marked $markers_file] nets at the markers routed again"
     file delete $markers_file
-    detailed_route -output_drc $markers_file -bottom_routing_layer M1 -top_routing_layer M7 -verbose 1
+    detailed_route -output_drc $markers_file -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
     puts "eco: [route_markers $markers_file] markers left after that"
 }
 
@@ -31,7 +33,7 @@ repair_timing -hold -hold_margin $eco_hold_margin
 detailed_placement
 global_route -end_incremental
 file delete $markers_file
-detailed_route -output_drc $markers_file -bottom_routing_layer M1 -top_routing_layer M7 -verbose 1
+detailed_route -output_drc $markers_file -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
 set markers [route_markers $markers_file]
 puts "eco: $markers markers left"
 if {$markers > 0} {
