@@ -1,9 +1,11 @@
 Own figures of the routed design
 ================================
 
-The project's own scripts ran on the routed design of the frozen RTL (commit 8e8fd0d): the clock
-report, the static drop of each BIST group and of the throughput workload, the SLVT share and the
-floorplan and scan rules. The sign-off command measures none of these figures.
+The project's own scripts ran on the routed design of the frozen RTL, first as built at commit
+8e8fd0d and again at commit 3f5b87a (port buffers on the scan and test pins, signals routed from M2,
+shift hold repaired on the global routes). The tables give the figures at 3f5b87a; those at 8e8fd0d
+differed by under 3 ps in the clock report and by under 0.01 points in the drop. The sign-off command
+measures none of these figures.
 
 Clock trees
 -----------
@@ -17,12 +19,12 @@ arrival and are left out; the TAP's falling-edge registers count from the fallin
 Clock    Corner  Registers   Insertion min / mean  Skew (ps)   Port registers, furthest
                              / max (ps)                        from the mean (ps)
 ======== ======= =========== ===================== =========== ============================
-clk      SS      16,002      315.2 / 324.5 / 361.9 46.7        36.9 (3,201 registers)
-clk      FF      16,002      165.6 / 171.7 / 191.7 26.1        18.2
-cfg_clk  SS      185         120.5 / 123.6 / 125.4 4.8         3.1 (181 registers)
-cfg_clk  FF      185         59.7 / 61.0 / 62.0    2.3         1.3
-tck      SS      50          229.9 / 232.3 / 243.4 13.5
-tck      FF      50          120.7 / 121.6 / 124.5 3.8
+clk      SS      16,002      314.9 / 325.4 / 360.1 45.2        34.5 (3,201 registers)
+clk      FF      16,002      165.8 / 172.6 / 190.0 24.2        17.5
+cfg_clk  SS      185         121.0 / 124.5 / 126.5 5.5         3.5 (181 registers)
+cfg_clk  FF      185         60.0 / 61.4 / 62.6    2.6         1.4
+tck      SS      50          228.7 / 231.1 / 242.7 13.9
+tck      FF      50          120.3 / 121.1 / 124.2 3.9
 ======== ======= =========== ===================== =========== ============================
 
 The report is seen to work on a damaged copy in the same run: an ingress register moved from its
@@ -33,14 +35,15 @@ Static drop
 
 ``make ir-bist`` and ``make ir-workload`` (``flow/ir*.tcl``) feed each rail only at the 162 points
 under its bumps, with the kit's sheet resistances (M8 and M9 at 0.336 and 0.356 ohm a square), on
-the routed wires. The limit is 2.4% at the case's own power (3% at 1.25 times).
+the routed wires. The limit is 2.4% at the case's own power (3% at 1.25 times). The workload and
+power case rows are from 8e8fd0d.
 
 =============================== =========== ========= ========= ==========================================
 Case                            Power (mW)  VDD       VSS       Worst place
 =============================== =========== ========= ========= ==========================================
-BIST group 1 (macros 0 to 3)    47.9        1.76%     0.78%     template store bank 1 (VDD)
-BIST group 2 (macros 4 to 8)    47.9        1.11%     1.40%     egress bank 0 (VSS)
-BIST group 2 (macros 4, 5, 9)   39.9        1.08%     0.85%     string pool bank 2 (VDD)
+BIST group 1 (macros 0 to 3)    48.0        1.76%     0.77%     template store bank 1 (VDD)
+BIST group 2 (macros 4 to 8)    48.0        1.11%     1.40%     egress bank 0 (VSS)
+BIST group 2 (macros 4, 5, 9)   40.0        1.08%     0.85%     string pool bank 2 (VDD)
 throughput workload             52.3        0.90%     0.81%     template store bank 1 (VDD)
 power case (bench run power)    53.5        0.90%     0.82%     template store bank 1 (VDD)
 =============================== =========== ========= ========= ==========================================
@@ -52,12 +55,12 @@ simulation of the routed netlist running the bench's ``workload`` run, over its 
 (198 to 1,731 ns), with every macro at the specification's read figure. These figures rest on the
 macros' typical-only views and on estimated BIST power, and are estimates. ``make ir-test`` sees
 the analysis fail on a sources file without VSS points and on each rail fed from one strap
-(23.82% over the limit).
+(23.86% over the limit).
 
 Other figures
 -------------
 
-``make vt-share VT_DEF=build/flow/final.def``: 4,209 SLVT cells of 124,440 (3.38%), against 28%.
-``make floorplan-check``: 47.76% utilization of the core after placement (46% +- 2 with the
-outline frozen), macros, keep-outs, pin sides, layers and chains as the floorplan wants, and 13 of
+``make vt-share VT_DEF=build/flow/final.def``: 5,260 SLVT cells of 126,064 (4.17%), against 28%
+(4,209 of 124,440 at 8e8fd0d). ``make floorplan-check``: 47.77% utilization of the core after
+placement (46% +- 2 with the outline frozen), macros, keep-outs, pin sides, layers and chains as the floorplan wants, and 13 of
 13 damaged inputs caught.
