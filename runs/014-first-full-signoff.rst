@@ -29,8 +29,10 @@ Verdicts
             note: the deck ran on 100 of the die's 496 windows
             note: 166931 markers lie in 17 rules that stock blocks break too, and are not judged
 
-The remaining checks of the run (clocks, sdc, constrained, exceptions, record) are given at the end
-of this record.
+The run was stopped after two hours and forty minutes, while the clocks, sdc, constrained and
+exceptions checks were auditing the constraints, to free memory for the next whole run on the
+repaired layout; those four checks and record gave no verdict here. The early sign-off of the placed
+design (CI) passes sdc, constrained and exceptions on the same constraints.
 
 Timing
 ------
