@@ -35,8 +35,7 @@ Static drop
 
 ``make ir-bist`` and ``make ir-workload`` (``flow/ir*.tcl``) feed each rail only at the 162 points
 under its bumps, with the kit's sheet resistances (M8 and M9 at 0.336 and 0.356 ohm a square), on
-the routed wires. The limit is 2.4% at the case's own power (3% at 1.25 times). The workload and
-power case rows are from 8e8fd0d.
+the routed wires. The limit is 2.4% at the case's own power (3% at 1.25 times).
 
 =============================== =========== ========= ========= ==========================================
 Case                            Power (mW)  VDD       VSS       Worst place
@@ -44,8 +43,8 @@ Case                            Power (mW)  VDD       VSS       Worst place
 BIST group 1 (macros 0 to 3)    48.0        1.76%     0.77%     template store bank 1 (VDD)
 BIST group 2 (macros 4 to 8)    48.0        1.11%     1.40%     egress bank 0 (VSS)
 BIST group 2 (macros 4, 5, 9)   40.0        1.08%     0.85%     string pool bank 2 (VDD)
-throughput workload             52.3        0.90%     0.81%     template store bank 1 (VDD)
-power case (bench run power)    53.5        0.90%     0.82%     template store bank 1 (VDD)
+throughput workload             52.7        0.90%     0.79%     template store bank 1 (VDD)
+power case (bench run power)    53.9        0.90%     0.80%     template store bank 1 (VDD)
 =============================== =========== ========= ========= ==========================================
 
 In BIST each working macro is charged at twice its read power (the write factor of

@@ -17,3 +17,14 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
 007-placement-shift,2026-12-20,c1e14d3,placement,0.7581,0,-0.0074,0,,,111959,shift at placement; hold before clock tree and repair
 008-bench-mutants,2026-12-20,fdc160f,rtl,,,,,,,,all twelve bench runs pass; mutants pass with three survivors
 009-ci,2026-12-20,0883675,placement,,,,0,,,102894,make ci from a fresh clone passes in about 26 min
+010-first-route,2026-12-20,8f0e43b,detailed route,,,,,635,,,first detailed route; markers at the unmirrored egress macros' pins; cleared by the M5 track offset of the macros
+010-route-cts,2026-12-20,8f0e43b,clock tree,0.0303,0,0.0149,,,,,second pass; flow estimate on placement wires; SS setup and FF hold
+010-route-groute,2026-12-20,8f0e43b,global route,0.0529,0,0.0150,0,,,,after repair on global route wires
+010-route-final,2026-12-20,8f0e43b,routed,0.0586,0,0.0154,0,0,,,flow extraction after the repair round; 0 router markers
+011-signoff-timing-func,2026-12-20,8f0e43b,routed,0.0529,0,0.0149,,,,,sign-off timing func: SS setup; hold worst over SS/TT/FF (FF)
+011-signoff-timing-shift,2026-12-20,8f0e43b,routed,0.7832,0,-0.1616,,,,,sign-off timing shift: 160 hold misses between register port and core at SS
+011-signoff-timing-capture,2026-12-20,8f0e43b,routed,0.0529,0,-0.0004,,,,,sign-off timing capture: 3 hold misses at FF on observation flops' scan paths
+012-frozen-route,2026-12-20,8e8fd0d,routed,0.0344,0,0.0142,0,0,,104913,frozen RTL and outline; flow extraction; synthesis cells in the cells column
+013-own-figures,2026-12-20,8e8fd0d,routed,,,,,,,124440,clock skew clk 46.7 ps SS; IR worst 1.76% (BIST group 1 VDD); SLVT 3.38% of 124440 cells
+014-full-signoff,2026-12-20,8e8fd0d,routed,0.0308,0,-0.0116,0,4,47703,126000,whole sign-off: fails slack (shift hold scan_in[6]) electrical (port buffers) drc (V0.M1.AUX.3 x4); WNS over modes at SS (capture); area is the die
+015-repaired-route,2026-12-20,3f5b87a,routed,0.0252,0,0.0149,0,0,47703,126064,port buffers on scan and test pins; signals from M2; shift hold on global routes; flow extraction

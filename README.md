@@ -36,8 +36,8 @@ scripts at commit 3f5b87a (`runs/012`, `runs/013`), unless a row says otherwise.
 | Hold at FF (and SS, TT) | slack >= 0 | func +13.7 ps, capture +13.5 ps, mbist +13.7 ps; shift -11.6 ps at SS on one path, `scan_in[6]` to the first flop of chain 6 (repaired in the flow since, not yet signed off) | runs/014 |
 | Latency, header accepted to first byte sampled | 13 cycles | 12 on the throughput workload; every record of every bench run within 13 | bench `workload`, runs/014 |
 | Egress throughput on the workload | goal 31.5 bytes a cycle | 31.98 | bench `workload` |
-| Static IR drop at 1.25 x the power case | 3% per rail (2.4% at the case's power) | sign-off: 1.35% at 96.1 mW (TT); own: 0.90% VDD, 0.82% VSS at 53.5 mW (SS) | runs/014, runs/013 |
-| IR on the throughput workload (own) | 2.4% | 0.90% VDD, 0.81% VSS at 52.3 mW | runs/013 |
+| Static IR drop at 1.25 x the power case | 3% per rail (2.4% at the case's power) | sign-off: 1.35% at 96.1 mW (TT); own: 0.90% VDD, 0.80% VSS at 53.9 mW (SS) | runs/014, runs/013 |
+| IR on the throughput workload (own) | 2.4% | 0.90% VDD, 0.79% VSS at 52.7 mW | runs/013 |
 | BIST-mode IR of each group (own) | 2.4% | group 1 1.76% VDD; group 2 1.40% VSS (macros 4 to 8), 1.08% (4, 5, 9) | runs/013 |
 | SLVT share | at most 28% of cells | 4.17% (5,260 of 126,064 cells) | runs/013 |
 | Scan | 16 chains within 10 flops, lockups at clock changes | 16 chains of 1,058 to 1,061 flops, 4 lockup latches, synchronizer pairs whole; shift simulated through every chain on the routed netlist | runs/012 |
