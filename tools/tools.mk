@@ -1,6 +1,8 @@
 # gatesyn synthesizes, laypnr places and routes, poppy simulates and eqcheck proves equivalence
 SYNTH := gatesyn
 PNR := laypnr -no_splash -exit -threads 4
+# options of the router's own that the flow's stages take through hooks
+export FLOW_HOOK_CTS := tools/hooks/cts.tcl
 SIM := poppy
 EQUIV := eqcheck
 
