@@ -10,7 +10,11 @@ set macro_clock_pins [detach_macro_clocks $block]
 
 # clock wires on M5, as the tree is routed
 set_wire_rc -clock -layer M5
-clock_tree_synthesis -root_buf $clock_root_cell -buf_list $clock_cells -max_skew $clock_max_skew
+set clock_tree_options {}
+if {[info exists ::env(FLOW_HOOK_CTS)]} {
+    source $::env(FLOW_HOOK_CTS)
+}
+clock_tree_synthesis -root_buf $clock_root_cell -buf_list $clock_cells {*}$clock_tree_options
 attach_macro_clocks $block $macro_clock_pins
 
 # the constraints again, with the tree built: port budgets now count from the mean arrival at the registers

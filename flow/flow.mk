@@ -78,7 +78,7 @@ late_run = @echo "flow: $(2)"; $(late_env) FLOW_SDC=$(or $(3),$(firstword $(SDC_
 cts: $(FLOW_DIR)/6_cts.odb
 
 $(FLOW_DIR)/6_cts.stamp: FORCE
-	$(call flow_stamp,flow/cts.tcl flow/clock_nets.tcl flow/supplies.tcl $(SDC_FILES) $(wildcard constraints/*.tcl) $(FAST_LIBS) $(SLVT_FAST_LIBS))
+	$(call flow_stamp,flow/cts.tcl flow/clock_nets.tcl flow/supplies.tcl $(FLOW_HOOK_CTS) $(SDC_FILES) $(wildcard constraints/*.tcl) $(FAST_LIBS) $(SLVT_FAST_LIBS))
 
 $(FLOW_DIR)/6_cts.odb: $(FLOW_DIR)/6_cts.stamp $(FLOW_DIR)/5_place.odb
 	$(call late_run,cts,6_cts)

@@ -11,14 +11,10 @@ Detailed route left 635 markers
 -------------------------------
 
 The first detailed route ended with 635 markers, all but a few on M4 at x = 49.4 um, the west
-edge of the two unmirrored egress macros (``u_egress.g_bank[2]`` and ``[3]``)::
-
-    [WARNING DRT-9910] 635 violations are left after 0 rounds; this layout does not close.
-    Violations left: 316 Metal Spacing on M4, 156 Short on M4, 105 Lef58EolKeepOut on M4, ...
-      18 at ( 49.39 47.52 ) - ( 49.50 48.82 ): pins or wires hemmed in by obstructions or supply wires
-    violation type: Short
-        srcs: net:_017258_ net:VSS
-        bbox = (49.4480, 2.2080) - (49.4650, 2.2320) on Layer M4
+edge of the two unmirrored egress macros (``u_egress.g_bank[2]`` and ``[3]``): 316 of metal spacing,
+156 shorts and 105 end-of-line keep-outs on M4, the shorts between the macros' signal pins and
+their VSS and VDD bars, and the router named the places as pins hemmed in by obstructions or supply
+wires. The router's lines are in ``tools/logs/010-first-route.txt``.
 
 The macros' signal pins are 24 nm squares at the edge, every 144 nm in the register file, and
 their supply bars start 24 nm inside the pins. The mirrored stack across the channel, whose pins
