@@ -792,15 +792,21 @@ delay and skew of each tree on the routed design, and how far the port
 registers lie from the mean arrival.
 
 Hold is repaired after the tree with the func constraints, and then with the
-shift constraints. In scan shift ``clk`` and ``cfg_clk`` come from one waveform,
-so the paths between the register port and the core become hold checks across
-the two trees, whose insertion delays differ by about 220 ps.
+shift constraints, and the shift repair is made again on the global routes. In
+scan shift ``clk`` and ``cfg_clk`` come from one waveform, so the paths between
+the register port and the core become hold checks across the two trees, whose
+insertion delays differ by about 200 ps. The scan inputs run from the north
+edge to the first flops of their chains, some of them across the die, and their
+hold moves with the routed wire.
 
 Routing
 -------
 
-Signals route on M2 to M7 and clocks on M4 to M7. M8 and M9 carry only the
-power mesh. After detailed routing, one repair round runs on extracted
+Signals route on M2 to M7 and clocks on M4 to M7, in global and in detailed
+routing. M1 is left to the cells' own pins, because router wires on it change
+the width of M1 at the cells' vias. M8 and M9 carry only the power mesh. Every
+signal port has a buffer next to its pin, the scan and test ports included,
+which the case analysis of the operating mode would otherwise leave out. After detailed routing, one repair round runs on extracted
 parasitics and reroutes the nets that it changes. The rows are then filled
 with filler cells, which have no metal above the rails, so the routed wires
 keep their spacing. No metal density fill is added, because the kit's DRC deck
