@@ -6,7 +6,8 @@ source $flow/load.tcl
 estimate_parasitics -placement
 buffer_ports -buffer_cell BUFx4_ASAP7_75t_R
 
-# buffer_ports leaves out the ports that the case analysis holds, the scan and test pins, so they get theirs here
+# buffer_ports leaves out the ports that the case analysis holds, the scan and test pins, so they get theirs here;
+# they are kept through the later repairs, which take out a buffer on a path that has slack to spare
 set clock_ports {}
 foreach clock [all_clocks] {
     foreach source [get_property $clock sources] {
@@ -25,6 +26,7 @@ foreach bterm [$block getBTerms] {
     }
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets [$net getName]] -buffer_name port_buffer -net_name port_net
 }
+set_dont_touch [get_cells port_buffer*]
 repair_design
 source $flow/supplies.tcl
 

@@ -26,50 +26,50 @@ review or a failing test, named in its commit. The outline is fixed at
 8e8fd0d). The block is one flat level, so flat timing across a hierarchy does
 not apply.
 
-The figures below come from the whole sign-off run of the frozen design at
-commit 8e8fd0d (`runs/014-first-full-signoff.rst`) and the project's own
-scripts at commit 3f5b87a (`runs/012`, `runs/013`), unless a row says otherwise.
+The figures below come from the whole sign-off run of commit 3f5b87a
+(`runs/016-whole-signoff.rst`, the layout of the frozen RTL with the repairs
+of `runs/014`) and the project's own scripts on the same layout (`runs/012`,
+`runs/013`), unless a row says otherwise.
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, every mode | slack >= 0 | setup WNS func +48.8 ps, capture +30.8 ps, mbist +48.8 ps, shift +626.7 ps (extracted, sign-off) | runs/014 |
-| Hold at FF (and SS, TT) | slack >= 0 | func +13.7 ps, capture +13.5 ps, mbist +13.7 ps; shift -11.6 ps at SS on one path, `scan_in[6]` to the first flop of chain 6 (repaired in the flow since, not yet signed off) | runs/014 |
-| Latency, header accepted to first byte sampled | 13 cycles | 12 on the throughput workload; every record of every bench run within 13 | bench `workload`, runs/014 |
+| Core clock at SS, 5% OCV, every mode | slack >= 0 | setup WNS func +33.1 ps, capture +33.1 ps, mbist +33.1 ps, shift +655.9 ps (sign-off, extracted; slack check passes in every mode and corner) | runs/016 |
+| Hold at FF (and SS, TT) | slack >= 0 | func +14.7 ps, capture +14.7 ps, shift +9.6 ps at FF | runs/016 |
+| Latency, header accepted to first byte sampled | 13 cycles | 12 on the throughput workload; every record of every bench run within 13 | bench `workload`, runs/016 |
 | Egress throughput on the workload | goal 31.5 bytes a cycle | 31.98 | bench `workload` |
-| Static IR drop at 1.25 x the power case | 3% per rail (2.4% at the case's power) | sign-off: 1.35% at 96.1 mW (TT); own: 0.90% VDD, 0.80% VSS at 53.9 mW (SS) | runs/014, runs/013 |
+| Static IR drop at 1.25 x the power case | 3% per rail (2.4% at the case's power) | sign-off: ir check passes (runs/016); own: 0.90% VDD, 0.80% VSS at 53.9 mW (SS) | runs/016, runs/013 |
 | IR on the throughput workload (own) | 2.4% | 0.90% VDD, 0.79% VSS at 52.7 mW | runs/013 |
 | BIST-mode IR of each group (own) | 2.4% | group 1 1.76% VDD; group 2 1.40% VSS (macros 4 to 8), 1.08% (4, 5, 9) | runs/013 |
 | SLVT share | at most 28% of cells | 4.17% (5,260 of 126,064 cells) | runs/013 |
 | Scan | 16 chains within 10 flops, lockups at clock changes | 16 chains of 1,058 to 1,061 flops, 4 lockup latches, synchronizer pairs whole; shift simulated through every chain on the routed netlist | runs/012 |
 | Memory BIST and TAP | all ten macros, through the TAP | March C- in two groups, 5,120 operation cycles, no fail bit, on the routed netlist | runs/012 |
 | Outline | tall 2:1 at 46%, fixed at RTL freeze | 154.44 x 308.88 um, 46.3% at the floorplan, 47.8% placed | runs/013 |
-| Coverage | 90% of lines and branches | 100% of lines, 99.29% of branches | runs/014 |
-| Mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 20 of 20; one survivor listed | runs/014 |
+| Coverage | 90% of lines and branches | 100% of lines, 99.29% of branches | runs/016 |
+| Mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 20 of 20; one survivor listed | runs/016 |
 | Size | about 50,000 cells (estimate; 150,000 allowed at synthesis) | 104,913 cells after synthesis, 126,064 routed | runs/013 |
 
 Clock skew and insertion delay (own, SS): `clk` 314.9 to 360.1 ps, skew
 45.2 ps, the port registers within 34.5 ps of the mean; `cfg_clk` 121.0 to
-126.5 ps; `tck` 228.7 to 242.7 ps (`runs/013`).
+126.5 ps; `tck` 228.7 to 242.7 ps (`runs/013`). CI takes about 12 minutes
+(`runs/015-ci.rst`).
 
 Closed: RTL freeze; the clock tree, routing on M2 to M7, fill, the GDS and the
-hand-off views; a whole sign-off run of the routed design in every mode and
+hand-off views; whole sign-off runs of the routed design in every mode and
 corner, recorded; the scan shift, BIST-through-TAP and four-state reset
 simulations of the routed netlist; coverage, which joins CI; the own figures
 that the command does not measure.
 
 Open, each also in [signoff/pending](signoff/pending):
 
-- The whole sign-off run of the frozen design (`runs/014`) failed three checks:
-  hold in shift mode (-11.6 ps at SS, one path), electrical (21 scan and test
-  ports without a port buffer) and drc (four V0.M1.AUX.3 markers where the
-  router's M1 wires met the cells' vias). The flow now repairs shift hold on
-  the global routes, buffers every signal port and routes signals from M2
-  (commits 384474e and 3f5b87a). A whole run on that layout was started and
-  is recorded in `runs/` when it ends.
+- The whole sign-off run of commit 3f5b87a fails electrical: four scan inputs
+  (`scan_in[0]`, `[2]`, `[11]`, `[15]`) reach a scan flop with no port buffer,
+  because the repairs after placement took their buffers out again. The
+  placement stage now keeps those buffers (next commit); that layout is not
+  signed off yet.
 - One surviving mutant (an inverted observation flop of an egress wrapper,
   seen only in `test_mode`) needs a better test; no simulation captures into
   the observation flops.
-- The sign-off drc check ran its deck on 100 of the die's 496 windows.
+- The drc check runs its deck on a sample of the die's windows (100 of 496).
 
 ## Building
 
