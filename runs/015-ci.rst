@@ -4,7 +4,8 @@ Continuous integration from a fresh clone
 ``.ci/run`` ran on a fresh clone of commit 9105f5b with an empty build folder and an empty
 ``HOME``, while a whole sign-off run used six cores of the same machine. It passed in 12 minutes
 42 seconds (``ci: 1 passed, 0 failed``); an earlier clone of commit 49d36fb passed in 11 minutes
-5 seconds.
+5 seconds, and a later one of commit adad5fb, whose placement stage keeps its port buffers, in
+12 minutes 50 seconds.
 
 ``make ci`` now runs the bench, coverage and mutants under the sign-off command beside the flow to
 placement, so the two halves overlap:
