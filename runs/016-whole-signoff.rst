@@ -22,8 +22,18 @@ Verdicts
             note: the deck ran on 100 of the die's 496 windows; --seed draws others
             note: 161376 markers lie in 14 rules that stock blocks break too, and are not judged
 
-The checks still running when this record was written (clocks, sdc, constrained, exceptions,
-routing, record) are added below when they end.
+After two hours and fifteen minutes the constraint audits ended::
+
+    PASS  exceptions   3 of 3 items passed
+    PASS  constrained  33 of 33 items passed
+    PASS  sdc          40 of 40 items passed
+    FAIL  clocks       40 of 44 items passed
+            fail slew/func/TT: 92.02 ps (at most 60), u_packer.u_aligner.place_ahead[193]$_DFF_P_/CLK;
+            178 of 16241 pins over (the same in shift, capture and mbist)
+
+The routing check and the record were still running when this record was written, and their
+verdicts are not given here. The clocks check's port-register items passed in every mode and
+corner: the registers on port paths lie within its bound of the mean arrival.
 
 Timing
 ------
@@ -51,6 +61,13 @@ against 2.4%. Both rest on the macros' typical-only views and are estimates.
 Diagnosis
 ---------
 
-The four scan inputs had a port buffer after placement, but a later repair took it out, since
+Clock slew. The register in the report hangs on ``clknet_leaf_243_clk``, which also drives the
+``wclk`` and ``rclk`` pins of an egress macro: the clock tree step joins each macro's clock pins to
+the leaf net of a nearby register after the tree is built, and the macro pins' load slows that leaf.
+The 178 pins over the limit are the registers on the leaves that carry macro clock pins. The fix,
+not made in this run, is to give each macro its own clock buffer on that leaf, so that the leaf
+keeps the load that the tree builder sized it for.
+
+Port buffers. The four scan inputs had a port buffer after placement, but a later repair took it out, since
 their paths to the first scan flop had slack to spare. The placement stage now marks the buffers
 that it adds as not to be touched (commit after 3f5b87a), which sign-off has not yet seen.

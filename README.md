@@ -33,7 +33,7 @@ of `runs/014`) and the project's own scripts on the same layout (`runs/012`,
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, every mode | slack >= 0 | setup WNS func +33.1 ps, capture +33.1 ps, mbist +33.1 ps, shift +655.9 ps (sign-off, extracted; slack check passes in every mode and corner) | runs/016 |
+| Core clock at SS, 5% OCV, every mode | slack >= 0 | setup WNS func +33.1 ps, capture +33.1 ps, mbist +33.1 ps, shift +655.9 ps (sign-off, extracted; slack check passes in every mode and corner; clocks check fails on clock slew at TT, see below) | runs/016 |
 | Hold at FF (and SS, TT) | slack >= 0 | func +14.7 ps, capture +14.7 ps, shift +9.6 ps at FF | runs/016 |
 | Latency, header accepted to first byte sampled | 13 cycles | 12 on the throughput workload; every record of every bench run within 13 | bench `workload`, runs/016 |
 | Egress throughput on the workload | goal 31.5 bytes a cycle | 31.98 | bench `workload` |
@@ -61,7 +61,11 @@ that the command does not measure.
 
 Open, each also in [signoff/pending](signoff/pending):
 
-- The whole sign-off run of commit 3f5b87a fails electrical: four scan inputs
+- The whole sign-off run of commit 3f5b87a fails clocks: the clock slew at
+  the registers reaches 92 ps at TT against 60 ps on 178 pins, the registers
+  on the leaves that also drive a macro's clock pins. Each macro needs its own
+  clock buffer on its leaf; not done yet.
+- The same run fails electrical: four scan inputs
   (`scan_in[0]`, `[2]`, `[11]`, `[15]`) reach a scan flop with no port buffer,
   because the repairs after placement took their buffers out again. The
   placement stage now keeps those buffers (next commit); that layout is not
