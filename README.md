@@ -65,11 +65,11 @@ Open, each also in [signoff/pending](signoff/pending):
   the registers reaches 92 ps at TT against 60 ps on 178 pins, the registers
   on the leaves that also drive a macro's clock pins. Each macro needs its own
   clock buffer on its leaf; not done yet.
-- The same run fails electrical: four scan inputs
-  (`scan_in[0]`, `[2]`, `[11]`, `[15]`) reach a scan flop with no port buffer,
-  because the repairs after placement took their buffers out again. The
-  placement stage now keeps those buffers (next commit); that layout is not
-  signed off yet.
+- The same run failed electrical on four scan inputs without a port buffer,
+  which a later repair had removed. Commit adad5fb keeps the port buffers; a
+  partial sign-off of that layout passes electrical and slack (setup +14.6 ps
+  at SS, hold +14.0 ps at FF, `runs/017-port-buffers.rst`), and no whole run
+  of it has been made yet.
 - One surviving mutant (an inverted observation flop of an egress wrapper,
   seen only in `test_mode`) needs a better test; no simulation captures into
   the observation flops.
