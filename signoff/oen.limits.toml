@@ -2,7 +2,8 @@
 kind = "block"
 kit = "asap7"
 
-# planned size is about 50,000 cells; this is a ceiling at twice that
+# the first estimate was about 50,000 cells; trial synthesis of the full function
+# gave about 105,000, which is now the planned size; synthesis may reach 1.5 times this
 cells = 100000
 
 [limits]
@@ -96,3 +97,15 @@ min = 31.5
 [[goal]]
 figure = "bench_first_byte_latency_cycles"
 max = 13
+
+# outline fixed at RTL freeze: 154.44 x 308.88 um, a tall 2:1 die at 46% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 47703
+max = 47704
+
+[[goal]]
+figure = "die_aspect"
+value = "die_height_um / die_width_um"
+min = 1.99
+max = 2.01
