@@ -400,9 +400,11 @@ as soon as 12 beats or fewer are ahead, and those beats keep the egress busy
 while the new record passes the compactor and aligner. On short records the
 compactor and string set bounds set the rate (see Rate).
 
-While the registered copy of ``m_axis_tready`` is low, the rule is suspended
-and the egress buffer absorbs the pause while the ingress goes on accepting
-records. Once ready is high again, no header is accepted until the backlog has
+In every cycle in which ``m_axis_tready`` is low, the rule is suspended and
+the egress buffer absorbs the pause while the ingress goes on accepting
+records. The input itself, not a registered copy, takes part in the decision
+that sets the next cycle's ``s_axis_tready``, so a pause is seen by the
+admission rule in the cycle it starts. Once ready is high again, no header is accepted until the backlog has
 drained far enough for a new record to meet the limit. Only records accepted
 during the pause are outside the limit.
 
