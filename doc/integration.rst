@@ -9,6 +9,161 @@ leave the north edge. The ports and their behaviour are specified in
 ``doc/interface.rst``, and the clocks, floorplan and budgets in
 ``doc/plan.rst``. This page gives what the chip needs beyond them.
 
+The figures on this page come from the routed layout that the flow of commit
+6425644 builds, through ``make views`` and the targets that it calls. Their
+short excerpt is ``doc/views_excerpt.txt``, which ``make views-excerpt``
+writes. The block is not signed off (see Known limits).
+
+
+Hand-off views
+==============
+
+``make views`` writes every view into ``build/flow/views/``, none of which is
+committed. The routed design's own files are hard links to those of the flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 24 56
+
+   * - View
+     - File
+     - How it is made
+   * - layout
+     - ``oen.gds``
+     - ``make gds``, which streams the routed DEF with the kit's cell layouts
+       (``scripts/def_to_gds.py``), the fake memories staying black boxes
+   * - routed database
+     - ``oen.odb``
+     - the last stage of the flow (``flow/final.tcl``), after fill
+   * - DEF
+     - ``oen.def``
+     - the same stage
+   * - netlist
+     - ``oen.v``
+     - the same stage, with scan and BIST, without fill and tap cells
+   * - netlist with supplies
+     - ``oen_supplies.v``
+     - ``flow/views.tcl``, the same netlist with VDD and VSS on every cell
+   * - abstract
+     - ``oen.lef``
+     - ``flow/views.tcl``: outline, signal pins, the M9 supply straps as
+       pins, and every layer from M1 to M9 blocked over the die
+   * - timing
+     - ``oen_ss.lib``, ``oen_ff.lib``
+     - ``flow/views.tcl``, one session a corner with only that corner's
+       libraries, on the extracted parasitics, in the func mode
+   * - parasitics
+     - ``oen.spef``
+     - the flow's extraction of the routed database with the kit's rules
+       (``flow/extract.tcl``), one RC set
+   * - constraints
+     - ``oen_func.sdc``, ``oen_shift.sdc``, ``oen_capture.sdc``,
+       ``oen_mbist.sdc``
+     - ``flow/report_timing.tcl``, written by the timer after it has read
+       ``constraints/MODE.sdc`` on this layout
+   * - timing reports
+     - ``timing/MODE.setup.rpt``, ``timing/MODE.hold.rpt``
+     - ``flow/report_timing.tcl``: setup at SS and hold at FF of each mode,
+       one corner a session, each with its summary, the mean clock arrival,
+       the port budgets and the worst 50 paths
+   * - IR reports
+     - ``build/flow/ir/power.txt``, ``workload.txt``, ``bist.txt``
+     - ``make ir-workload`` and ``make ir-bist``
+   * - clock report
+     - ``build/flow/reports/clocks.txt``
+     - ``make clocks``
+
+Every timing session reads the extracted parasitics before the constraints,
+so that the reference pin of the port budgets is chosen on the routed wires,
+and takes the 5% OCV that the constraints set. Each Liberty view is written
+from the func constraints without the ports' driving cells, which the model
+would otherwise count into every arc from a clock port, so its arcs hold the
+block alone and the chip adds its own drivers. The fast view holds its own
+clock-to-output times (319 ps from ``clk`` to ``s_axis_tready`` at the
+smallest clock slew and load, against 585 ps in the slow view). The written
+constraints name register clock pins of this layout as the reference of the
+port budgets, so they change with every layout. A report step fails when its
+report lacks a section or a number cannot be read, and ``make
+views-check-test`` sees the budget check fail on constraints with a wrong
+ingress budget.
+
+``make views`` took 26 minutes of wall time on a shared machine, starting
+from a build folder that held the routed layout and its GDS. The views, the
+eight timing reports, the clock report and the BIST drop took under three
+minutes of it, and the gate-level simulations of the throughput workload and
+the power case, with their drop analyses, the rest.
+
+
+Pins
+====
+
+Every signal pin is a rectangle 0.2 um deep at the die edge, of the width of
+its layer's wires. The table groups the pins as ``build/flow/views/oen.lef``
+gives them (the span runs along the edge, y on the west edge from the south,
+x on the north edge from the west). The order within each group is the bit
+order of ``doc/interface.rst`` on the west edge and the order of
+``flow/pins.tcl`` on the north edge, with neighbouring pins on alternate
+layers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 10 12 30
+
+   * - Pins
+     - Count
+     - Edge
+     - Layers
+     - Span (um)
+   * - ``s_axis_tvalid``, ``s_axis_tready``, ``s_axis_tlast``
+     - 3
+     - west
+     - M4, M6
+     - y 302.604 to 303.612
+   * - ``s_axis_tkeep``, ``s_axis_tdata``, byte lanes 31 to 0
+     - 288
+     - west
+     - M4, M6
+     - y 157.212 to 302.096
+   * - ``m_axis_tkeep``, ``m_axis_tdata``, byte lanes 31 to 0
+     - 288
+     - west
+     - M4, M6
+     - y 6.736 to 151.692
+   * - ``m_axis_tlast``, ``m_axis_tvalid``, ``m_axis_tready``
+     - 3
+     - west
+     - M4, M6
+     - y 5.244 to 6.252
+   * - ``cfg_clk``, ``cfg_rst_n``, ``cfg_req``, ``cfg_we``, ``cfg_addr``,
+       ``cfg_wdata``, ``cfg_ack``, ``cfg_err``, ``cfg_rdata``
+     - 78
+     - north
+     - M5, M7
+     - x 5.388 to 65.040
+   * - ``clk``, ``rst_n``, ``test_mode``, ``scan_en``
+     - 4
+     - north
+     - M5, M7
+     - x 65.772 to 68.176
+   * - ``scan_in[i]`` and ``scan_out[i]`` in pairs, i = 0 to 15
+     - 32
+     - north
+     - M5 (in), M7 (out)
+     - x 68.940 to 92.944
+   * - ``tck``, ``trst_n``, ``tms``, ``tdi``, ``tdo``
+     - 5
+     - north
+     - M5, M7
+     - x 93.756 to 96.828
+   * - VDD, VSS
+     - 21, 20 straps
+     - top
+     - M9
+     - the whole height, see Power grid and bumps
+
+The east and south edges have no pins. Every signal port has a buffer next to
+its pin inside the block.
+
 
 Clocks
 ======
@@ -20,10 +175,173 @@ that ``doc/interface.rst`` gives for it. In scan shift the tester drives
 ``clk`` and ``cfg_clk`` from one waveform, because the chains pass between the
 two domains through lockup latches and are timed as one clock.
 
-The port budgets count from the mean clock arrival at the port registers. The
-Liberty views include the insertion delay of the clock tree of the block in
-their arcs. The chip balances its DMA and MAC registers against the clock pin
-of the block as those views give it.
+Each clock has its own tree from its pin. The table gives the insertion delay
+from the clock pin to the register clock pins, late at SS and early at FF
+(``make clocks``), and the mean of the early and late arrival at SS and FF
+from which the port budgets count (``make views``, func mode).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 24 24 12 16
+
+   * - Clock
+     - Registers
+     - SS, late: min / mean / max (ps)
+     - FF, early: min / mean / max (ps)
+     - Skew SS / FF (ps)
+     - Budget reference SS / FF (ps)
+   * - ``clk``
+     - 16,002
+     - 314.8 / 324.4 / 359.0
+     - 166.0 / 172.0 / 189.5
+     - 44.2 / 23.5
+     - 302.6 / 184.9
+   * - ``cfg_clk``
+     - 185
+     - 118.2 / 121.6 / 123.2
+     - 58.8 / 60.2 / 61.2
+     - 5.0 / 2.4
+     - 113.3 / 64.8
+   * - ``tck``
+     - 50
+     - 228.7 / 230.9 / 242.2
+     - 120.1 / 120.9 / 123.8
+     - 13.5 / 3.7
+     - 215.1 / 128.8
+
+The 3,201 port registers of ``clk`` lie within 34.6 ps (SS) and 17.5 ps (FF)
+of that clock's mean, and the 181 of ``cfg_clk`` within 3.4 ps and 1.4 ps.
+The counts leave out the 764 observation flops and lockup latches that the
+func constraints hold off, and the TAP's falling-edge registers count from the
+falling edge. The Liberty views include the insertion delay in their arcs, so
+the chip balances its DMA and MAC registers against the clock pin of the
+block as those views give it.
+
+
+Port budgets as met
+===================
+
+The budgets are the specification's delays outside the block, counted from
+the mean clock arrival at the registers (``doc/interface.rst``). The table
+gives, for the func mode, the worst slack of each port group with its budget
+outside at SS and with nothing outside at FF, and the room that the block
+leaves outside, which is the budget plus the setup slack. The pin times count
+from the clock's edge at its own pin. They are the setup and hold time of an
+input and the longest and shortest clock-to-output time of an output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 10 10 10 10 13 13
+
+   * - Ports
+     - Budget (ps)
+     - Setup slack SS (ps)
+     - Room outside (ps)
+     - Hold slack FF (ps)
+     - At the pin SS (ps)
+     - At the pin FF (ps)
+     - Worst port at SS
+   * - ingress inputs
+     - 400
+     - 109.6
+     - 509.6
+     - 26.1
+     - setup 164.5
+     - hold 146.5
+     - ``s_axis_tdata[5]``
+   * - ``s_axis_tready``
+     - 400
+     - 204.4
+     - 604.4
+     - 114.6
+     - 663.5
+     - 312.9
+     - 
+   * - egress outputs
+     - 450
+     - 137.2
+     - 587.2
+     - 44.9
+     - 675.5
+     - 243.1
+     - ``m_axis_tdata[251]``
+   * - ``m_axis_tready``
+     - 450
+     - 85.1
+     - 535.1
+     - 32.6
+     - setup 138.8
+     - hold 140.2
+     - 
+   * - register inputs
+     - 2,500
+     - 1,670.6
+     - 4,170.6
+     - 20.2
+     - setup 706.2
+     - hold 40.6
+     - ``cfg_addr[4]``
+   * - register outputs
+     - 2,500
+     - 2,209.4
+     - 4,709.4
+     - 51.4
+     - 373.4
+     - 124.7
+     - ``cfg_rdata[29]``
+   * - ``tms``, ``tdi``
+     - 10,000
+     - 9,338.7
+     - 19,338.7
+     - 64.8
+     - setup 428.3
+     - hold 56.9
+     - ``tms``
+   * - ``tdo``, from the falling edge
+     - 10,000
+     - 9,515.9
+     - 19,515.9
+     - 169.7
+     - 690.0
+     - 309.7
+     - 
+
+The capture and mbist modes differ from func by under 6 ps. In shift every
+stream, register and scan port has 5 ns outside and keeps at least 4,170.6 ps
+of setup slack and 17.7 ps of hold slack (``scan_in`` at FF). The timing summary
+of every mode is below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Mode
+     - Setup WNS at SS (ps)
+     - Hold WNS at FF (ps)
+     - Failing endpoints
+   * - func
+     - +5.9
+     - +14.3
+     - none of 35,875
+   * - shift
+     - +821.8
+     - +14.3
+     - none of 35,746
+   * - capture
+     - +5.9
+     - +14.3
+     - none of 35,730
+   * - mbist
+     - +5.9
+     - +14.3
+     - none of 35,875
+
+The worst setup path of func, capture and mbist runs inside the register
+port's core side (``u_regs.core_state`` to ``u_regs.access_value``). These
+figures rest on the flow's own extraction. The partial sign-off of the same
+layout (``runs/017-port-buffers.rst``, commit adad5fb, whose flow is that of
+6425644) extracted afresh and read +14.6 ps of setup at SS and +14.0 ps of
+hold at FF.
 
 
 Resets
@@ -80,15 +398,16 @@ TAP timing
 ==========
 
 ``tdo`` changes on the falling edge of ``tck``. Its 10 ns output budget counts
-to the next falling edge, where the tester strobes it. The block therefore
-uses at most the half period up to the following rising edge, and the chip
-path from ``tdo`` to the tester has the half period from that rising edge to
-the strobe. A TAP chained after this one samples ``tdo`` on that rising edge
-instead. The chip must then time the path with the clock-to-output delay of
-the Liberty view, which is far below the budget, and not with the budget.
+to the next falling edge, where the tester strobes it. The block uses at most
+0.69 ns of it (clock-to-output at SS, see Port budgets as met), and the chip
+path from ``tdo`` to the tester has the rest. A TAP chained after this one
+samples ``tdo`` on the next rising edge instead, so the chip must time that
+path with the clock-to-output delay of the Liberty view and not with the
+budget. ``tdo`` has no enable and is driven low outside the shift states.
 
 The block has no boundary-scan register. Boundary scan, where the chip has it,
-belongs to the pads.
+belongs to the pads. The TAP instructions, registers and BIST sequence are in
+``doc/test.rst``.
 
 
 Scan
@@ -105,8 +424,8 @@ segment, the lockup latches and the inversions.
 Hold ``trst_n`` low during scan, since the TAP flops are not in the chains. In
 ``test_mode`` the macros are disabled, and the wrappers capture and drive their
 observation registers in their place, so no pattern needs a model of the
-memories. The stream, register and ``tdo`` outputs toggle during scan, and the
-chip must ignore them. In operation ``test_mode`` and ``scan_en`` must be tied
+memories. The stream and register outputs toggle during scan, and the chip must
+ignore them. In operation ``test_mode`` and ``scan_en`` must be tied
 low.
 
 
@@ -120,62 +439,132 @@ sequence of TAP operations, the groups and the run time are given in
 templates and loads the strings again before traffic resumes.
 
 
-Hand-off views
-==============
+Power grid, bumps and keep-outs
+===============================
 
-``make views`` builds the views from the routed database under
-``build/views/``.
+The block has one supply pair, VDD and VSS, with a mesh of its own on M8
+(horizontal) and M9 (vertical) over M5 to M7 straps and the M1 and M2 rails
+(``flow/pdn.tcl``). The mesh straps are 1.6 um wide, a VDD and VSS pair every
+50 / 7 = 7.143 um, so that straps of both rails lie under every bump. The M9
+straps are the supply pins of the abstract, 21 of VDD from x = 6.777 um and
+20 of VSS from x = 10.348 um, each running the height of the core.
+
+The chip's bumps must land on the block's bump grid, because the drop was
+computed with each rail fed only at the M9 straps under each bump pad. Each
+rail has its bumps on a 50 um square lattice, VSS offset from VDD by 25 um in
+x and y, and the whole pattern is centred on the die. The pads are 16 um
+wide, and the feed points of ``signoff/oen.sources.toml`` are the three M9
+straps under each pad, each at the pad centre and 6 um above and below it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 30 40
+   :widths: 12 12 38 38
 
-   * - View
-     - File
-     - Content
-   * - layout
-     - ``oen.gds``
-     - merged GDS of the block with its macros
-   * - abstract
-     - ``oen.lef``
-     - outline, pins and obstructions
-   * - timing
-     - ``oen_ss.lib``, ``oen_tt.lib``, ``oen_ff.lib``
-     - one Liberty view a corner
-   * - routed database
-     - ``oen.def``
-     - placed and routed design
-   * - netlist
-     - ``oen.v``
-     - routed netlist with scan and BIST
-   * - parasitics
-     - ``oen.spef``
-     - extracted from the routed database, one RC set
-   * - constraints
-     - ``oen_func.sdc``, ``oen_shift.sdc``, ``oen_capture.sdc``,
-       ``oen_mbist.sdc``
-     - one file a mode
+   * - Rail
+     - Bumps
+     - Pad centres, x (um)
+     - Pad centres, y (um)
+   * - VDD
+     - 18
+     - 14.72, 64.72, 114.72
+     - 16.94 to 266.94 in steps of 50
+   * - VSS
+     - 18
+     - 39.72, 89.72, 139.72
+     - 41.94 to 291.94 in steps of 50
 
-Each Liberty view is written in a session with one corner loaded, from
-constraints without the driving cells of the ports, so that its arcs hold the
-block alone and the chip adds its own drivers. The timing of paths through
-a macro rests on the typical-only models of the macros and is an estimate.
-
-The test team gets the chain description (see Scan) with ``doc/test.rst``,
-which describes the TAP and BIST. The timing and IR reports of all four modes
-come from ``make signoff`` and stand under ``build/signoff/oen/``.
+The abstract blocks every layer from M1 to M9 over the whole die, so the chip
+routes no wire and places no cell over the block, and reaches the pins at the
+die edge. Inside, the macros keep cells 2.16 um away beside them and 1.08 um
+above and below them, and the macro power grid keeps a halo of 1.08 by
+0.54 um. ``doc/oen_placed.png`` (``make image``) shows the placed units by
+their registers and macros, with a legend.
 
 
 Power and IR drop
 =================
 
-The block has one supply pair, VDD and VSS, with an M8 and M9 mesh of its
-own. The bumps of the chip must land on the bump grid that ``doc/plan.rst``
-gives (Power grid), because sign-off feeds each rail at the M9 straps under
-each bump pad.
+The power of each case is the total of the static drop analysis at SS, with
+the activity named in the table. The drop is static, fed at the bumps, on the
+routed wires, against the specification's 3% at 1.25 times the power case,
+which is 2.4% at the case's own power.
 
-The drops of the block and of the chip add. The block takes 2.4% per rail at
-its power case, counted from the bump pads down to its cells, which is the
-limit of the specification scaled to that power. Whatever the chip loses
-between its supply and the bump pads must fit in the rest of the budget of the
-chip. The power figures of the block are given in the run records.
+.. list-table::
+   :header-rows: 1
+   :widths: 12 34 12 12 12 18
+
+   * - Mode
+     - Case
+     - Power (mW)
+     - VDD drop
+     - VSS drop
+     - Made by
+   * - func
+     - power case (bench ``power`` run on the routed netlist, 430 to
+       2,430 ns)
+     - 54.5
+     - 0.90%
+     - 0.80%
+     - ``make ir-workload``
+   * - func
+     - throughput workload (bench ``workload``, 198 to 1,731 ns)
+     - 53.2
+     - 0.90%
+     - 0.80%
+     - ``make ir-workload``
+   * - mbist
+     - group 1, macros 0 to 3
+     - 48.1
+     - 1.77%
+     - 0.78%
+     - ``make ir-bist``
+   * - mbist
+     - group 2, macros 4 to 8
+     - 48.1
+     - 1.11%
+     - 1.40%
+     - ``make ir-bist``
+   * - mbist
+     - group 2, macros 4, 5 and 9
+     - 40.2
+     - 1.08%
+     - 0.85%
+     - ``make ir-bist``
+   * - shift, capture
+     - not measured
+     -
+     -
+     -
+     -
+
+In BIST each working macro is charged at twice its read power (the estimate
+of ``doc/test.rst``), the idle ones at their leakage, and the other cells at
+their clock power. The worst BIST drops lie at the template store's bank 1
+(VDD) and at the egress buffer's bank 0 (VSS). The drops of the block and of the
+chip add, so whatever the chip loses between its supply and the bump pads
+must fit in the rest of the chip's budget.
+
+
+Known limits
+============
+
+- The block is not signed off. The whole sign-off run of commit 3f5b87a
+  failed clock slew at TT (92 ps against 60 ps on the leaves that also drive
+  a macro's clock pins), which is still open, and no whole run of this layout
+  has been made (``signoff/pending``, ``runs/017-port-buffers.rst``).
+- The timing of the views rests on the flow's extraction, which reads setup
+  at SS 8.7 ps lower than the partial sign-off of the same layout.
+- The macros have typical-corner views only and take a 10% derate, so every
+  path through a macro, the BIST power and the IR figures are estimates.
+- The Liberty views model the func mode only. Their writer leaves out the
+  path exceptions with ``-to`` or ``-through``, which here are the bounds and
+  hold exclusions between clocks inside the block, so a view can be tighter
+  than the block. Their effect on the arcs was not checked.
+- The mode constraints name register clock pins of this layout as the
+  reference of the port budgets and must be written again for a new layout.
+- The power and drop of scan shift and capture were not measured, and the
+  drop is static only.
+- The manufacturer field of the IDCODE is zero, ``tdo`` has no enable and the
+  block has no boundary-scan register.
+- The GDS holds the fake memories as black boxes, since the kit draws no
+  layout for them.

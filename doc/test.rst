@@ -32,13 +32,152 @@ revision, is below.
 .. include:: scan_chains.rst
 
 
+TAP
+===
+
+The TAP controller (``u_tap``) is the 16-state machine of IEEE 1149.1. Its
+state flops take ``tms`` on the rising edge of ``tck`` and are reset
+asynchronously by ``trst_n``. The instruction, the BIST start bit and ``tdo``
+change on the falling edge of ``tck``. Test-Logic-Reset, whether reached
+through ``trst_n`` or through five rising edges with ``tms`` high, selects
+IDCODE and clears the start bit. The TAP flops are not in the scan chains, and
+the block has no boundary-scan register, so EXTEST and SAMPLE/PRELOAD are
+absent.
+
+Instruction register
+--------------------
+
+The instruction register is 4 bits long. Capture-IR loads 4'b0001, Shift-IR
+shifts it towards ``tdo`` bit 0 first with ``tdi`` entering at bit 3, and the
+instruction takes the shifted value on the falling edge in Update-IR.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 20 46
+
+   * - Opcode
+     - Instruction
+     - Data register
+     - Use
+   * - 4'b0001
+     - IDCODE
+     - IDCODE, 32 bits
+     - identification, selected after Test-Logic-Reset
+   * - 4'b1000
+     - MBIST_CTRL
+     - MBIST_CTRL, 1 bit
+     - sets or clears the BIST start bit
+   * - 4'b1001
+     - MBIST_STATUS
+     - MBIST_STATUS, 12 bits
+     - reads done, busy and the fail bits
+   * - every other value
+     - BYPASS
+     - BYPASS, 1 bit
+     - captures 0
+
+Data registers
+--------------
+
+All data registers share one shift register. Shift-DR moves it towards ``tdo``
+bit 0 first, with ``tdi`` entering at the top bit of the selected register,
+so each register has exactly the length below. Update-DR changes only the
+start bit, and only under MBIST_CTRL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 36 36
+
+   * - Register
+     - Length
+     - Capture-DR
+     - Update-DR
+   * - IDCODE
+     - 32
+     - 32'h10E4E001
+     - none
+   * - MBIST_CTRL
+     - 1
+     - [0] the start bit
+     - the start bit takes [0] on the falling edge
+   * - MBIST_STATUS
+     - 12
+     - [0] done, [10:1] fail[9:0], [11] busy, with fail read as 0 while
+       done is low
+     - none
+   * - BYPASS
+     - 1
+     - 0
+     - none
+
+.. list-table:: IDCODE fields
+   :header-rows: 1
+   :widths: 16 20 64
+
+   * - Bits
+     - Value
+     - Field
+   * - [31:28]
+     - 4'h1
+     - version
+   * - [27:12]
+     - 16'h0E4E
+     - part number
+   * - [11:1]
+     - 11'h000
+     - manufacturer identity, zero
+   * - [0]
+     - 1
+     - fixed by IEEE 1149.1
+
+Done and busy are sampled in Capture-DR through two-flop synchronizers on
+``tck``. The fail bits come from ``clk`` without a synchronizer and are taken
+only while the synchronized done is high, because the controller holds them
+stable from done until the start bit is cleared. Fail bit m belongs to BIST
+index m (see Memory BIST).
+
+Timing
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - Signal
+     - Edge of ``tck``
+     - At the pins
+   * - ``tms``, ``tdi``
+     - taken on the rising edge, driven by the tester from the falling edge
+     - setup 0.43 ns before the rising edge (SS), hold 0.06 ns after it (FF)
+   * - ``tdo``
+     - changes on the falling edge in Shift-IR and Shift-DR and is 0 in every
+       other state, strobed by the tester at the next falling edge
+     - valid at most 0.69 ns after the falling edge (SS), changes no earlier
+       than 0.31 ns after it (FF)
+   * - instruction, start bit
+     - change on the falling edge in Update-IR and Update-DR
+     -
+   * - ``trst_n``
+     - asynchronous, active low, released with ``tms`` high
+     - reaches the TAP flops within the 10 ns bound of the constraints
+
+The pin times count from the edge of ``tck`` at its own pin and come from
+``make views`` (func mode, ``doc/views_excerpt.txt``) on the routed layout of
+the flow at commit 6425644. With the 20 ns TCK period of the constraints, an
+input driven at the falling edge has 9.57 ns to reach its pin, and ``tdo``
+leaves more than 19 ns before the strobe. The block has no enable for
+``tdo``, which is driven low outside the shift states, so TAPs that share one
+wire need a multiplexer in the chip.
+
+
 Memory BIST
 ===========
 
 The BIST controller (``u_mbist``) runs March C- on every macro, one operation
-a cycle on ``clk``. Each macro is reached through the BIST port of its wrapper,
-which the controller owns from the start of a run until the last read has been
-compared. The ingress holds ``s_axis_tready`` low for that time.
+a cycle on ``clk``. Each macro is reached through the BIST port of its
+wrapper, which the controller owns from the start of a run until the last read
+has been compared. ``s_axis_tready`` is low from the cycle after the
+controller takes the macros until the cycle after it releases them.
 
 .. list-table::
    :header-rows: 1
@@ -67,21 +206,10 @@ compared. The ingress holds ``s_axis_tready`` low for that time.
      - r0
 
 The data word 0 is 64'h5555_5555_5555_5555 and 1 is its complement. After
-element 0, every write replaces a word by its complement, so all 64 bits of the
-word flip.
-
-A macro of N words takes 10 N operations. One address and data generator
-serves all macros of a group, walking 256 words. The 128-word macros of the
-egress buffer each take one half of that walk (walk addresses 0 to 127 or 128
-to 255, bit 7 dropped), so every macro is walked over all its words in both
-directions. The two-port macros are written through the write port and read
-through the read port, never both in one cycle.
-
-Each operation is registered at the macro inputs and taken by the macros at
-the next edge. In the cycle after a read edge, the read data of each macro is
-compared with the expected word and the result is registered. One cycle later
-it is added to the macro's sticky fail bit, so a run ends three cycles after
-its last operation has been registered.
+element 0, every write replaces a word by its complement, so all 64 bits of
+the word flip. A paired element reads an address in one cycle and writes it
+in the next, so element 0 and element 5 take N cycles on a macro of N words
+and the others 2 N, which is 10 N in all.
 
 Fail bit m belongs to BIST index m:
 
@@ -110,32 +238,51 @@ Fail bit m belongs to BIST index m:
      - 128
      - write port and read port
 
+Groups
+------
 
-Test power
-----------
-
-The groups come from the power-constrained scheduling of "Integrated Test
-Scheduling, Test Parallelization and TAM Design". As in its section 3.1, each
-test is given one fixed power. The limit is the macro power of the functional
-case, where every macro reads every cycle: 6 x 3 mW + 4 x 2 mW = 26 mW.
-
-A March write of alternating data flips every cell of the word and drives every
-bit line of the macro full swing, where a read develops only a small bit-line
-swing before sensing. A write cycle is therefore counted at twice the
-specification's read figure. This factor is an estimate, because the macros'
-Liberty (typical corner only) charges the same energy for every clock edge,
-read or write. Element 0 writes every cycle for N cycles, which is long against
-the settling of the power grid, so each test is counted at the write figure
-throughout and not at the mean of its reads and writes.
-
-The BIST logic (controller, comparators, and the wrappers' BIST multiplexers
-with their wires to the macros) is estimated at 1 mW in all, shared as 0.1 mW
-per macro. That is about five times what the synthesized controller alone draws
-at 10% activity, to cover the multiplexers, the wires and their clock tree.
+One address and data generator serves all macros of a group, walking 256
+addresses. The groups are fixed in the controller:
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 18 20 20 20
+   :widths: 12 22 42 24
+
+   * - Group
+     - Cycles of the walk
+     - Macros working
+     - Estimated power (mW)
+   * - 1
+     - 0 to 2,560
+     - 0, 1, 2, 3
+     - 24.4
+   * - 2
+     - 2,560 to 5,120
+     - 4, 5, 6, 7, 8 at walk addresses 0 to 127, and 4, 5, 9 at walk
+       addresses 128 to 255
+     - 24.5 or 16.3
+
+The 128-word macros take their words from the low seven address bits, so
+macros 6 to 8 are walked over all their words in the lower half of each walk
+and macro 9 in the upper half, in both directions. The two-port macros are
+written through the write port and read through the read port, never both in
+one cycle.
+
+The groups follow the power-constrained scheduling of "Integrated Test
+Scheduling, Test Parallelization and TAM Design". As in its section 3.1, each
+test is given one fixed power. The limit is the macro power of the functional
+case, in which every macro reads every cycle: 6 x 3 mW + 4 x 2 mW = 26 mW.
+The power of a test is an estimate. A March write flips every cell of the
+word and drives every bit line full swing, so a write cycle is counted at
+twice the specification's read figure, and a test at its write figure
+throughout, because element 0 writes for N cycles on end. The macros' Liberty
+(typical corner only) charges the same energy for a read and a write, so it
+cannot settle this factor. The BIST logic (controller, comparators, the
+wrappers' multiplexers and their wires) is estimated at 0.1 mW a macro.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 18 20 18 20
 
    * - Test (BIST index)
      - Time (cycles)
@@ -153,192 +300,95 @@ at 10% activity, to cover the multiplexers, the wires and their clock tree.
      - 0.1
      - 4.1
 
-All ten tests at once would draw 53 mW, twice the limit, which is why the
-macros run in groups.
-
-
-Schedule
---------
-
 In the system model of section 4 of the reference, each macro is a block with
-one test of the time and power above, and the power limit is 26 mW. The tests
-need no test access mechanism, because the controller is on chip, so each
-test keeps its own time and power (bandwidth one). The algorithm of section
-5.2 sorts the tests by time times power, largest first, and gives each test in
-turn the earliest start at which the power of the tests running together stays
-within the limit.
+one test of the time and power above. The controller is on chip, so no test
+access mechanism is shared and each test keeps bandwidth one (section 5.1).
+The algorithm of section 5.2 sorts the tests by time times power, largest
+first, and gives each test in turn the earliest start at which the power of
+the tests running together stays within the limit:
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 20 20 46
+   :widths: 12 18 18 52
 
    * - Test
      - Start (cycle)
      - End (cycle)
      - Power running after it starts (mW)
-   * - 0
+   * - 0, 1, 2, 3
      - 0
      - 2,560
-     - 6.1
-   * - 1
-     - 0
-     - 2,560
-     - 12.2
-   * - 2
-     - 0
-     - 2,560
-     - 18.3
-   * - 3
-     - 0
-     - 2,560
-     - 24.4 (test 4 would make it 30.5)
-   * - 4
+     - 6.1, 12.2, 18.3, 24.4 (test 4 would make it 30.5)
+   * - 4, 5
      - 2,560
      - 5,120
-     - 6.1
-   * - 5
-     - 2,560
-     - 5,120
-     - 12.2
-   * - 6
+     - 6.1, 12.2
+   * - 6, 7, 8
      - 2,560
      - 3,840
-     - 16.3
-   * - 7
-     - 2,560
-     - 3,840
-     - 20.4
-   * - 8
-     - 2,560
-     - 3,840
-     - 24.5 (test 9 would make it 28.6)
+     - 16.3, 20.4, 24.5 (test 9 would make it 28.6)
    * - 9
      - 3,840
      - 5,120
      - 16.3
 
-No schedule can be shorter, because at most four of the six 256-word tests fit
-under the limit together, so two of them must run one after the other. The
-controller runs the result as two groups of one 256-word walk each:
+No schedule can be shorter, because at most four of the six 256-word tests
+fit under the limit together. The controller runs this schedule with test 9
+sharing the walk of tests 6 to 8 instead of following them, so at every cycle
+the macros working are one of the two sets of the schedule and group 2 ends
+at the same cycle. Sign-off charges the same power to every macro of a type
+and cannot tell the groups apart, so ``make ir-bist`` computes the static
+drop of each group on the routed grid (see ``doc/integration.rst``).
+
+Run
+---
+
+Counting the first ``clk`` edge that samples the raised start bit as edge 1:
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 22 42 24
+   :widths: 12 88
 
-   * - Group
-     - Cycles
-     - Macros working together
-     - Power (mW)
-   * - 1
-     - 0 to 2,560
-     - 0, 1, 2, 3
-     - 24.4
+   * - Edge
+     - Event
    * - 2
-     - 2,560 to 5,120
-     - 4, 5, 6, 7, 8 (walk addresses 0 to 127), or 4, 5, 9 (walk
-       addresses 128 to 255)
-     - 24.5 or 16.3
+     - the start bit leaves its two-flop synchronizer
+   * - 3
+     - busy rises and the controller owns the macros, and the walk of group
+       1 starts at address 0 of element 0
+   * - 4
+     - the first operation is registered at the macro inputs, and one is
+       registered at every edge up to edge 5,123 (5,120 operations)
+   * - 5,123
+     - the last read of group 2 is registered
+   * - 5,124
+     - the macros take the last read
+   * - 5,125
+     - its compare is registered
+   * - 5,126
+     - the compare is added to the fail bits, busy falls and done rises
 
-In group 2 test 9 shares the walk with tests 6 to 8 instead of following
-them. Each element then passes through both sets of macros, but at every cycle
-the macros working together are one of the two sets of the schedule, and the
-group ends at the same cycle. Sign-off charges the same power to every macro of
-a type and cannot tell the groups apart, so a project script computes the
-static IR drop of each group on the same grid and feed points, against the
-functional limit.
+The run thus takes 5,126 ``clk`` cycles from the start bit to done (5.13 us
+at 1.0 GHz), with the macros owned for 5,123 of them. Done crosses into
+``tck`` through its synchronizer in two rising edges. At 1.0 GHz ``clk`` and
+a 20 ns TCK, a Capture-DR of MBIST_STATUS that comes 260 TCK periods or more
+after the Update-DR that set the start bit sees done.
 
-
-Run time
---------
-
-.. list-table::
-   :header-rows: 1
-   :widths: 60 40
-
-   * - Interval
-     - Length
-   * - operations, two groups of 10 x 256
-     - 5,120 clk cycles
-   * - controller owns the macros (operations and the last compare)
-     - 5,123 clk cycles
-   * - start bit rising to done (with the start synchronizer)
-     - 5,126 clk cycles (5.13 us at 1.0 GHz)
-   * - Update-DR that sets the start bit to a Capture-DR of MBIST_STATUS
-       that sees done
-     - at least 260 TCK periods at 50 MHz
-
-
-Start, result and abort
------------------------
-
-A run starts when the start bit, synchronized into ``clk``, rises. Busy is high
-while the controller owns the macros. Done rises after the last compare, and
-the fail bits are then final and held. Done and the fail bits clear when the
-start bit falls, so a second run needs the bit cleared and set again.
-
-Clearing the start bit stops a run, and so does Test-Logic-Reset, whether
-reached through ``trst_n`` or through five TCK cycles with ``tms`` high. A core
-reset also stops a run and clears done and busy. A start bit that is still set
-after the core reset starts no new run until it has been cleared and set again.
-The fail bits are not cleared by the core reset, so that a status capture that
-meets the reset sees stable bits, and they read as 0 because done is low.
+Done and the fail bits clear once the cleared start bit has passed the
+synchronizer, so a second run needs the bit cleared and set again. Clearing
+the start bit stops a run, and so does Test-Logic-Reset. A core reset
+(``rst_n``) also stops a run and clears done and busy. A start bit that is
+still set after the core reset starts no new run until it has been cleared
+and set again. The fail bits are not cleared by the core reset, so that a
+status capture that meets the reset sees stable bits, and they read as 0
+because done is low.
 
 A run overwrites every macro, so the templates and the string pool must be
-loaded again afterwards. A run must start while the core is idle.
+loaded again afterwards. A run must start while the core is idle, with
+``test_mode`` and ``scan_en`` low and ``clk`` at its functional period.
 
-
-TAP
-===
-
-The TAP controller (``u_tap``) is the 16-state machine of IEEE 1149.1 on the
-rising edge of ``tck``, reset asynchronously by ``trst_n``. Test-Logic-Reset
-selects IDCODE and clears the BIST start bit. The instruction register has 4
-bits and captures 4'b0001. The instruction and the start bit change on the
-falling edge of ``tck`` in Update-IR and Update-DR. ``tdo`` changes on the
-falling edge, is driven only in Shift-IR and Shift-DR, and is 0 in every other
-state, with no tri-state. Every register shifts in from ``tdi`` and out to
-``tdo``, bit 0 first.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 12 18 10 60
-
-   * - IR
-     - Instruction
-     - Length
-     - Capture-DR and Update-DR
-   * - 4'b0001
-     - IDCODE
-     - 32
-     - captures 32'h10E4E001: version 1, part 16'h0E4E, manufacturer field
-       zero, bit 0 set
-   * - 4'b1000
-     - MBIST_CTRL
-     - 1
-     - captures the start bit, and Update-DR sets the start bit to the shifted
-       value
-   * - 4'b1001
-     - MBIST_STATUS
-     - 12
-     - captures [0] done, [10:1] fail[9:0], [11] busy, with fail read as 0
-       while done is low
-   * - any other
-     - BYPASS
-     - 1
-     - captures 0
-
-The block has no boundary-scan register, so EXTEST and SAMPLE/PRELOAD are
-absent and the TAP cannot serve board-level interconnect test.
-
-The start bit crosses into ``clk`` through a two-flop synchronizer. Done and
-busy cross into ``tck`` through two-flop synchronizers. The fail bits cross
-without one and are sampled only while the synchronized done is high, because
-the controller holds them while done is high. A status capture comes at least
-ten TCK cycles after any change of the start bit, because an instruction scan
-lies between, so it never meets the two TCK cycles in which the synchronized
-done still lags a clear.
-
-A BIST run from the tester:
+Tester sequence
+---------------
 
 .. list-table::
    :header-rows: 1
@@ -358,7 +408,7 @@ A BIST run from the tester:
      - IR scan 4'b1000, DR scan of 1 bit with value 1
      - start bit set, run begins
    * - 4
-     - wait in Run-Test/Idle for the run time
+     - 260 TCK periods or more in Run-Test/Idle
      - run ends
    * - 5
      - IR scan 4'b1001, DR scan of 12 bits

@@ -200,16 +200,81 @@ doc/$(TOP)_routed.png: $(FINAL_DEF) flow/image_routed.tcl
 	FLOW_LEFS="$(FLOW_LEFS)" FLOW_DEF=$(FINAL_DEF) FLOW_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
 	    openroad -no_splash -exit flow/image_routed.tcl > $(FLOW_DIR)/image_routed.log 2>&1 || { tail -20 $(FLOW_DIR)/image_routed.log; exit 1; }
 
-# hand-off views: GDS, LEF, a timing view at each corner, netlist, parasitics and the main mode's constraints
+# hand-off views of the routed design, with the timing reports of every mode
 VIEW_DIR := $(FLOW_DIR)/views
-VIEWS := $(FINAL_GDS) $(FINAL_NETLIST) $(FINAL_SPEF) $(VIEW_DIR)/$(TOP).lef $(VIEW_DIR)/$(TOP)_slow.lib $(VIEW_DIR)/$(TOP)_fast.lib $(VIEW_DIR)/$(TOP).sdc
+VIEW_THREADS := 4
+VIEW_LINKS := $(addprefix $(VIEW_DIR)/$(TOP),.gds .odb .def .v .spef)
+VIEWS := $(VIEW_LINKS) $(VIEW_DIR)/$(TOP)_supplies.v $(VIEW_DIR)/$(TOP).lef $(VIEW_DIR)/$(TOP)_ss.lib $(VIEW_DIR)/$(TOP)_ff.lib \
+    $(FLOW_MODES:%=$(VIEW_DIR)/$(TOP)_%.sdc)
+VIEW_REPORTS := $(foreach mode,$(FLOW_MODES),$(VIEW_DIR)/timing/$(mode).setup.rpt $(VIEW_DIR)/timing/$(mode).hold.rpt)
+view_env = FLOW_THREADS=$(VIEW_THREADS) FLOW_LEFS="$(FLOW_LEFS)" VIEW_DIR=$(VIEW_DIR)
 
-$(VIEW_DIR)/$(TOP).lef $(VIEW_DIR)/$(TOP).sdc $(VIEW_DIR)/$(TOP)_slow.lib &: $(FLOW_DIR)/10_final.odb $(FINAL_SPEF) flow/views.tcl
+# the routed design's own files, hard linked so that the hand-off folder takes no space of its own
+$(VIEW_DIR)/$(TOP).gds: $(FINAL_GDS)
+$(VIEW_DIR)/$(TOP).odb: $(FLOW_DIR)/10_final.odb
+$(VIEW_DIR)/$(TOP).def: $(FINAL_DEF)
+$(VIEW_DIR)/$(TOP).v: $(FINAL_NETLIST)
+$(VIEW_DIR)/$(TOP).spef: $(FINAL_SPEF)
+$(VIEW_LINKS):
 	@mkdir -p $(VIEW_DIR)
-	@echo "flow: views, slow corner"; $(flow_env) FLOW_SDC=constraints/func.sdc FLOW_VIEW_CORNER=slow \
-	    $(PNR) flow/views.tcl > $(VIEW_DIR)/slow.log 2>&1 || { tail -30 $(VIEW_DIR)/slow.log; exit 1; }
+	ln -f $< $@
 
-$(VIEW_DIR)/$(TOP)_fast.lib: $(FLOW_DIR)/10_final.odb $(FINAL_SPEF) flow/views.tcl
-	@mkdir -p $(VIEW_DIR)
-	@echo "flow: views, fast corner"; $(flow_env) FLOW_LIBS="$(FAST_LIBS) $(SLVT_FAST_LIBS)" FLOW_SDC=constraints/func.sdc FLOW_VIEW_CORNER=fast \
-	    $(PNR) flow/views.tcl > $(VIEW_DIR)/fast.log 2>&1 || { tail -30 $(VIEW_DIR)/fast.log; exit 1; }
+# the func constraints without the ports' driving cells, for the Liberty views
+VIEW_SDC_DIR := $(VIEW_DIR)/constraints
+$(VIEW_SDC_DIR)/func.sdc: $(CONSTRAINT_FILES)
+	@mkdir -p $(VIEW_SDC_DIR)
+	@grep -q '^set_driving_cell' constraints/ports.tcl || { echo "views: constraints/ports.tcl sets no driving cell"; exit 1; }
+	@cp $(CONSTRAINT_FILES) $(VIEW_SDC_DIR)
+	@sed -i '/^set_driving_cell/d' $(VIEW_SDC_DIR)/ports.tcl
+	@! grep -l 'set_driving_cell' $(VIEW_SDC_DIR)/* || { echo "views: a driving cell is left in the copy"; exit 1; }
+
+# a Liberty view a corner, each in its own session; the slow one also writes the abstract and the netlist with supplies
+view_run = @echo "views: $(1) corner"; $(view_env) FLOW_LIBS="$(2)" FLOW_SDC=$(VIEW_SDC_DIR)/func.sdc FLOW_VIEW_CORNER=$(1) \
+    $(PNR) flow/views.tcl > $(VIEW_DIR)/$(1).log 2>&1 || { tail -30 $(VIEW_DIR)/$(1).log; exit 1; }; \
+    grep -q '^ *cell *( *"*$(TOP)"* *)' $(VIEW_DIR)/$(TOP)_$(1).lib || { echo "views: $(TOP)_$(1).lib holds no cell $(TOP)"; exit 1; }
+
+$(VIEW_DIR)/$(TOP)_ss.lib $(VIEW_DIR)/$(TOP).lef $(VIEW_DIR)/$(TOP)_supplies.v &: $(FLOW_DIR)/10_final.odb $(FINAL_SPEF) \
+    $(VIEW_SDC_DIR)/func.sdc flow/views.tcl flow/settings.tcl flow/libraries.tcl
+	$(call view_run,ss,$(SLOW_LIBS) $(SLVT_SLOW_LIBS))
+
+$(VIEW_DIR)/$(TOP)_ff.lib: $(FLOW_DIR)/10_final.odb $(FINAL_SPEF) $(VIEW_SDC_DIR)/func.sdc flow/views.tcl flow/settings.tcl flow/libraries.tcl
+	$(call view_run,ff,$(FAST_LIBS) $(SLVT_FAST_LIBS))
+
+# Setup at SS and hold at FF of every mode, one corner a session, on the extracted parasitics: summary,
+# mean clock arrival, port budgets and the worst 50 paths. The setup session also writes the mode's
+# constraints as the timer holds them. A report without one of its sections fails.
+VIEW_SECTIONS := summary "clock arrival" "port budgets" "worst 50 paths"
+view_timing = @mkdir -p $(VIEW_DIR)/timing; echo "views: $(2) of mode $(1)"; \
+    $(view_env) FLOW_LIBS="$(3)" FLOW_SDC=constraints/$(1).sdc FLOW_MODE=$(1) FLOW_CHECK=$(2) \
+    VIEW_REPORT=$(VIEW_DIR)/timing/$(1).$(2).rpt VIEW_SDC=$(VIEW_DIR)/$(TOP)_$(1).sdc \
+    $(PNR) flow/report_timing.tcl > $(VIEW_DIR)/timing/$(1).$(2).log 2>&1 \
+    || { rm -f $(VIEW_DIR)/timing/$(1).$(2).rpt; tail -30 $(VIEW_DIR)/timing/$(1).$(2).log; exit 1; }; \
+    for section in $(VIEW_SECTIONS); do grep -qx "$$section" $(VIEW_DIR)/timing/$(1).$(2).rpt \
+    || { echo "views: $(1).$(2).rpt has no section $$section"; rm -f $(VIEW_DIR)/timing/$(1).$(2).rpt; exit 1; }; done; \
+    grep "^timing:" $(VIEW_DIR)/timing/$(1).$(2).log
+
+VIEW_TIMING_INPUTS := $(FLOW_DIR)/10_final.odb $(FINAL_SPEF) $(wildcard constraints/*.tcl) flow/report_timing.tcl \
+    flow/settings.tcl flow/libraries.tcl
+
+$(VIEW_DIR)/timing/%.setup.rpt $(VIEW_DIR)/$(TOP)_%.sdc: constraints/%.sdc $(VIEW_TIMING_INPUTS)
+	$(call view_timing,$*,setup,$(SLOW_LIBS) $(SLVT_SLOW_LIBS))
+
+$(VIEW_DIR)/timing/%.hold.rpt: constraints/%.sdc $(VIEW_TIMING_INPUTS)
+	$(call view_timing,$*,hold,$(FAST_LIBS) $(SLVT_FAST_LIBS))
+
+# the budget check seen to fail once, on a copy of the constraints whose ingress budget is not the specification's
+.PHONY: views-check-test
+views-check-test: $(VIEW_DIR)/check_test/passed
+
+$(VIEW_DIR)/check_test/passed: $(VIEW_TIMING_INPUTS) $(CONSTRAINT_FILES)
+	@mkdir -p $(VIEW_DIR)/check_test
+	@cp $(CONSTRAINT_FILES) $(VIEW_DIR)/check_test
+	@sed -i 's/-max 400 /-max 350 /' $(VIEW_DIR)/check_test/interfaces.tcl
+	@grep -q -- '-max 350 ' $(VIEW_DIR)/check_test/interfaces.tcl || { echo "views: check test: the damage changed nothing"; exit 1; }
+	@echo "views: check test"; if $(view_env) FLOW_LIBS="$(SLOW_LIBS) $(SLVT_SLOW_LIBS)" FLOW_SDC=$(VIEW_DIR)/check_test/func.sdc \
+	    FLOW_MODE=func FLOW_CHECK=setup VIEW_REPORT=$(VIEW_DIR)/check_test/func.setup.rpt VIEW_SDC=$(VIEW_DIR)/check_test/$(TOP)_func.sdc \
+	    $(PNR) flow/report_timing.tcl > $(VIEW_DIR)/check_test/run.log 2>&1; then \
+	    echo "views: check test: the report passed an ingress budget of 350 ps"; exit 1; fi
+	@grep -m 1 "the specification 400 ps" $(VIEW_DIR)/check_test/run.log > $@ \
+	    || { echo "views: check test: failed without naming the budget"; tail -5 $(VIEW_DIR)/check_test/run.log; exit 1; }
+	@echo "views: check test: the report fails on an ingress budget of 350 ps"

@@ -1,19 +1,23 @@
 set flow [file dirname [info script]]
-set input 10_final
+source $flow/settings.tcl
+set_thread_count $::env(FLOW_THREADS)
+read_db $::env(FLOW_DIR)/10_final.odb
+source $flow/libraries.tcl
+source $::env(PLATFORM_DIR)/setRC.tcl
+read_spef $::env(FLOW_DIR)/final.spef
 set ::clock_tree_built 1
-source $flow/load.tcl
+read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 set top [[ord::get_db_block] getName]
-set views $::env(FLOW_DIR)/views
-file mkdir $views
+set views $::env(VIEW_DIR)
 
-# one corner a session, whose views alone are loaded, since with both the fast view takes the slow corner's clock-to-output
+# One corner a session, whose libraries alone are loaded, since with both the fast view takes the slow
+# corner's clock-to-output. The constraints leave out the ports' driving cells, which the model would
+# otherwise count into every arc from the clock ports; the chip adds its own drivers.
 set corner $::env(FLOW_VIEW_CORNER)
-read_spef $::env(FLOW_DIR)/final.spef
-# the view keeps the constraints' driving cell at every input, the clock ports too, so each arc holds its delay
 write_timing_model -library_name ${top}_$corner $views/${top}_$corner.lib
 
-if {$corner eq "slow"} {
+if {$corner eq "ss"} {
     write_abstract_lef -bloat_occupied_layers $views/$top.lef
-    write_sdc -no_timestamp $views/$top.sdc
+    write_verilog -include_pwr_gnd -remove_cells $physical_cells $views/${top}_supplies.v
 }

@@ -91,7 +91,8 @@ never committed.
 | `make synth`, `make place`, `make final`, `make gds` | synthesis; the flow to placement, to the routed DEF, to the GDS |
 | `make scan-sim`, `make bist-sim`, `make reset-sim` | the netlist simulations of the routed design, each with a `-self-test` target that must see it fail |
 | `make clocks`, `make ir-bist`, `make ir-workload`, `make vt-share VT_DEF=build/flow/final.def` | own figures: clock insertion and skew, static drop of each BIST group and of the throughput workload, SLVT share |
-| `make views`, `make picture` | hand-off views (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC); the routed picture |
+| `make views`, `make views-excerpt` | hand-off views (GDS, database, DEF, netlist with and without supplies, LEF, Liberty at SS and FF, SPEF, the SDC of each mode) with the timing reports of every mode and the clock and IR reports; their short excerpt in doc/views_excerpt.txt |
+| `make image`, `make picture` | the placed units with a legend, and the routed block, for the documents |
 | `make signoff` | everything from a clean checkout to GDS, then the whole sign-off and the own checks |
 
 Open items of the sign-off stand in [signoff/pending](signoff/pending).
