@@ -451,12 +451,14 @@ module oen_packer_compactor
     end
   end
 
+  // A slot loads only while it is free. The beat on the bus may wait there
+  // while s_axis_tready is low, and must not overwrite a held beat (R22).
   for (genvar e = 0; e < BODY_DEPTH; e++) begin : g_body
     logic body_clk;
 
     oen_clock_gate u_gate (
       .clk     (clk),
-      .enable  (body_expect & (body_write[BODY_BITS-1:0] == BODY_BITS'(e))),
+      .enable  (body_expect & (body_free != '0) & (body_write[BODY_BITS-1:0] == BODY_BITS'(e))),
       .scan_en (scan_en),
       .gclk    (body_clk)
     );
