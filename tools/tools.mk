@@ -103,5 +103,16 @@ synth-units:
 	    $(SYNTH) tools/synth_units.tcl > $(BUILD)/synth_units/synth.log 2>&1 || { tail -30 $(BUILD)/synth_units/synth.log; exit 1; }
 	@grep -h "FLOW-040" $(BUILD)/synth_units/synth.log
 
-# gate-level simulation: a netlist from X with the kit's cell models and no timing
-GATE_SIM = $(SIM) sim -nospecify --threads 4 --top gate_tb -I sim/gate
+# gate-level simulation: a netlist from X with the kit's cell models, at zero delay or with an SDF file's delays
+GATE_SIM = $(SIM) sim --threads 4 --top gate_tb -I sim/gate
+GATE_ZERO_DELAY := -nospecify
+# $(1) the corner (maximum delays at slow, minimum at fast), $(2) the SDF file, $(3) the report of timing check
+# violations; a violation makes the flop or latch unknown, negative limits act, and wires to the ports are timed
+gate_sdf = -sdf $(if $(filter slow,$(1)),max,min):gate_tb.dut=$(2) +neg_tchk -tchk_xgen -sdf_port_wires -tchk_report $(3)
+# extra SDF on top of the first, for the self-tests
+gate_extra_sdf = -sdf $(if $(filter slow,$(1)),max,min):gate_tb.dut=$(2)
+gate_define = +define+$(1)
+# the simulator's summaries of annotation and timing checks, which the verdict reads
+GATE_SDF_SUMMARY := ^\[sdf\]
+GATE_SDF_COMPLETE := cells (\d+)/\1 matched \(0 not found, 0 CELLTYPE mismatch\).*INTERCONNECT/PORT (\d+) \(\2 applied, 0 unresolved\).*parse errors 0
+GATE_CHECKS_COUNT := ^\[tchk\] timing checks .*: (\d+) violation
