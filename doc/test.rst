@@ -416,3 +416,124 @@ Tester sequence
    * - 6
      - IR scan 4'b1000, DR scan of 1 bit with value 0
      - done and fail cleared
+
+
+Netlist simulations
+===================
+
+The routed netlist (``build/flow/final.v``) is simulated in four states from
+X with the kit's cell models and the project's macro models (``sim/gate.mk``).
+Scan and BIST run at zero delay and with the SDF of the routed design at the
+SS corner (maximum delays) and at the FF corner (minimum delays). ``make sdf``
+writes the two files from the routed database and its extracted parasitics,
+one corner a session, with the capture mode's constraints. Arcs that the
+mode's constants disable are written as well, so the same file serves shift,
+capture and BIST. With SDF every timing check of the cell models acts, a
+violation makes the flop or latch unknown, and a run with any violation
+fails. The macro models have no timing of their own, so the simulator times
+the macros at their pins from the SDF file, and a violation at a macro pin is
+counted but leaves the macro's data known.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 64
+
+   * - Target
+     - Timing
+     - Run
+   * - ``scan-sim``
+     - zero delay, SS, FF; each with ``clk`` in phase with ``cfg_clk`` and
+       each clock 1.5 ns late
+     - A flush pattern (0011) and then a pseudo-random pattern for each chain
+       are shifted through all 16 chains and checked at ``scan_out``. With
+       the last pattern loaded, ``scan_en`` falls, ``clk`` pulses once while
+       ``cfg_clk`` is held, ``scan_en`` rises and every chain is unloaded.
+       The unloaded value of every flop is compared with the zero-delay run
+       in phase, and a difference names the flop and its chain.
+   * - ``bist-sim``
+     - zero delay, SS, FF
+     - Through the TAP alone: ``trst_n``, an IDCODE read, the start bit set
+       through MBIST_CTRL, MBIST_STATUS read until done, and the ten fail bits
+       read. The macro pins are watched to check the groups and the number of
+       operations of each macro.
+   * - ``reset-sim``
+     - zero delay
+     - All clocks run and every input is idle while the resets are held for
+       40 ``clk`` cycles and released. The seven control outputs must be
+       known in each of the 1,000 ``clk`` cycles from 20 cycles after the
+       release.
+
+The waveforms:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Signal
+     - Waveform
+   * - shift clocks
+     - 10 ns period, rising at 0 and falling at 5 ns; ``scan_in`` changes and
+       ``scan_out`` is strobed at 7.5 ns
+   * - capture pulse
+     - ``clk`` high for 0.5 ns (the 1.0 GHz waveform), 5 ns after ``scan_en``
+       falls and 4.5 ns before it rises
+   * - ``clk``, ``cfg_clk``, ``tck`` in BIST and reset runs
+     - 1.0 ns, 5.0 ns and 20 ns periods
+   * - ``trst_n`` in BIST runs
+     - released 5 ns after a falling edge of ``tck``, with ``tms`` high
+
+The capture pulse has the width of the at-speed waveform, but the data it
+captures settled long before, because the pattern is loaded at the shift
+rate. The capture therefore checks function, hold and the clock skew at the
+capture edge, and not setup at 1.0 GHz, which the sign-off timing of the
+capture mode covers. The ``cfg_clk`` flops keep their loaded value. Flops
+outside the chains (the TAP's) are not compared.
+
+The chain order, the length and inversion of each chain and the flop behind
+each unloaded bit are read from the scan stitching step's description
+(``build/flow/scan_chains.json``), so a new chain order needs no change here.
+
+A ``trst_n`` release at a falling edge of ``tck`` breaks the removal time
+(up to 24 ps) of the TAP's falling-edge flops at the FF corner. Their data input
+equals their reset value in Test-Logic-Reset, so the part is unaffected, but
+the simulation makes them unknown and the start bit carries the unknown into
+the BIST controller. The simulation therefore releases ``trst_n`` away from
+that edge, as a tester must.
+
+Each run prints one verdict line, its name followed by PASS or FAIL and the
+reason, and fails on a missing input, a run that passes its simulated time
+limit (500 us) or the wall-clock limit (``GATE_TIMEOUT``, 3,600 s), a log
+without the testbench's result line, an SDF annotation that misses a cell or
+a wire, and a missing timing check summary. Each target has a self-test that
+must see the run fail:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 44 30
+
+   * - Target
+     - Damaged input
+     - Must show
+   * - ``scan-sim-self-test``
+     - a chain description one flop short; two chains swapped; a lockup
+       latch replaced by a buffer (``clk`` 1.5 ns late)
+     - a failure on each chain touched
+   * -
+     - a zero-delay capture record with one bit inverted
+     - that flop named, with its chain
+   * -
+     - an extra SDF file that asks a 0.8 ns clock pulse of one flop whose bit
+       the zero-delay capture changes (SS)
+     - a timing check violation on that flop, and the flop named
+   * -
+     - a simulated time limit of 2 us; a missing vector file; damaged copies
+       of a passing SDF log (no result line, no summary, a time-out, a
+       violation in the report)
+     - a failure for that reason
+   * - ``bist-sim-self-test``
+     - read data bit 17 of one macro model held at 0 (``MACRO_FAULTS``), for
+       each macro at zero delay and for macro 7 with SS delays
+     - exactly that macro's fail bit through the TAP
+   * - ``reset-sim-self-test``
+     - ``cfg_rst_n`` left undriven
+     - ``cfg_ack`` unknown

@@ -329,12 +329,13 @@ Limits of the testbench
   because no fault can be put into a macro from the ports.
 - Counters are never taken past 32 bits, so their wrap is not shown.
 - Scan, ``test_mode`` and the observation registers of the wrappers are not
-  exercised here. Scan shift through every chain is simulated on the routed
-  netlist (``make scan-sim``), but no simulation captures into the
-  observation registers, so an inverted observation flop of an egress wrapper
-  survives the mutants check.
+  exercised here. Scan shift through every chain and one capture are
+  simulated on the routed netlist (``make scan-sim``), but the capture is
+  compared with the same netlist at zero delay and not with the RTL, so an
+  inverted observation flop of an egress wrapper survives the mutants check.
 - The BIST fail bits are seen set only in the netlist simulation
-  (``make bist-sim-self-test``), which forces a read data bit of each macro.
+  (``make bist-sim-self-test``), which holds a read data bit of each macro
+  model at 0.
 - The flush decision against a release in the same cycle cannot be observed
   directly. The ``latency`` run sweeps the idle gap so that the case occurs,
   and both outcomes are legal at the ports.

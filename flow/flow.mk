@@ -123,7 +123,7 @@ $(FLOW_DIR)/8_route.odb: $(FLOW_DIR)/8_route.stamp $(FLOW_DIR)/7_groute_test.odb
 	@grep "^route:" $(FLOW_DIR)/8_route.log
 
 # the last repairs, on extracted wires of the routed database
-.PHONY: eco final gds
+.PHONY: eco final gds sdf
 eco: $(FLOW_DIR)/9_eco.odb
 final: $(FINAL_DEF)
 gds: $(FINAL_GDS)
@@ -278,3 +278,13 @@ $(VIEW_DIR)/check_test/passed: $(VIEW_TIMING_INPUTS) $(CONSTRAINT_FILES)
 	@grep -m 1 "the specification 400 ps" $(VIEW_DIR)/check_test/run.log > $@ \
 	    || { echo "views: check test: failed without naming the budget"; tail -5 $(VIEW_DIR)/check_test/run.log; exit 1; }
 	@echo "views: check test: the report fails on an ingress budget of 350 ps"
+
+# delays of the routed design for the netlist simulations, one corner a session
+FINAL_SDF := $(FLOW_DIR)/final_slow.sdf $(FLOW_DIR)/final_fast.sdf
+SDF_LIBS_slow = $(SLOW_LIBS) $(SLVT_SLOW_LIBS)
+SDF_LIBS_fast = $(FAST_LIBS) $(SLVT_FAST_LIBS)
+sdf: $(FINAL_SDF)
+
+$(FLOW_DIR)/final_%.sdf: $(FLOW_DIR)/10_final.odb $(FINAL_SPEF) flow/sdf.tcl constraints/capture.sdc $(wildcard constraints/*.tcl)
+	@echo "flow: SDF, $* corner"; $(flow_env) FLOW_LIBS="$(SDF_LIBS_$*)" FLOW_THREADS=4 FLOW_SDC=constraints/capture.sdc FLOW_SDF=$@ \
+	    $(PNR) flow/sdf.tcl > $(FLOW_DIR)/sdf_$*.log 2>&1 || { tail -30 $(FLOW_DIR)/sdf_$*.log; exit 1; }

@@ -15,6 +15,12 @@ drops the last flop of chain N, swap:A:B exchanges the descriptions of chains A 
 and the first chain that differs from it in length or inversion). --bypass-lockup writes a copy of the netlist
 in which the first lockup latch is a buffer, which a shift with clk behind cfg_clk must reject. The chains
 that the simulation must flag are printed as "damaged chains: ...".
+
+--flops writes every flop in unload order: the chain, the strobe after the capture at which the flop's QN reaches
+scan_out (0 before the first unload edge), whether the elements behind it invert that bit an odd number of times,
+and the flop's name. --flip-capture writes a copy of a capture record with the bit of one flop inverted, and
+--width-sdf an SDF file that asks one flop, whose bit the zero-delay capture changed, for a clock pulse longer than
+the capture pulse; each prints the flop that the simulation must name as "damaged flop NAME of chain N".
 """
 
 import argparse
@@ -149,6 +155,94 @@ def bypass_lockup(description, netlist, output):
     return [chain["index"]]
 
 
+def unload_order(chain):
+    """Flops of a chain from scan_out back to scan_in, each with the parity of the inversions behind it."""
+    flops = []
+    parity = False
+    for element in reversed(chain["elements"]):
+        if element["kind"] == "flop":
+            flops.append((element, parity))
+        if element["inverts"]:
+            parity = not parity
+    return flops
+
+
+def write_flops(description, output):
+    lines = []
+    for chain in sorted(description["chains"], key=lambda chain: chain["index"]):
+        for strobe, (element, parity) in enumerate(unload_order(chain)):
+            lines.append(f"{chain['index']} {strobe} {int(parity)} {element['name']}")
+    output.parent.mkdir(parents=True, exist_ok=True)
+    output.write_text("\n".join(lines) + "\n")
+
+
+def flip_capture(description, record, output):
+    """Copy of a capture record with the bit of one flop, three quarters along a chain, inverted."""
+    chains = sorted(description["chains"], key=lambda chain: chain["index"])
+    chain = chains[3 * len(chains) // 4]
+    index = chain["index"]
+    flops = unload_order(chain)
+    strobe = 3 * len(flops) // 4
+    name = flops[strobe][0]["name"]
+    bits = list(read_capture(record).get(index, ""))
+    if len(bits) != len(flops) or bits[strobe] not in "01":
+        raise SystemExit(f"scan_sim.py: {record} does not hold a known bit for {name} of chain {index}")
+    bits[strobe] = "1" if bits[strobe] == "0" else "0"
+    lines = [line if line.split()[:1] != [str(index)] else f"{index} {''.join(bits)}" for line in record.read_text().splitlines()]
+    output.write_text("\n".join(lines) + "\n")
+    print(f"damaged flop {name} of chain {index}")
+
+
+def read_capture(record):
+    """Unloaded bits of each chain from a capture record, a line "C BITS" for each chain."""
+    chains = {}
+    for line in record.read_text().splitlines():
+        fields = line.split()
+        if len(fields) == 2 and fields[0].isdigit():
+            chains[int(fields[0])] = fields[1]
+    return chains
+
+
+def width_sdf(description, walks, margin, netlist, record, output):
+    """SDF that asks one flop for a 0.8 ns high clock pulse, which only the 0.5 ns capture pulse breaks.
+
+    The flop is one whose bit the capture changed in the zero-delay record, so its clock is known to pulse.
+    """
+    chains = sorted(description["chains"], key=lambda chain: chain["index"])
+    chain = chains[len(chains) // 4]
+    index = chain["index"]
+    delay, inverted = walks[index]
+    loaded = stimuli(walks, margin)[index][-delay:]
+    unloaded = read_capture(record).get(index, "")
+    if len(unloaded) != delay:
+        raise SystemExit(f"scan_sim.py: {record} does not hold the {delay} bits of chain {index}")
+    flops = unload_order(chain)
+    changed = [strobe for strobe in range(delay) if unloaded[strobe] in "01" and int(unloaded[strobe]) != loaded[strobe] ^ inverted]
+    if not changed:
+        raise SystemExit(f"scan_sim.py: the capture in {record} changes no flop of chain {index}")
+    name = flops[changed[len(changed) // 2]][0]["name"]
+    match = re.search(r"^ *(\w+) \\" + re.escape(name) + r" ", netlist.read_text(), re.MULTILINE)
+    if match is None:
+        raise SystemExit(f"scan_sim.py: {netlist} has no flop {name}")
+    instance = re.sub(r"([.\[\]$])", r"\\\1", name)
+    output.parent.mkdir(parents=True, exist_ok=True)
+    output.write_text(f"""(DELAYFILE
+ (SDFVERSION "3.0")
+ (DESIGN "{description['design']}")
+ (DIVIDER .)
+ (TIMESCALE 1ps)
+ (CELL
+  (CELLTYPE "{match.group(1)}")
+  (INSTANCE {instance})
+  (TIMINGCHECK
+   (WIDTH (posedge CLK) (800::800))
+  )
+ )
+)
+""")
+    print(f"damaged flop {name} of chain {index}")
+
+
 def pattern(seed, count):
     """Bits of a 16-bit Galois LFSR (taps 0xB400), never all zero."""
     state = (seed * 0x9E37 + 0x1D) & 0xFFFF or 1
@@ -162,16 +256,17 @@ def pattern(seed, count):
     return bits
 
 
+def stimuli(walks, margin):
+    """The bits shifted into each chain: the flush pattern, then the chain's own pseudo-random pattern."""
+    phase = max(delay for delay, _ in walks) + margin
+    flush = [FLUSH[k % len(FLUSH)] for k in range(phase)]
+    return [flush + pattern(index + 1, phase) for index in range(len(walks))]
+
+
 def vectors(walks, margin):
-    longest = max(delay for delay, _ in walks)
-    phase = longest + margin
-    cycles = 2 * phase
-    stimulus = []
-    for index in range(len(walks)):
-        flush = [FLUSH[k % len(FLUSH)] for k in range(phase)]
-        stimulus.append(flush + pattern(index + 1, phase))
+    stimulus = stimuli(walks, margin)
     rows = []
-    for k in range(cycles):
+    for k in range(len(stimulus[0])):
         stim = mask = expect = 0
         for index, (delay, inverted) in enumerate(walks):
             stim |= stimulus[index][k] << index
@@ -232,12 +327,17 @@ def self_test(description):
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("--chains", type=Path, required=True, help="scan_chains.json")
-    parser.add_argument("--output", type=Path, required=True, help="vector file for the testbench")
+    parser.add_argument("--output", type=Path, help="vector file for the testbench")
     parser.add_argument("--margin", type=int, default=16, help="cycles of each pattern beyond the longest chain")
     parser.add_argument("--damage", help="length[:N] or swap[:A:B]")
     parser.add_argument("--netlist", type=Path, help="netlist for --bypass-lockup")
     parser.add_argument("--bypass-lockup", type=Path, metavar="OUTPUT", help="write the netlist with a lockup made a buffer")
     parser.add_argument("--self-test", action="store_true", help="also check that wrong descriptions are refused")
+    parser.add_argument("--flops", type=Path, help="write the flops in unload order")
+    parser.add_argument("--flip-capture", type=Path, nargs=2, metavar=("RECORD", "OUTPUT"),
+                        help="write a capture record with one flop's bit inverted")
+    parser.add_argument("--width-sdf", type=Path, nargs=2, metavar=("RECORD", "OUTPUT"),
+                        help="write an SDF file that breaks, in capture, one flop that the zero-delay capture RECORD changes")
     args = parser.parse_args()
 
     description = json.loads(args.chains.read_text())
@@ -255,6 +355,17 @@ def main():
             walks = check_description(description)
     except (DescriptionError, KeyError, IndexError, TypeError) as error:
         sys.exit(f"scan_sim.py: {args.chains}: {error!r}")
+
+    if args.flops:
+        write_flops(description, args.flops)
+    if args.flip_capture:
+        flip_capture(description, *args.flip_capture)
+    if args.width_sdf:
+        if args.netlist is None:
+            sys.exit("scan_sim.py: --width-sdf needs --netlist")
+        width_sdf(description, walks, args.margin, args.netlist, *args.width_sdf)
+    if args.output is None:
+        return
 
     rows = vectors(walks, args.margin)
     lines = [f"chains {len(walks)} cycles {len(rows)}"]

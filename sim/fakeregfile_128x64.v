@@ -12,6 +12,11 @@ module fakeregfile_128x64 (rdata_out, raddr_in, ren_in, rclk, waddr_in, wen_in, 
 
   reg [63:0] mem [0:127];
 
+`ifdef MACRO_FAULTS
+  // read data bits that a netlist testbench holds at 0 in one instance
+  reg [63:0] stuck_at_0 = 64'd0;
+`endif
+
   always @(posedge wclk)
     if (wen_in)
       mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
@@ -24,7 +29,11 @@ module fakeregfile_128x64 (rdata_out, raddr_in, ren_in, rclk, waddr_in, wen_in, 
       if (wen_in && waddr_in == raddr_in)
         rdata_out <= 64'bx;
       else
+`ifdef MACRO_FAULTS
+        rdata_out <= mem[raddr_in] & ~stuck_at_0;
+`else
         rdata_out <= mem[raddr_in];
+`endif
     end
 
 endmodule

@@ -5,58 +5,75 @@
   localparam int GROUP [MACROS] = '{0, 0, 0, 0, 1, 1, 1, 1, 1, 1};
   localparam int WALK_CYCLES = 10 * 256;
 
-  // macro pins, by BIST index
-  wire [MACROS-1:0] macro_active = {
-    dut.\u_egress.g_bank[3].u_ram.u_macro .wen_in | dut.\u_egress.g_bank[3].u_ram.u_macro .ren_in,
-    dut.\u_egress.g_bank[2].u_ram.u_macro .wen_in | dut.\u_egress.g_bank[2].u_ram.u_macro .ren_in,
-    dut.\u_egress.g_bank[1].u_ram.u_macro .wen_in | dut.\u_egress.g_bank[1].u_ram.u_macro .ren_in,
-    dut.\u_egress.g_bank[0].u_ram.u_macro .wen_in | dut.\u_egress.g_bank[0].u_ram.u_macro .ren_in,
-    dut.\u_string_pool.g_bank[3].u_ram.u_macro .ce_in,
-    dut.\u_string_pool.g_bank[2].u_ram.u_macro .ce_in,
-    dut.\u_string_pool.g_bank[1].u_ram.u_macro .ce_in,
-    dut.\u_string_pool.g_bank[0].u_ram.u_macro .ce_in,
-    dut.\u_template_store.g_bank[1].u_ram.u_macro .ce_in,
-    dut.\u_template_store.g_bank[0].u_ram.u_macro .ce_in
-  };
-
-  // a stuck read data bit in one macro model, for the run that must fail
+  // a read data bit of one macro model held at 0, for the run that must fail
   localparam int FAULT_BIT = 17;
 
   task automatic inject_fault(input int macro);
+`ifdef MACRO_FAULTS
     case (macro)
-      0: force dut.\u_template_store.g_bank[0].u_ram.u_macro .rd_out[FAULT_BIT] = 1'b0;
-      1: force dut.\u_template_store.g_bank[1].u_ram.u_macro .rd_out[FAULT_BIT] = 1'b0;
-      2: force dut.\u_string_pool.g_bank[0].u_ram.u_macro .rd_out[FAULT_BIT] = 1'b0;
-      3: force dut.\u_string_pool.g_bank[1].u_ram.u_macro .rd_out[FAULT_BIT] = 1'b0;
-      4: force dut.\u_string_pool.g_bank[2].u_ram.u_macro .rd_out[FAULT_BIT] = 1'b0;
-      5: force dut.\u_string_pool.g_bank[3].u_ram.u_macro .rd_out[FAULT_BIT] = 1'b0;
-      6: force dut.\u_egress.g_bank[0].u_ram.u_macro .rdata_out[FAULT_BIT] = 1'b0;
-      7: force dut.\u_egress.g_bank[1].u_ram.u_macro .rdata_out[FAULT_BIT] = 1'b0;
-      8: force dut.\u_egress.g_bank[2].u_ram.u_macro .rdata_out[FAULT_BIT] = 1'b0;
-      9: force dut.\u_egress.g_bank[3].u_ram.u_macro .rdata_out[FAULT_BIT] = 1'b0;
+      0: dut.\u_template_store.g_bank[0].u_ram.u_macro .stuck_at_0[FAULT_BIT] = 1'b1;
+      1: dut.\u_template_store.g_bank[1].u_ram.u_macro .stuck_at_0[FAULT_BIT] = 1'b1;
+      2: dut.\u_string_pool.g_bank[0].u_ram.u_macro .stuck_at_0[FAULT_BIT] = 1'b1;
+      3: dut.\u_string_pool.g_bank[1].u_ram.u_macro .stuck_at_0[FAULT_BIT] = 1'b1;
+      4: dut.\u_string_pool.g_bank[2].u_ram.u_macro .stuck_at_0[FAULT_BIT] = 1'b1;
+      5: dut.\u_string_pool.g_bank[3].u_ram.u_macro .stuck_at_0[FAULT_BIT] = 1'b1;
+      6: dut.\u_egress.g_bank[0].u_ram.u_macro .stuck_at_0[FAULT_BIT] = 1'b1;
+      7: dut.\u_egress.g_bank[1].u_ram.u_macro .stuck_at_0[FAULT_BIT] = 1'b1;
+      8: dut.\u_egress.g_bank[2].u_ram.u_macro .stuck_at_0[FAULT_BIT] = 1'b1;
+      9: dut.\u_egress.g_bank[3].u_ram.u_macro .stuck_at_0[FAULT_BIT] = 1'b1;
       default: fail($sformatf("no macro %0d", macro));
     endcase
+`else
+    fail("a fault needs the macro models built with MACRO_FAULTS");
+`endif
   endtask
 
-  // activity of each macro, taken at the falling edge ahead of the macro's own edge
+  // Activity of each macro as the macro takes it at its own clock edge, numbered by the clk edge that
+  // launched it. The pins are sampled as they stood before the edge, so the same code serves zero delay and SDF.
   bit     bist_watch = 1'b0;
+  longint macro_edges [MACROS];
   longint macro_first [MACROS];
   longint macro_last [MACROS];
   int     macro_operations [MACROS];
-  int     ready_while_owned = 0;
+  bit     owned [longint];
+  bit     ready [longint];
 
-  always @(negedge clk) begin
-    if (bist_watch) begin
-      for (int m = 0; m < MACROS; m++) begin
-        if (macro_active[m]) begin
-          if (macro_operations[m] == 0) macro_first[m] = cycle;
-          macro_last[m] = cycle;
-          macro_operations[m]++;
-        end
-      end
-      if (macro_active != '0 && s_axis_tready !== 1'b0) ready_while_owned++;
+  function automatic void macro_edge(input int m, input logic active);
+    macro_edges[m]++;
+    if (bist_watch && active) begin
+      if (macro_operations[m] == 0) macro_first[m] = macro_edges[m] - 1;
+      macro_last[m] = macro_edges[m] - 1;
+      macro_operations[m]++;
+      owned[macro_edges[m] - 1] = 1'b1;
     end
-  end
+  endfunction
+
+  initial foreach (macro_edges[m]) macro_edges[m] = 0;
+
+  always @(posedge dut.\u_template_store.g_bank[0].u_ram.u_macro .clk)
+    macro_edge(0, $sampled(dut.\u_template_store.g_bank[0].u_ram.u_macro .ce_in));
+  always @(posedge dut.\u_template_store.g_bank[1].u_ram.u_macro .clk)
+    macro_edge(1, $sampled(dut.\u_template_store.g_bank[1].u_ram.u_macro .ce_in));
+  always @(posedge dut.\u_string_pool.g_bank[0].u_ram.u_macro .clk)
+    macro_edge(2, $sampled(dut.\u_string_pool.g_bank[0].u_ram.u_macro .ce_in));
+  always @(posedge dut.\u_string_pool.g_bank[1].u_ram.u_macro .clk)
+    macro_edge(3, $sampled(dut.\u_string_pool.g_bank[1].u_ram.u_macro .ce_in));
+  always @(posedge dut.\u_string_pool.g_bank[2].u_ram.u_macro .clk)
+    macro_edge(4, $sampled(dut.\u_string_pool.g_bank[2].u_ram.u_macro .ce_in));
+  always @(posedge dut.\u_string_pool.g_bank[3].u_ram.u_macro .clk)
+    macro_edge(5, $sampled(dut.\u_string_pool.g_bank[3].u_ram.u_macro .ce_in));
+  always @(posedge dut.\u_egress.g_bank[0].u_ram.u_macro .rclk)
+    macro_edge(6, $sampled(dut.\u_egress.g_bank[0].u_ram.u_macro .wen_in | dut.\u_egress.g_bank[0].u_ram.u_macro .ren_in));
+  always @(posedge dut.\u_egress.g_bank[1].u_ram.u_macro .rclk)
+    macro_edge(7, $sampled(dut.\u_egress.g_bank[1].u_ram.u_macro .wen_in | dut.\u_egress.g_bank[1].u_ram.u_macro .ren_in));
+  always @(posedge dut.\u_egress.g_bank[2].u_ram.u_macro .rclk)
+    macro_edge(8, $sampled(dut.\u_egress.g_bank[2].u_ram.u_macro .wen_in | dut.\u_egress.g_bank[2].u_ram.u_macro .ren_in));
+  always @(posedge dut.\u_egress.g_bank[3].u_ram.u_macro .rclk)
+    macro_edge(9, $sampled(dut.\u_egress.g_bank[3].u_ram.u_macro .wen_in | dut.\u_egress.g_bank[3].u_ram.u_macro .ren_in));
+
+  // s_axis_tready as launched by the clk edge before, seen at the next edge of the port
+  always @(posedge clk)
+    if (bist_watch && $sampled(s_axis_tready) !== 1'b0) ready[cycle] = 1'b1;
 
   // TAP
   longint tap_fall_cycle;
@@ -116,6 +133,7 @@
     int busy_reads = 0;
     longint started;
     longint finished;
+    int ready_while_owned = 0;
 
     void'($value$plusargs("fault=%d", fault));
     if (fault >= MACROS) begin
@@ -123,13 +141,16 @@
       return;
     end
 
-    // resets, with the TAP released into Test-Logic-Reset
+    // Resets, with the TAP released into Test-Logic-Reset. trst_n rises halfway through the low phase of tck, as
+    // a tester places it, because a release at the falling edge breaks the removal time of the TAP's falling-edge
+    // flops at the fast corner, which the simulation turns into unknown values.
     start_clocks();
     repeat (20) @(negedge clk);
     rst_n = 1'b1;
     cfg_rst_n = 1'b1;
     @(negedge tck);
     tms = 1'b1;
+    #5.0;
     trst_n = 1'b1;
     repeat (20) @(negedge clk);
     tap_reset();
@@ -146,6 +167,8 @@
 
     // start
     foreach (macro_operations[m]) macro_operations[m] = 0;
+    owned.delete();
+    ready.delete();
     bist_watch = 1'b1;
     tap_instruction(4'b1000);
     tap_shift(1'b0, 1, 32'h1, captured);
@@ -191,6 +214,7 @@
     require(macro_last[4] - macro_first[4] + 1 == WALK_CYCLES, "group 2 is not one walk long");
     require(macro_first[5] == macro_first[4] && macro_last[5] == macro_last[4], "macro 5 out of step with macro 4");
     require(macro_last[9] == macro_last[4], "macro 9 does not end with group 2");
+    foreach (owned[k]) if (ready.exists(k)) ready_while_owned++;
     require(ready_while_owned == 0, $sformatf("s_axis_tready high in %0d cycles of the run", ready_while_owned));
     $display("bist: group 1 clk cycles %0d to %0d, group 2 %0d to %0d, %0d operation cycles in all",
              macro_first[0] - started, macro_last[0] - started, macro_first[4] - started, macro_last[4] - started,

@@ -101,8 +101,19 @@ module gate_tb;
   `include "gate_bist.svh"
   `include "gate_reset.svh"
 
+  string test_name;
+
+  task automatic finish_run();
+    if (failures == 0) begin
+      $display("GATE PASS %s", test_name);
+      $finish;
+    end else begin
+      $display("GATE FAIL %s: %0d failures", test_name, failures);
+      $fatal(1, "gate run %s failed", test_name);
+    end
+  endtask
+
   initial begin
-    string test_name;
     if (!$value$plusargs("test=%s", test_name)) test_name = "";
     $display("gate run %s", test_name);
     case (test_name)
@@ -111,13 +122,16 @@ module gate_tb;
       "reset": run_reset();
       default: fail($sformatf("unknown run '%s' (+test=scan, bist or reset)", test_name));
     endcase
-    if (failures == 0) begin
-      $display("GATE PASS %s", test_name);
-      $finish;
-    end else begin
-      $display("GATE FAIL %s: %0d failures", test_name, failures);
-      $fatal(1, "gate run %s failed", test_name);
-    end
+    finish_run();
+  end
+
+  // a run that has not ended within its simulated time fails
+  initial begin
+    int limit_ns = 500000;
+    void'($value$plusargs("time_limit_ns=%d", limit_ns));
+    #(limit_ns * 1ns);
+    fail($sformatf("time-out: the run has not ended after %0d ns", limit_ns));
+    finish_run();
   end
 
 endmodule

@@ -89,7 +89,8 @@ never committed.
 | `make ci` | the test command: bench, coverage and mutants under the sign-off command, beside synthesis, the flow to legal placement with its checks, equivalence of the placed netlist to the RTL, the early sign-off of the placed DEF and the floorplan and scan rules |
 | `make bench` | the twelve bench runs under the sign-off command |
 | `make synth`, `make place`, `make final`, `make gds` | synthesis; the flow to placement, to the routed DEF, to the GDS |
-| `make scan-sim`, `make bist-sim`, `make reset-sim` | the netlist simulations of the routed design, each with a `-self-test` target that must see it fail |
+| `make scan-sim`, `make bist-sim`, `make reset-sim` | the netlist simulations of the routed design (scan and BIST also with its SDF at SS and FF), each with a `-self-test` target that must see it fail |
+| `make sdf` | the routed design's SDF at SS and FF, for the netlist simulations |
 | `make clocks`, `make ir-bist`, `make ir-workload`, `make vt-share VT_DEF=build/flow/final.def` | own figures: clock insertion and skew, static drop of each BIST group and of the throughput workload, SLVT share |
 | `make views`, `make views-excerpt` | hand-off views (GDS, database, DEF, netlist with and without supplies, LEF, Liberty at SS and FF, SPEF, the SDC of each mode) with the timing reports of every mode and the clock and IR reports; their short excerpt in doc/views_excerpt.txt |
 | `make image`, `make picture` | the placed units with a legend, and the routed block, for the documents |
