@@ -11,6 +11,12 @@ every drop and every register value, and checks the latency of each order
 record. It runs in Verilator (``--binary --timing``) in twelve runs, which
 together take well under the 40 s that the sign-off bench check allows.
 
+Assertions on the internal state of the packer are bound into its modules
+from a file of their own (``tb/oen_checks.sv``). The sign-off bench check
+refuses a bench that reaches inside the design, so that file is not listed
+with the bench in ``design.json``. It is compiled beside the bench in the
+project's own runs (see Running).
+
 
 Reference model
 ===============
@@ -150,6 +156,67 @@ Shift-DR, and while ``trst_n`` is low. ``scan_out`` must stay low in every
 run.
 
 
+Test mode
+---------
+
+In ``test_mode`` each memory wrapper loads its multiplexed macro inputs into
+observation flops at every edge and returns their fold as read data. Bit i of
+the read data is the captured data bit i XOR bit (i mod 10) of
+{``ce``, ``we``, ``addr``} in a single-port wrapper, and the captured write
+data bit i XOR bit (i mod 16) of {``we``, ``waddr``, ``re``, ``raddr``} in a
+two-port wrapper. ``doc/plan.rst`` (Memories) names the XOR fold and the
+number of flops but not this bit order, which the bench takes from the
+wrappers. The ``tap`` run reaches all ten wrappers through the ports, with
+``scan_en`` low:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 50 32
+
+   * - Wrappers
+     - Inputs at the capture edge
+     - Seen at the ports as
+   * - egress buffer (4)
+     - write port idle with the window beat of the third message from the
+       end, write address 21, read enabled, read addresses 0 to 20
+     - the 21 beats read from the buffer
+   * - template store (2)
+     - the staged template words, which a core access takes to the store,
+       chip enable, template 8'hA5
+     - the widths of one order (141 body bytes)
+   * - string pool (4)
+     - the data of the last load, chip enable, entries 8'h3C, 8'hC3, 8'h5A
+       and 8'h81
+     - the four 32-byte strings of that order
+
+The staged words are chosen so that every folded width lies between 1 and 8,
+and the bench mirror takes the folded widths and strings for that order.
+
+Assertions on the packer
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 56 20
+
+   * - Assertion
+     - Rule
+     - Findings
+   * - body slots (``oen_compactor_check``)
+     - No body buffer slot from ``body_hold`` up to ``body_write``, which
+       holds a beat still to be compacted, has its clock gate enabled at an
+       edge, outside reset and with ``scan_en`` low.
+     - R22
+   * - continuing load (``oen_aligner_check``)
+     - A message loaded at a final step that continues the burst (load and
+       final step without flush) has ``geometry_ok`` set after that edge, so
+       that its place is not worked out again.
+     - R24
+
+Each assertion reports its first three failures with ``$error`` and the
+number of failures at the end of the run.
+
+
 Runs
 ====
 
@@ -202,8 +269,14 @@ at 5.0 ns and ``tck`` at 20 ns, offset so that no two clock edges meet.
      - Mixed traffic with MAC pauses of 1 to 150 cycles. The ingress must take
        at least 40 beats during each pause of 89 cycles or more, STATUS must
        show a level during a pause, and records must again meet the latency
-       limit within 400 cycles after each pause.
-     - R5, R12
+       limit within 400 cycles after each pause. Last, in a pause of 1,500
+       cycles, 27 one-beat orders with four 32-byte strings fill the egress
+       and the window, an order of six ring slots and two header-only orders
+       fill the ring, and a nine-beat order waits for ring room with its
+       eight body beats in the full body buffer. The first body beat of the
+       next order must be held on the stream for at least 1,000 cycles of the
+       pause, and both messages must be byte-exact.
+     - R5, R12, R22
    * - config
      - 24 template commits, alternating two layouts of equal length, on the
        template that the traffic uses. A record accepted during a commit must
@@ -254,9 +327,16 @@ at 5.0 ns and ``tck`` at 20 ns, offset so that no two clock edges meet.
        after the macros are written again. IR and DR scans through Pause-IR
        and Pause-DR, and updates with nothing shifted, which must keep the
        start bit. A start bit cleared in the last compare of a run, after
-       which done, busy and fail must read 0. Last, string loads under
+       which done, busy and fail must read 0. String loads under
        ``test_mode`` with ``scan_en`` toggling must leave the pool unchanged.
-     - R10
+       Last, ``test_mode`` capture into the observation flops of all ten
+       wrappers (see Test mode). After a core reset, 24 messages of 32 bytes
+       are held in the egress by a MAC pause, and each of the 21 beats then
+       read from the buffer under ``test_mode`` must be the fold of the
+       buffer inputs at its read. One order under ``test_mode`` must then
+       carry the widths and strings that the template store and the pool
+       fold from the staged words and the last load.
+     - R10, R14
 
 
 Figures
@@ -299,12 +379,23 @@ The model's tests and the case files::
 
 One run, from the project root::
 
-    verilator --binary --timing -Itb --top-module oen_tb -Mdir build/tb/obj \
-        rtl/oen_pkg.sv rtl/*.sv sim/*.v tb/oen_tb.sv
+    verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Itb --top-module oen_tb \
+        -Mdir build/tb/obj rtl/oen_pkg.sv rtl/*.sv sim/*.v tb/oen_tb.sv
     build/tb/obj/Voen_tb +test=latency +period_ns=1.0
 
 The sign-off bench check builds and runs the same twelve runs
 (``signoff run signoff/oen.toml --only bench``).
+
+The assertions on the packer join a run when ``tb/oen_checks.sv`` is compiled
+after the bench::
+
+    verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Itb --top-module oen_tb \
+        -Mdir build/tb/checks rtl/oen_pkg.sv rtl/*.sv sim/*.v tb/oen_tb.sv tb/oen_checks.sv
+    build/tb/checks/Voen_tb +test=pause +verilator+error+limit+100000
+
+Verilator stops a run at its first failed assertion. With the error limit
+raised as above the run goes on and ends with the count of each assertion,
+but it then exits with 0, so its log must be read for ``CHECK FAIL``.
 
 
 Coverage and mutants
@@ -316,9 +407,61 @@ the runs reach 100% of the lines and 99.29% of the branches, against 90%. The
 five branches not reached are the saturation of three of the ingress
 admission counts, which the queue depth keeps below their limit, and a body of
 more than eight beats, which needs width codes that the register port
-refuses. The mutants check caught 29 of 30 mutants over all modules and 20 of
-20 in control logic. The survivor inverts an observation flop of egress bank
-3, which shows only in ``test_mode``.
+refuses. These figures were measured before the ``test_mode`` part of ``tap``
+and the last part of ``pause`` were added, and not again since.
+
+The mutants check catches 30 of 30 mutants over all modules and 20 of 20 in
+control logic, against 26 and 14. The inverted observation flop of egress
+bank 3 (``observe_data[25]``), which survived before, is caught by ``tap``.
+The check needs every run to pass with no mutant on, so it cannot run on the
+frozen RTL while ``pause`` fails. Both figures come from two runs of the check
+with the same draw, one with the last part of ``pause`` left out of the bench
+and one with the body slot change of R22 in the RTL, neither of them
+committed.
+
+
+Failures on the frozen RTL
+==========================
+
+The checks below fail on the RTL of commit bebfe40 and stay in as misses. The
+figures come from the twelve runs in Verilator with ``tb/oen_checks.sv``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 50
+
+   * - Check
+     - Failures
+     - Cause
+   * - ``pause``, message bytes
+     - record 735, message byte 7, at clk edge 7855
+     - The waiting nine-beat order leaves with the held first body beat of
+       the next order in its body bytes 0 to 31. Its length and framing are
+       right and no drop is counted (R22).
+   * - body slots
+     - ``pause``: 1,371 loads from edge 6350. ``registers``: 7 loads from
+       edge 14326.
+     - The clock gate of each body slot follows ``body_expect`` and the write
+       index alone. With the buffer full, the slot at ``body_hold`` is loaded
+       with the beat held on the stream (R22). In ``registers`` that slot
+       holds the low beat of a pass waiting for ring room, which the
+       compactor already keeps in its beat register, so no byte is lost.
+   * - continuing load
+     - ``latency`` 56, ``strings`` 113, ``tap`` 35, ``random`` 22, ``pause``
+       13, ``reset_cfg`` 7, ``reset_core`` 3, none in the other five runs
+     - A load follows ``head_ready``, which sees the sized flag of the head
+       entry one cycle late, while ``geometry_ok`` is set from the same flag
+       two cycles late. A next order whose layout arrives one edge before the
+       final step of the current message, or a head entry that changed in
+       the cycle before, leaves the loaded message to work out its place
+       again, at the cost of one cycle. The messages stay byte-exact and
+       within the latency limit (R24).
+
+With the clock gate of each body slot also enabled only while ``body_free``
+is not zero, which was tried in simulation and is not in the frozen RTL, the
+``pause`` run passes in the sign-off bench check and the body slot assertion
+holds in all twelve runs.
+
 
 Limits of the testbench
 =======================
@@ -328,11 +471,13 @@ Limits of the testbench
   March C- pass over 256 words, pass bits), and a fail bit is never seen set,
   because no fault can be put into a macro from the ports.
 - Counters are never taken past 32 bits, so their wrap is not shown.
-- Scan, ``test_mode`` and the observation registers of the wrappers are not
-  exercised here. Scan shift through every chain and one capture are
-  simulated on the routed netlist (``make scan-sim``), but the capture is
-  compared with the same netlist at zero delay and not with the RTL, so an
-  inverted observation flop of an egress wrapper survives the mutants check.
+- Scan shift is not exercised here. It is simulated through every chain on
+  the routed netlist (``make scan-sim``) with one capture, which is compared
+  with the same netlist at zero delay, not with the RTL. Capture into the observation flops
+  is seen only through the ports, in one state of each wrapper (see Test
+  mode), and never with the BIST side of the multiplexers selected.
+- The assertions on the packer are not part of the sign-off bench, so the
+  coverage and mutants checks do not count them.
 - The BIST fail bits are seen set only in the netlist simulation
   (``make bist-sim-self-test``), which holds a read data bit of each macro
   model at 0.

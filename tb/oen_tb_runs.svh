@@ -430,7 +430,37 @@
     end
     traffic_on = 1'b0;
     drain();
+    body_buffer_full();
     check_counters();
+  endtask
+
+  // A MAC pause fills the egress and the window with one-beat orders, and an
+  // order of six ring slots and two header-only orders fill the ring. A
+  // nine-beat order then waits for ring room with all eight body beats
+  // buffered, while the next order holds its first body beat on the stream.
+  // The waiting order's message must still carry its own body.
+  task automatic body_buffer_full();
+    Record waiting;
+    Record following;
+    int held = 0;
+    write_template(2, '0);
+    write_template(8, uniform_code(8, 23));
+    pause_request = 1500;
+    wait (pause_request == 0);
+    repeat (27) send(order_record(2, '0, 4'hF, strings4(0, 32, 1, 32, 2, 32, 3, 32)));
+    send(order_record(8, 32'h007F_FFFF, 4'h0, '0));
+    repeat (2) send(order_record(2, '0, 4'h0, '0));
+    waiting = order_record(0, FULL_KEEP, 4'h0, '0);
+    following = order_record(0, FULL_KEEP, 4'hF, strings4(4, 32, 5, 32, 6, 32, 7, 32));
+    send(waiting);
+    send(following);
+    while (pause_left > 0) begin
+      @(negedge clk);
+      if (sending == following && beat_index == 1 && s_axis_tvalid && !s_axis_tready) held++;
+    end
+    $display("first body beat of record %0d held on the stream for %0d cycles of the pause", following.serial, held);
+    require(held >= 1000, "the body buffer did not fill behind the waiting order");
+    drain();
   endtask
 
   // template commits and string loads in mid-traffic
@@ -875,6 +905,125 @@
     status = captured[11:0];
   endtask
 
+  // test_mode capture into the wrappers' observation flops
+  // Read data in test_mode is data bit i of the captured inputs XOR control
+  // bit (i mod width), with control {ce, we, addr} on a single-port wrapper
+  // and {we, waddr, re, raddr} on a two-port one.
+  function automatic logic [63:0] folded(input logic [63:0] data, input logic [15:0] control, input int width);
+    logic [63:0] result;
+    for (int i = 0; i < 64; i++) result[i] = data[i] ^ control[i % width];
+    return result;
+  endfunction
+
+  function automatic logic [255:0] message_beat(input Record r);
+    Expectation e = new;
+    logic [255:0] beat = '0;
+    build_message(r, template_code[int'(r.data[0][15:8])], e, 1'b0);
+    foreach (e.first[k]) beat[8 * k +: 8] = e.first[k];
+    return beat;
+  endfunction
+
+  // After a core reset, 32-byte messages sent into a MAC pause leave three
+  // beats in the output register and skid and the rest in the buffer. The
+  // buffer is then read under test_mode. Its write port holds the idle
+  // window beat, which is the third message from the end, and the read
+  // address counts from 0.
+  task automatic observe_egress();
+    localparam int BEATS = 24;
+    logic [255:0] sent [$];
+    logic [31:0] status;
+    bit error;
+    bit abandoned;
+    int polls = 0;
+    int taken = 0;
+    int waited = 0;
+    write_template(12, 128'h1888);
+    core_reset(8);
+    wait_ingress_ready();
+    ports_live = 1'b0;
+    shadow = 1'b1;
+    m_axis_tready = 1'b0;
+    for (int n = 0; n < BEATS; n++) begin
+      Record r = order_record(12, 32'hF, 4'h0, '0);
+      sent.push_back(message_beat(r));
+      send(r);
+    end
+    do begin
+      cfg_access(1'b0, REG_STATUS, '0, status, error, abandoned);
+      if (++polls > 40) fail($sformatf("egress holds %0d beats, not the %0d sent", status[8:0], BEATS));
+    end while (status[8:0] != 9'(BEATS));
+
+    @(negedge clk);
+    test_mode = 1'b1;
+    repeat (2) @(negedge clk);
+    while (taken < BEATS) begin
+      m_axis_tready = 1'b1;
+      if (m_axis_tvalid) begin
+        logic [255:0] wanted;
+        if (taken < 3) begin
+          wanted = sent[taken];
+        end else begin
+          logic [15:0] control = {1'b0, 7'(BEATS - 3), 1'b1, 7'(taken - 3)};
+          for (int m = 0; m < 4; m++) wanted[64 * m +: 64] = folded(sent[BEATS - 3][64 * m +: 64], control, 16);
+        end
+        if (m_axis_tdata != wanted || m_axis_tkeep != FULL_KEEP) begin
+          for (int m = 0; m < 4; m++) begin
+            if (m_axis_tdata[64 * m +: 64] != wanted[64 * m +: 64]) begin
+              $display("egress bank %0d: %016x, expected %016x", m, m_axis_tdata[64 * m +: 64], wanted[64 * m +: 64]);
+            end
+          end
+          fail($sformatf("egress beat %0d under test_mode is not the fold of the buffer inputs (keep %08x)", taken, m_axis_tkeep));
+        end
+        taken++;
+      end
+      @(negedge clk);
+      if (++waited > 200) fail($sformatf("only %0d of %0d beats left the egress under test_mode", taken, BEATS));
+    end
+    $display("egress under test_mode: %0d beats read back as the fold of the buffer inputs", BEATS - 3);
+    test_mode = 1'b0;
+    core_reset(8);
+    shadow = 1'b0;
+    ports_live = 1'b1;
+    wait_ingress_ready();
+  endtask
+
+  // An order under test_mode takes its widths from the template store's
+  // fold of the staged words and its strings from the pool's fold of the
+  // last load. The staged words are chosen so that every folded width is a
+  // legal one.
+  task automatic observe_stores();
+    localparam logic [127:0] STAGED = 128'h6817_2728_1848_1022_1814_2628_7878_1124;
+    localparam int TEMPLATE = 8'hA5;
+    int index [4] = '{8'h3C, 8'hC3, 8'h5A, 8'h81};
+    logic [255:0] value = random_beat();
+    logic [127:0] code;
+    send(load_record(9, value));
+    drain();
+    for (int w = 0; w < 4; w++) reg_write(REG_TPL_DATA + 8'(w), STAGED[32 * w +: 32]);
+    // a core access takes the staged words to the template store's data inputs
+    reg_check(REG_CNT_RECORDS);
+
+    for (int m = 0; m < 2; m++) code[64 * m +: 64] = folded(STAGED[64 * m +: 64], {6'd0, 1'b1, 1'b0, 8'(TEMPLATE)}, 10);
+    for (int i = 0; i < 32; i++) begin
+      if (width_of(code, i) == 0 || width_of(code, i) > 8) fail($sformatf("bench error: folded width %0d of field %0d", width_of(code, i), i));
+    end
+    template_code[TEMPLATE] = code;
+    template_known[TEMPLATE] = 1'b1;
+    for (int k = 0; k < 4; k++) begin
+      for (int m = 0; m < 4; m++) pool_data[index[k]][64 * m +: 64] = folded(value[64 * m +: 64], {6'd0, 1'b1, 1'b0, 8'(index[k])}, 10);
+      pool_known[index[k]] = 1'b1;
+    end
+
+    @(negedge clk);
+    test_mode = 1'b1;
+    send(order_record(TEMPLATE, FULL_KEEP, 4'hF, strings4(index[0], 32, index[1], 32, index[2], 32, index[3], 32)));
+    drain();
+    test_mode = 1'b0;
+    template_known[TEMPLATE] = 1'b0;
+    for (int k = 0; k < 4; k++) pool_known[index[k]] = 1'b0;
+    $display("template store and pool under test_mode: an order of %0d body bytes took the folded widths and strings", body_bytes(code));
+  endtask
+
   task automatic run_tap();
     logic [3:0] captured_ir;
     logic [63:0] captured;
@@ -1075,6 +1224,8 @@
       reg_write(REG_TPL_FETCH, 32'd0);
       for (int w = 0; w < 4; w++) reg_check(REG_TPL_RDATA + 8'(w));
     end
+    observe_egress();
+    observe_stores();
     traffic_on = 1'b1;
     fork
       traffic();
