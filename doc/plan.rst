@@ -687,26 +687,60 @@ Placement of the units
 ----------------------
 
 The data flow forms a U that opens to the west. Records enter at the upper
-west, run east through decode and the template store to the packer in the
-middle, and return west to the egress in the lower west.
+west, run east and down through decode, the template store and the offset
+engine to the packer in the middle, and return west to the egress in the
+lower west. The die is 154.44 x 308.88 um. The picture of the placed units
+(``doc/oen_placed.png``, made by ``make image`` from the placed database)
+shows the layout as built, and the table gives each macro's lower left corner
+in the routed DEF.
 
-- The ingress and body buffer stand in the upper west, next to their pins.
-- The two template-store macros stand side by side just east of the ingress
-  decode, pins facing west toward it, because the header register drives their
-  address pins at the first edge after the header.
-- The offset engine and packer fill the middle, between the template store and
-  the string pool.
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 26 26
+
+   * - Macros
+     - Orientation
+     - x (um)
+     - y (um)
+   * - template store, banks 0 and 1
+     - R0
+     - 99.39 and 135.54
+     - 264.72
+   * - string pool, banks 0 to 3
+     - R0
+     - 135.54
+     - 220.56, 176.40, 132.24, 88.08
+   * - egress buffer, banks 0 and 1
+     - MY
+     - 19.44
+     - 2.16 and 37.92
+   * - egress buffer, banks 2 and 3
+     - R0
+     - 49.38
+     - 2.16 and 37.92
+
+- The ingress and body buffer form a band along the upper half of the west
+  edge, next to their pins, from about 110 um to 250 um.
+- The two template-store macros stand side by side in the north-east corner,
+  pins facing west. The offset engine lies below and west of them, between the
+  template store and the ingress, because the width codes go from the macros
+  to the offset engine and its results to the compactor.
+- The compactor fills the middle of the die, from about 100 um to 190 um,
+  and the aligner lies below it, in the lower middle and east, next to the
+  egress.
 - The four string-pool macros stand in a column along the east edge, unrotated,
   pins facing west toward the packer. Read data has a cycle of its own to
   reach the string sets beside the aligner, which lets the pool stand furthest
   from the pins and keeps the middle free. The column of 4 x 42.0 = 168 um fits
-  the height.
+  the height under the template store.
 - The four egress-buffer macros stand in the lower west in two stacks of two,
   which face each other (MY and R0) across a channel that holds the output
   register and skid. One column of four would need 134.4 um plus halos, more
   than the lower half.
-- The register port, TAP, BIST controller and reset synchronizers sit in a band
-  under the north edge, next to their pins.
+- The register port stands in a band under the north edge, next to its pins.
+  The TAP and the BIST controller are not held in that band. The placer draws
+  them toward the middle of the west half (the TAP at about 113 um, the BIST
+  controller at about 147 um), where they meet the wrappers of all ten macros.
 
 Macros are placed R0 or MY only, each with a halo, and with a channel on the
 pin side wide enough for its pins to escape on M4 and M5. The single-port
