@@ -820,12 +820,19 @@ is held to 25 ps of skew, and its wires are estimated on M5, where the tree is
 routed. Clock gates take their place in the tree and are balanced with the
 ungated branches.
 
-The tree builder would put the ten macros on a tree of their own. Their clock
-pins are therefore cut before the tree is built and joined afterwards to the
-leaf net of the nearest register of the same clock, so that a macro is clocked
-with the registers around it. ``flow/report_clocks.tcl`` measures the insertion
-delay and skew of each tree on the routed design, and how far the port
-registers lie from the mean arrival.
+The clock pins of the ten macros are sinks of the register tree. Each pin
+loads its net with 25 fF, as much as some sixty register clock pins, so each
+gets a leaf buffer of its own a few microns away, balanced with the register
+leaves. The clock tree step stops if a macro clock pin shares its net with any
+other pin, because register leaves that also drove macro pins broke the clock
+slew limit of 60 ps at TT (``runs/016-whole-signoff.rst``).
+
+``flow/report_clocks.tcl`` measures the insertion delay and skew of each tree,
+how far the port registers lie from the mean arrival, the skew of each macro
+clock pin against the registers that launch into its macro and capture from
+it, and the clock slew at TT on every register and macro clock pin. It fails
+on a pin over that limit. ``make clocks`` runs it after the tree and on the global
+routes with estimated wires, and on the routed design with extracted ones.
 
 Hold is repaired after the tree with the func constraints, and then with the
 shift constraints, and the shift repair is made again on the global routes. In
@@ -862,8 +869,7 @@ Timing budgets
 Port budgets are the delays outside the block, given per port in
 ``doc/interface.rst``. They count from the mean clock arrival at the registers,
 so each port register sits on a branch of the clock tree balanced to the mean.
-The clock pins of the macros are taken off the macro tree of the tree builder
-and hung on the register tree.
+The clock pins of the macros are sinks of the same tree.
 
 .. list-table::
    :header-rows: 1

@@ -1,92 +1,38 @@
-# the tree builder puts macros on a tree of their own, which arrives far from the registers' tree;
-# the macros' clock pins are therefore cut off before the tree is built and joined to a nearby leaf after it
-proc detach_macro_clocks {block} {
-    set pins {}
-    foreach inst [$block getInsts] {
-        if {![[$inst getMaster] isBlock]} {
+# The macros' clock pins are sinks of the register tree. Each pin carries 25 fF, as much as some sixty
+# register clock pins, so it must hang on a leaf of its own, which the tree builder sizes and balances
+# for that load. Register leaves that also drove macro pins broke the clock slew limit.
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set clock_pins 0
+    foreach pin [get_pins -of_objects [sta::db_inst_to_sta $inst] -filter "direction == input"] {
+        if {![get_property $pin is_clock]} {
             continue
         }
-        foreach iterm [$inst getITerms] {
-            if {[[$iterm getMTerm] getName] ni {clk rclk wclk}} {
-                continue
-            }
-            set net [$iterm getNet]
-            if {$net == "NULL"} {
-                error "clock tree: [$inst getName]/[[$iterm getMTerm] getName] has no clock net"
-            }
-            lappend pins [list $iterm [$net getName]]
-            $iterm disconnect
-        }
-    }
-    puts "clock tree: [llength $pins] macro clock pins detached"
-    return $pins
-}
-
-# the net that a tree net hangs from, through the tree's buffers and inverters
-proc tree_root {net} {
-    while {1} {
+        incr clock_pins
+        set iterm [sta::sta_to_db_pin $pin]
+        set net [$iterm getNet]
         set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver $iterm
+        set others 0
+        foreach load [$net getITerms] {
+            if {[$load isOutputSignal]} {
+                set driver [$load getInst]
+            } elseif {[$load getInst] != $inst} {
+                incr others
             }
         }
-        if {$driver eq ""} {
-            return $net
+        if {$driver eq "" || $others > 0 || [llength [$net getBTerms]] > 0} {
+            error "clock tree: [get_full_name $pin] shares its net [$net getName] with $others other pins"
         }
-        set inst [$driver getInst]
-        if {![regexp {^(BUF|INV|CLKBUF)} [[$inst getMaster] getName]]} {
-            return $net
-        }
-        set input ""
-        foreach iterm [$inst getITerms] {
-            if {[$iterm isInputSignal]} {
-                set input [$iterm getNet]
-            }
-        }
-        if {$input eq "" || $input == "NULL"} {
-            return $net
-        }
-        set net $input
-    }
-}
-
-proc attach_macro_clocks {block pins} {
-    set roots [dict create]
-    foreach pin $pins {
-        lassign $pin iterm root_name
         lassign [$iterm getAvgXY] found x y
-        set best ""
-        set best_distance 0
-        foreach inst [$block getInsts] {
-            set master [$inst getMaster]
-            if {![$master isSequential] || [$master isBlock]} {
-                continue
-            }
-            set clock [$inst findITerm CLK]
-            if {$clock == "NULL" || [$clock getNet] == "NULL"} {
-                continue
-            }
-            set net [$clock getNet]
-            set name [$net getName]
-            if {![dict exists $roots $name]} {
-                dict set roots $name [[tree_root $net] getName]
-            }
-            if {$name eq $root_name || [dict get $roots $name] ne $root_name} {
-                continue
-            }
-            lassign [$inst getLocation] ix iy
-            set distance [expr {abs($ix - $x) + abs($iy - $y)}]
-            if {$best eq "" || $distance < $best_distance} {
-                set best $net
-                set best_distance $distance
-            }
-        }
-        if {$best eq ""} {
-            error "clock tree: no leaf of $root_name for [[$iterm getInst] getName]"
-        }
-        $iterm connect $best
-        puts [format "clock tree: %s/%s on %s, %.1f um from its register" [[$iterm getInst] getName] \
-            [[$iterm getMTerm] getName] [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+        lassign [$driver getLocation] driver_x driver_y
+        puts [format "clock tree: %s on %s, driven by %s %.1f um away" [get_full_name $pin] [$net getName] \
+            [[$driver getMaster] getName] [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($units)}]]
+    }
+    if {$clock_pins == 0} {
+        error "clock tree: no clock pin found on [$inst getName]"
     }
 }

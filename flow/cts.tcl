@@ -1,12 +1,6 @@
 set flow [file dirname [info script]]
 set input 5_place
 source $flow/load.tcl
-source $flow/clock_nets.tcl
-
-set block [ord::get_db_block]
-
-# macro clock pins off the tree; they join the register tree below
-set macro_clock_pins [detach_macro_clocks $block]
 
 # clock wires on M5, as the tree is routed
 set_wire_rc -clock -layer M5
@@ -15,7 +9,7 @@ if {[info exists ::env(FLOW_HOOK_CTS)]} {
     source $::env(FLOW_HOOK_CTS)
 }
 clock_tree_synthesis -root_buf $clock_root_cell -buf_list $clock_cells {*}$clock_tree_options
-attach_macro_clocks $block $macro_clock_pins
+source $flow/clock_nets.tcl
 
 # the constraints again, with the tree built: port budgets now count from the mean arrival at the registers
 set ::clock_tree_built 1

@@ -183,15 +183,22 @@ doc/$(TOP)_placed.png: $(PLACED_DEF) scripts/draw_placement.py scripts/check_flo
 	@test -n "$(PYTHON_EXE)" || { echo "PYTHON_EXE names no Python with the layout viewer's module"; exit 1; }
 	$(PYTHON_EXE) scripts/draw_placement.py --def $(PLACED_DEF) $(FLOW_LEFS:%=--lef %) $@
 
-# insertion delay and skew of each clock on the routed design, and the port registers' distance from the mean
-.PHONY: clocks picture
-clocks: $(FLOW_DIR)/reports/clocks.txt
+# insertion delay and skew of each clock and of the macros against their registers, the port registers' distance
+# from the mean, and the clock slew at TT, on the routed design and, from estimated wires, after the tree and the global route
+.PHONY: clocks clocks-tree picture
+CLOCK_STAGES := 6_cts 7_groute_test
+clocks: clocks-tree $(FLOW_DIR)/reports/clocks.txt
+clocks-tree: $(CLOCK_STAGES:%=$(FLOW_DIR)/reports/clocks_%.txt)
+
+clock_report = @mkdir -p $(dir $@); echo "flow: clock report of $(1)"; \
+    $(late_env) FLOW_TYPICAL_LIBS="$(TYPICAL_LIBS) $(call kit_libs,TT,SL)" FLOW_SDC=constraints/func.sdc FLOW_CLOCK_STAGE=$(1) \
+    $(PNR) flow/report_clocks.tcl > $(2) 2>&1 || { tail -30 $(2); exit 1; }; grep "^clocks:" $(2) > $@ && cat $@
 
 $(FLOW_DIR)/reports/clocks.txt: $(FLOW_DIR)/10_final.odb $(FINAL_SPEF) flow/report_clocks.tcl $(SDC_FILES) $(wildcard constraints/*.tcl)
-	@mkdir -p $(dir $@)
-	@echo "flow: clock report"; $(late_env) FLOW_SDC=constraints/func.sdc \
-	    $(PNR) flow/report_clocks.tcl > $(FLOW_DIR)/reports/clocks.log 2>&1 || { tail -30 $(FLOW_DIR)/reports/clocks.log; exit 1; }
-	@grep "^clocks:" $(FLOW_DIR)/reports/clocks.log > $@ && cat $@
+	$(call clock_report,10_final,$(FLOW_DIR)/reports/clocks.log)
+
+$(FLOW_DIR)/reports/clocks_%.txt: $(FLOW_DIR)/%.odb flow/report_clocks.tcl $(SDC_FILES) $(wildcard constraints/*.tcl)
+	$(call clock_report,$*,$(FLOW_DIR)/reports/clocks_$*.log)
 
 # picture of the routed block for the documents, drawn by the open layout tool without a window
 picture: doc/$(TOP)_routed.png
