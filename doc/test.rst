@@ -22,11 +22,26 @@ latch, open while its clock is low, stands wherever a chain passes from
 followed directly by its second stage. ``scan_en`` reaches the flops through a
 buffer tree, and ``scan_out`` is gated by ``scan_en``.
 
+After the clock tree is built, each chain is ordered again by clock leaf
+(``flow/scan_order.tcl``). A chain keeps its flops, so the balance is that of
+the stitching, and the first and last flop of each clock keep their places
+beside the scan ports and the lockup latches. Between them the flops are taken
+leaf by leaf in the order of the clock tree, so that consecutive flops share as
+much of the tree as they can. At each branch point the nearest branch goes
+next, where each ps by which its clock comes later than the last leaf counts as
+10 um. Inside a leaf the flops follow a short path. Two flops on one leaf have
+no skew and no on-chip variation between them, so the scan path between them
+seldom needs a hold buffer. In the stitched order about half the consecutive
+flops sat on different leaves, and their scan paths took most of the hold
+buffers of the design (``runs/018-scan-order.rst``).
+
 In shift, ``test_mode`` and ``scan_en`` are high and the tester drives ``clk``
 and ``cfg_clk`` from one 100 MHz waveform. A chain of odd length returns its
-pattern complemented at ``scan_out``. The flow writes the full order of every
-chain, with the clock and inversion of each element, to
-``build/flow/scan_chains.json``. Its summary, for the routed design of this
+pattern complemented at ``scan_out``. The ordering step writes every element of
+every chain in shift order, with its clock, edge and inversion parity, and the
+test protocol to ``build/flow/scan_chains.txt``, which is committed as
+``doc/scan_chains.txt``. It writes the same order for the netlist simulation to
+``build/flow/scan_order.json``. The summary, for the routed design of this
 revision, is below.
 
 .. include:: scan_chains.rst

@@ -83,6 +83,18 @@ $(FLOW_DIR)/6_cts.stamp: FORCE
 $(FLOW_DIR)/6_cts.odb: $(FLOW_DIR)/6_cts.stamp $(FLOW_DIR)/5_place.odb
 	$(call late_run,cts,6_cts)
 
+# scan chains ordered by clock leaf, with the description of the final order
+SCAN_ORDER := $(FLOW_DIR)/scan_order.json
+
+$(FLOW_DIR)/6_scan_order.stamp: FORCE
+	$(call flow_stamp,flow/scan_order.tcl flow/supplies.tcl $(SDC_FILES) $(wildcard constraints/*.tcl))
+
+$(FLOW_DIR)/6_scan_order.odb $(SCAN_ORDER) &: $(FLOW_DIR)/6_scan_order.stamp $(FLOW_DIR)/6_cts.odb
+	$(call late_run,scan_order,6_scan_order,constraints/shift.sdc)
+	@grep "^scan order:" $(FLOW_DIR)/6_scan_order.log
+	@$(PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF) --chains $(SCAN_ORDER) --settings flow/settings.tcl \
+	    $(FLOW_LEFS:%=--lef %) > $(FLOW_DIR)/6_scan_order.check || { cat $(FLOW_DIR)/6_scan_order.check; exit 1; }
+
 # hold in scan shift, with that mode's constraints
 .PHONY: test-hold
 test-hold: $(FLOW_DIR)/6_test_hold.odb
@@ -90,7 +102,7 @@ test-hold: $(FLOW_DIR)/6_test_hold.odb
 $(FLOW_DIR)/6_test_hold.stamp: FORCE
 	$(call flow_stamp,flow/test_hold.tcl $(SDC_FILES) $(wildcard constraints/*.tcl))
 
-$(FLOW_DIR)/6_test_hold.odb: $(FLOW_DIR)/6_test_hold.stamp $(FLOW_DIR)/6_cts.odb
+$(FLOW_DIR)/6_test_hold.odb: $(FLOW_DIR)/6_test_hold.stamp $(FLOW_DIR)/6_scan_order.odb
 	$(call late_run,test_hold,6_test_hold,constraints/shift.sdc)
 
 # global route with repair on its wires; it stops on overflow

@@ -97,7 +97,12 @@ to_ns = "power_to_ns"
 committed = "signoff/oen.sources.toml"
 built = "build/flow/power_sources.toml"
 
-# the scan chain summary in the test document is written by the stitching step
+# the scan chain summary in the test document, and the listing of every chain with the test protocol,
+# are written by the step that orders the chains after the clock tree
 [[rebuilt]]
 committed = "doc/scan_chains.rst"
 built = "build/flow/scan_chains.rst"
+
+[[rebuilt]]
+committed = "doc/scan_chains.txt"
+built = "build/flow/scan_chains.txt"

@@ -1,7 +1,8 @@
 # gate-level simulation of a netlist: scan shift and capture through every chain, memory BIST through the TAP, and
 # the control outputs from X through reset; scan and BIST run at zero delay and with the routed design's SDF
 NETLIST ?= $(FINAL_NETLIST)
-SCAN_CHAINS ?= $(BUILD)/flow/scan_chains.json
+# the chain order of the routed design, which the step after the clock tree sets
+GATE_CHAINS ?= $(BUILD)/flow/scan_order.json
 
 GATE_DIR ?= $(BUILD)/gate
 GATE_CELLS := $(GATE_DIR)/cells.v
@@ -53,12 +54,12 @@ started=$$(date +%s); \
 endef
 
 # scan shift and capture
-$(SCAN_VECTORS): $(SCAN_CHAINS) scripts/scan_sim.py
+$(SCAN_VECTORS): $(GATE_CHAINS) scripts/scan_sim.py
 	@mkdir -p $(dir $@)
-	$(PYTHON) scripts/scan_sim.py --chains $(SCAN_CHAINS) --output $@
+	$(PYTHON) scripts/scan_sim.py --chains $(GATE_CHAINS) --output $@
 
-$(SCAN_FLOPS): $(SCAN_CHAINS) scripts/scan_sim.py
-	$(PYTHON) scripts/scan_sim.py --chains $(SCAN_CHAINS) --flops $@
+$(SCAN_FLOPS): $(GATE_CHAINS) scripts/scan_sim.py
+	$(PYTHON) scripts/scan_sim.py --chains $(GATE_CHAINS) --flops $@
 
 scan_plusargs = +test=scan +vectors=$(SCAN_VECTORS) +clk_lag_ps=$(1) +capture +capture_record=$(2)
 scan_compared = +capture_reference=$(CAPTURE_REFERENCE) +flops=$(SCAN_FLOPS)
@@ -84,21 +85,21 @@ SCAN_TEST_DIR := $(GATE_DIR)/scan/self-test
 SCAN_SELF_TESTS := description length swap lockup record width time-out missing verdict
 scan-sim-self-test: $(SCAN_SELF_TESTS:%=$(SCAN_TEST_DIR)/%.passed)
 
-$(SCAN_TEST_DIR)/description.passed: $(SCAN_CHAINS) scripts/scan_sim.py
+$(SCAN_TEST_DIR)/description.passed: $(GATE_CHAINS) scripts/scan_sim.py
 	@mkdir -p $(dir $@)
-	$(PYTHON) scripts/scan_sim.py --self-test --chains $(SCAN_CHAINS) --output $(SCAN_TEST_DIR)/checked.txt
+	$(PYTHON) scripts/scan_sim.py --self-test --chains $(GATE_CHAINS) --output $(SCAN_TEST_DIR)/checked.txt
 	touch $@
 
-$(SCAN_TEST_DIR)/length.passed $(SCAN_TEST_DIR)/swap.passed: $(SCAN_TEST_DIR)/%.passed: $(GATE_INPUTS) $(SCAN_CHAINS) scripts/scan_sim.py
+$(SCAN_TEST_DIR)/length.passed $(SCAN_TEST_DIR)/swap.passed: $(SCAN_TEST_DIR)/%.passed: $(GATE_INPUTS) $(GATE_CHAINS) scripts/scan_sim.py
 	@mkdir -p $(dir $@)
-	$(PYTHON) scripts/scan_sim.py --chains $(SCAN_CHAINS) --damage $* --output $(SCAN_TEST_DIR)/$*.txt | tee $(SCAN_TEST_DIR)/$*.damage
+	$(PYTHON) scripts/scan_sim.py --chains $(GATE_CHAINS) --damage $* --output $(SCAN_TEST_DIR)/$*.txt | tee $(SCAN_TEST_DIR)/$*.damage
 	$(call gate_run,scan self-test $*,zero,$(NETLIST),+test=scan +vectors=$(SCAN_TEST_DIR)/$*.txt,\
 	    $(SCAN_TEST_DIR)/$*.log,--expect-fail --damage $(SCAN_TEST_DIR)/$*.damage)
 	touch $@
 
-$(SCAN_TEST_DIR)/lockup.passed: $(GATE_INPUTS) $(SCAN_CHAINS) scripts/scan_sim.py
+$(SCAN_TEST_DIR)/lockup.passed: $(GATE_INPUTS) $(GATE_CHAINS) scripts/scan_sim.py
 	@mkdir -p $(dir $@)
-	$(PYTHON) scripts/scan_sim.py --chains $(SCAN_CHAINS) --output $(SCAN_TEST_DIR)/lockup.txt \
+	$(PYTHON) scripts/scan_sim.py --chains $(GATE_CHAINS) --output $(SCAN_TEST_DIR)/lockup.txt \
 	    --netlist $(NETLIST) --bypass-lockup $(SCAN_TEST_DIR)/lockup.v | tee $(SCAN_TEST_DIR)/lockup.damage
 	$(call gate_run,scan self-test lockup,zero,$(SCAN_TEST_DIR)/lockup.v,+test=scan +vectors=$(SCAN_TEST_DIR)/lockup.txt +clk_lag_ps=1500,\
 	    $(SCAN_TEST_DIR)/lockup.log,--expect-fail --damage $(SCAN_TEST_DIR)/lockup.damage)
@@ -106,7 +107,7 @@ $(SCAN_TEST_DIR)/lockup.passed: $(GATE_INPUTS) $(SCAN_CHAINS) scripts/scan_sim.p
 
 $(SCAN_TEST_DIR)/record.passed: $(GATE_INPUTS) $(SCAN_VECTORS) $(SCAN_FLOPS) $(CAPTURE_REFERENCE) scripts/scan_sim.py
 	@mkdir -p $(dir $@)
-	$(PYTHON) scripts/scan_sim.py --chains $(SCAN_CHAINS) --flip-capture $(CAPTURE_REFERENCE) $(SCAN_TEST_DIR)/flipped.capture \
+	$(PYTHON) scripts/scan_sim.py --chains $(GATE_CHAINS) --flip-capture $(CAPTURE_REFERENCE) $(SCAN_TEST_DIR)/flipped.capture \
 	    | tee $(SCAN_TEST_DIR)/record.damage
 	$(call gate_run,scan self-test capture record,zero,$(NETLIST),$(call scan_plusargs,0,$(SCAN_TEST_DIR)/record.capture) \
 	    +capture_reference=$(SCAN_TEST_DIR)/flipped.capture +flops=$(SCAN_FLOPS),\
@@ -115,7 +116,7 @@ $(SCAN_TEST_DIR)/record.passed: $(GATE_INPUTS) $(SCAN_VECTORS) $(SCAN_FLOPS) $(C
 
 $(SCAN_TEST_DIR)/width.passed: $(GATE_INPUTS) $(SCAN_VECTORS) $(SCAN_FLOPS) $(CAPTURE_REFERENCE) $(call gate_sdf_file,slow) scripts/scan_sim.py
 	@mkdir -p $(dir $@)
-	$(PYTHON) scripts/scan_sim.py --chains $(SCAN_CHAINS) --netlist $(NETLIST) \
+	$(PYTHON) scripts/scan_sim.py --chains $(GATE_CHAINS) --netlist $(NETLIST) \
 	    --width-sdf $(CAPTURE_REFERENCE) $(SCAN_TEST_DIR)/width.sdf | tee $(SCAN_TEST_DIR)/width.damage
 	$(call gate_run,scan self-test capture pulse width,slow,$(NETLIST),$(call gate_extra_sdf,slow,$(SCAN_TEST_DIR)/width.sdf) \
 	    $(call scan_plusargs,0,$(SCAN_TEST_DIR)/width.capture) $(scan_compared),\
