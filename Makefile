@@ -70,6 +70,13 @@ bench:
 function:
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/function
 
+# the bench's runs with the assertions on the packer, which the sign-off bench leaves out
+bench-checks:
+	$(PYTHON) scripts/bench_checks.py --out $(BUILD)/bench_checks
+
+bench-checks-self-test:
+	$(PYTHON) scripts/bench_checks.py --self-test --out $(BUILD)/bench_checks
+
 # stages
 synth: $(SYNTH_NETLIST)
 
