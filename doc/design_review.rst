@@ -8,6 +8,9 @@ on a concrete case, worked by hand and, where figures were needed, from the
 Liberty and LEF files of the kit. No flow was run for either round. Findings
 R1 to R11 come from the first round and R12 to R17 from the second. R18 and R19
 were found in simulation while the RTL was written, against the latency limit.
+R22 to R24 come from a review of the changed packer, ingress, register port,
+egress, wrappers and BIST after RTL freeze, made by reading the specification
+and the RTL and working cases cycle by cycle through it, with no simulation.
 Each fault is fixed in ``doc/plan.rst`` or ``doc/interface.rst``, and no target
 was eased. The covering runs are those of the testbench, named as in
 ``doc/verification.rst``, or runs of the flow.
@@ -235,6 +238,52 @@ was eased. The covering runs are those of the testbench, named as in
      - Hold is repaired with the shift constraints after the clock tree
        (stage ``6_test_hold``).
      - sign-off slack in shift mode (``runs/011-first-signoff-timing.rst``)
+   * - R22
+     - A body buffer slot was loaded while it still held a beat. The slot's
+       clock gate was enabled by ``body_expect`` and the write index alone.
+       With the MAC paused past the egress depth, the ring full and a
+       nine-beat order D waiting for ring room with its body buffer full, the
+       first body beat of the next order E, held on the bus while
+       ``s_axis_tready`` is low, was loaded over D's beat 0 on every cycle.
+       D then left with correct length and framing but E's bytes in its body
+       bytes 0 to 31, and no drop was counted.
+     - high
+     - A slot's clock gate also needs ``body_free`` not zero, so only a free
+       slot loads. No stream input reaches the gate enable. This is an RTL
+       change after freeze, made for this row.
+     - pause (the case, byte-exact); the body slot assertion of
+       ``make bench-checks`` in every run
+   * - R23
+     - The plan said that the admission rule is suspended while a registered
+       copy of ``m_axis_tready`` is low. The RTL, the interface document and
+       the bench use the input itself.
+     - low
+     - The plan now says what the RTL does.
+     - document only
+   * - R24
+     - A continuing burst can load a message whose place must be worked out
+       again. ``head_ready`` looks at a sized flag one cycle old, while
+       ``geometry_ok`` takes one two cycles old, so a message that was sized
+       one edge before the final step of the one ahead is loaded with
+       ``geometry_ok`` low and takes one more cycle to fix its place.
+     - open
+     - None yet. The assertion that a continuing load has ``geometry_ok`` set
+       fails in seven of the twelve runs (latency, strings, tap, random,
+       pause, reset_cfg, reset_core). Every message stays byte-exact and
+       within the latency limit in those runs, because the aligner's own
+       fix-up cycle places it. The miss is listed in ``signoff/pending``.
+     - the continuing load assertion of ``make bench-checks``
+
+The review after freeze traced the following and found that they hold: the
+compactor's beat sizes, masks, rotations, split and empty passes, its room
+check, ring advance and drop path, and back-to-back bodies; the aligner's
+rotation by P, string length bytes at lane 31 and length 32, room, fill and
+flush rounding, ``tkeep`` and ``tlast`` of flushed beats, and the ring read
+against the ring base; the egress commit, skid order, partial-beat count and
+128-beat bound; the register port's four-phase order, staging stability, reset
+order and atomic commit; the offset engine's timing against the compactor; the
+wrappers' observation flops and enables in ``test_mode``; and BIST across a
+core reset.
 
 The reviews also checked the following and found them sound: the memory
 organizations, the rotation of each field to its message byte (field 31 at

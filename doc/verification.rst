@@ -420,11 +420,27 @@ and one with the body slot change of R22 in the RTL, neither of them
 committed.
 
 
-Failures on the frozen RTL
+Findings of the assertions
 ==========================
 
-The checks below fail on the RTL of commit bebfe40 and stay in as misses. The
-figures come from the twelve runs in Verilator with ``tb/oen_checks.sv``.
+``make bench-checks`` builds the bench with ``tb/oen_checks.sv`` and runs the
+twelve runs, and fails when a run fails or an assertion fires.
+``make bench-checks-self-test`` takes the body slot enable of R22 back in a
+copy of the RTL and must see the body slot assertion fire in ``pause``.
+
+On the RTL of commit bebfe40 (RTL freeze) the ``pause`` run failed on message
+bytes (record 735, message byte 7, at clk edge 7855). The waiting nine-beat
+order left with the held first body beat of the next order in its body bytes 0
+to 31, with the right length and framing and no drop counted. The body slot
+assertion fired 1,371 times in ``pause`` from edge 6350, and 7 times in
+``registers`` from edge 14326, where the overwritten slot held a beat that the
+compactor already kept in its beat register, so no byte was lost (R22). The
+slot's clock gate is now also enabled only while ``body_free`` is not zero.
+With that RTL the ``pause`` run passes in the sign-off bench check and the
+body slot assertion holds in all twelve runs.
+
+The continuing load assertion still fails, and stays in as a listed miss
+(R24, ``signoff/pending``):
 
 .. list-table::
    :header-rows: 1
@@ -433,19 +449,6 @@ figures come from the twelve runs in Verilator with ``tb/oen_checks.sv``.
    * - Check
      - Failures
      - Cause
-   * - ``pause``, message bytes
-     - record 735, message byte 7, at clk edge 7855
-     - The waiting nine-beat order leaves with the held first body beat of
-       the next order in its body bytes 0 to 31. Its length and framing are
-       right and no drop is counted (R22).
-   * - body slots
-     - ``pause``: 1,371 loads from edge 6350. ``registers``: 7 loads from
-       edge 14326.
-     - The clock gate of each body slot follows ``body_expect`` and the write
-       index alone. With the buffer full, the slot at ``body_hold`` is loaded
-       with the beat held on the stream (R22). In ``registers`` that slot
-       holds the low beat of a pass waiting for ring room, which the
-       compactor already keeps in its beat register, so no byte is lost.
    * - continuing load
      - ``latency`` 56, ``strings`` 113, ``tap`` 35, ``random`` 22, ``pause``
        13, ``reset_cfg`` 7, ``reset_core`` 3, none in the other five runs
@@ -455,12 +458,7 @@ figures come from the twelve runs in Verilator with ``tb/oen_checks.sv``.
        final step of the current message, or a head entry that changed in
        the cycle before, leaves the loaded message to work out its place
        again, at the cost of one cycle. The messages stay byte-exact and
-       within the latency limit (R24).
-
-With the clock gate of each body slot also enabled only while ``body_free``
-is not zero, which was tried in simulation and is not in the frozen RTL, the
-``pause`` run passes in the sign-off bench check and the body slot assertion
-holds in all twelve runs.
+       within the latency limit.
 
 
 Limits of the testbench
