@@ -33,7 +33,7 @@ next, where each ps by which its clock comes later than the last leaf counts as
 no skew and no on-chip variation between them, so the scan path between them
 seldom needs a hold buffer. In the stitched order about half the consecutive
 flops sat on different leaves, and their scan paths took most of the hold
-buffers of the design (``runs/018-scan-order.rst``).
+buffers of the design (``runs/019-scan-order.rst``).
 
 In shift, ``test_mode`` and ``scan_en`` are high and the tester drives ``clk``
 and ``cfg_clk`` from one 100 MHz waveform. A chain of odd length returns its
