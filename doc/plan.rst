@@ -692,7 +692,8 @@ engine to the packer in the middle, and return west to the egress in the
 lower west. The die is 154.44 x 308.88 um. The picture of the placed units
 (``doc/oen_placed.png``, made by ``make image`` from the placed database)
 shows the layout as built, and the table gives each macro's lower left corner
-in the routed DEF.
+in the routed DEF. Heights of the units below are the middle 80% of their
+cells' y coordinates in the routed DEF.
 
 .. list-table::
    :header-rows: 1
@@ -720,14 +721,15 @@ in the routed DEF.
      - 2.16 and 37.92
 
 - The ingress and body buffer form a band along the upper half of the west
-  edge, next to their pins, from about 110 um to 250 um.
+  edge, next to their pins, from about 120 um to 225 um.
 - The two template-store macros stand side by side in the north-east corner,
-  pins facing west. The offset engine lies below and west of them, between the
-  template store and the ingress, because the width codes go from the macros
-  to the offset engine and its results to the compactor.
-- The compactor fills the middle of the die, from about 100 um to 190 um,
-  and the aligner lies below it, in the lower middle and east, next to the
-  egress.
+  pins facing west. The offset engine lies west of them, from about 240 um to
+  275 um, between the template store, the register port and the ingress,
+  because the width codes go from the macros to the offset engine and its
+  results to the compactor.
+- The compactor fills the middle of the die, from about 115 um to 200 um,
+  and the aligner lies below it, from about 30 um to 100 um in the lower
+  middle and east, next to the egress.
 - The four string-pool macros stand in a column along the east edge, unrotated,
   pins facing west toward the packer. Read data has a cycle of its own to
   reach the string sets beside the aligner, which lets the pool stand furthest
@@ -737,10 +739,10 @@ in the routed DEF.
   which face each other (MY and R0) across a channel that holds the output
   register and skid. One column of four would need 134.4 um plus halos, more
   than the lower half.
-- The register port stands in a band under the north edge, next to its pins.
-  The TAP and the BIST controller are not held in that band. The placer draws
-  them toward the middle of the west half (the TAP at about 113 um, the BIST
-  controller at about 147 um), where they meet the wrappers of all ten macros.
+- The register port stands in a band under the north edge, next to its pins,
+  from about 280 um up. The TAP and the BIST controller are not held in that
+  band. The placer draws them to the east half at about 110 um, beside the
+  string-pool column, where they meet the wrappers of all ten macros.
 
 Macros are placed R0 or MY only, each with a halo, and with a channel on the
 pin side wide enough for its pins to escape on M4 and M5. The single-port
