@@ -134,13 +134,20 @@ def damage(description, how, walks):
 
 
 def bypass_lockup(description, netlist, output):
-    """Copy of the netlist with the first lockup latch replaced by a buffer; returns its chain."""
+    """Copy of the netlist with a lockup latch replaced by a buffer; returns its chain.
+
+    The latch taken is the first one on a passage from cfg_clk flops to clk flops, which the run with clk
+    lagging cfg_clk exposes as a race.
+    """
     for chain in sorted(description["chains"], key=lambda chain: chain["index"]):
-        lockups = [e["name"] for e in chain["elements"] if e["kind"] == "lockup"]
+        elements = chain["elements"]
+        lockups = [element["name"] for position, element in enumerate(elements)
+                   if element["kind"] == "lockup" and 0 < position < len(elements) - 1
+                   and elements[position - 1]["clock"] == "cfg_clk" and elements[position + 1]["clock"] == "clk"]
         if lockups:
             break
     else:
-        raise SystemExit("scan_sim.py: the description has no lockup latch")
+        raise SystemExit("scan_sim.py: the description has no lockup latch from cfg_clk to clk")
     name = lockups[0]
     pattern_text = r"^ (DLLx\d+_ASAP7_75t_[A-Z]+) " + re.escape(name) + r"\s+\((.*?)\);"
     text = netlist.read_text()
