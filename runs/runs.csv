@@ -31,5 +31,6 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
 015-ci,2026-12-20,9105f5b,placement,,,,0,,,,make ci from a fresh clone passes in 12 min 42 s beside a whole sign-off run
 016-whole-signoff,2026-12-20,3f5b87a,routed,0.0331,0,0.0096,0,0,47703,126064,whole sign-off: slack drc power ir sdc constrained exceptions pass; fails electrical (4 scan_in without buffer) and clocks (slew 92 ps at TT on leaves with macro clock pins)
 017-port-buffers,2026-12-20,adad5fb,routed,0.0146,0,0.0140,0,,47703,,partial sign-off: electrical (port buffers) and slack pass
+018-macro-clock-sinks,2026-12-20,6425644+,routed,0.0334,0,0.0160,0,,47703,,macro clock pins made sinks of the clock tree; own clock slew at TT worst 33.4 ps routed with 0 of 17019 pins over 60 ps; setup and hold from the flow's extraction; partial sign-off slack and electrical pass
 019-scan-order,2026-12-20,6425644+,routed,0.0134,0,0.0120,0,,47703,118619,chains ordered by clock leaf after the clock tree; partial sign-off: slack and electrical pass; hold buffers 10191 to 3808 (6914 to 406 on scan inputs)
 020-ci,2026-12-20,e6dd5d7,placement,,,,0,,,,make ci from a fresh clone passes in 19 min 4 s on a loaded machine; mutants 100% and 100%
