@@ -9,10 +9,11 @@ leave the north edge. The ports and their behaviour are specified in
 ``doc/interface.rst``, and the clocks, floorplan and budgets in
 ``doc/plan.rst``. This page gives what the chip needs beyond them.
 
-The figures on this page come from the routed layout that the flow of commit
-6425644 builds, through ``make views`` and the targets that it calls. Their
-short excerpt is ``doc/views_excerpt.txt``, which ``make views-excerpt``
-writes. The block is not signed off (see Known limits).
+The figures on this page come from the routed layout that the flow builds
+from commit 51252f4, through the reports of ``make views``, ``make clocks``,
+``make ir-bist`` and ``make ir-workload`` on that layout. Their short excerpt
+is ``doc/views_excerpt.txt``, which ``make views-excerpt`` writes. The block
+is not signed off (see Known limits).
 
 
 Hand-off views
@@ -73,25 +74,26 @@ committed. The routed design's own files are hard links to those of the flow.
      - ``build/flow/reports/clocks.txt``
      - ``make clocks``
 
-Every timing session reads the extracted parasitics before the constraints,
-so that the reference pin of the port budgets is chosen on the routed wires,
-and takes the 5% OCV that the constraints set. Each Liberty view is written
-from the func constraints without the ports' driving cells, which the model
-would otherwise count into every arc from a clock port, so its arcs hold the
-block alone and the chip adds its own drivers. The fast view holds its own
-clock-to-output times (319 ps from ``clk`` to ``s_axis_tready`` at the
-smallest clock slew and load, against 585 ps in the slow view). The written
-constraints name register clock pins of this layout as the reference of the
-port budgets, so they change with every layout. A report step fails when its
-report lacks a section or a number cannot be read, and ``make
+Every timing session reads the extracted parasitics before the constraints, so
+that the reference pin of the port budgets is chosen on the routed wires, and
+takes the 5% OCV that the constraints set. Each Liberty view is written from
+the func constraints without the ports' driving cells, which the model would
+otherwise count into every arc from a clock port, so its arcs hold the block
+alone and the chip adds its own drivers. The fast view holds its own
+clock-to-output times (the longest arc from ``clk`` to ``s_axis_tready`` at
+the smallest clock slew and load is 316 ps, against 588 ps in the slow view).
+The written constraints name register clock pins of this layout as the
+reference of the port budgets, so they change with every layout. A report step
+fails when its report lacks a section or a number cannot be read, and ``make
 views-check-test`` sees the budget check fail on constraints with a wrong
 ingress budget.
 
-``make views`` took 26 minutes of wall time on a shared machine, starting
-from a build folder that held the routed layout and its GDS. The views, the
-eight timing reports, the clock report and the BIST drop took under three
-minutes of it, and the gate-level simulations of the throughput workload and
-the power case, with their drop analyses, the rest.
+On the earlier layout of commit 6425644, ``make views`` took 26 minutes of
+wall time on a shared machine, starting from a build folder that held the
+routed layout and its GDS. The views, the eight timing reports, the clock
+report and the BIST drop took under three minutes of it, and the gate-level
+simulations of the throughput workload and the power case, with their drop
+analyses, the rest.
 
 
 Pins
@@ -192,30 +194,32 @@ from which the port budgets count (``make views``, func mode).
      - Budget reference SS / FF (ps)
    * - ``clk``
      - 16,002
-     - 314.8 / 324.4 / 359.0
-     - 166.0 / 172.0 / 189.5
-     - 44.2 / 23.5
-     - 302.6 / 184.9
+     - 318.3 / 327.6 / 341.2
+     - 165.2 / 174.9 / 184.6
+     - 22.9 / 19.3
+     - 305.9 / 187.8
    * - ``cfg_clk``
      - 185
-     - 118.2 / 121.6 / 123.2
-     - 58.8 / 60.2 / 61.2
-     - 5.0 / 2.4
-     - 113.3 / 64.8
+     - 117.7 / 119.1 / 119.9
+     - 58.3 / 58.9 / 59.5
+     - 2.1 / 1.2
+     - 111.0 / 63.3
    * - ``tck``
      - 50
-     - 228.7 / 230.9 / 242.2
-     - 120.1 / 120.9 / 123.8
-     - 13.5 / 3.7
-     - 215.1 / 128.8
+     - 225.6 / 227.7 / 240.3
+     - 118.9 / 119.5 / 123.2
+     - 14.7 / 4.3
+     - 212.2 / 127.2
 
-The 3,201 port registers of ``clk`` lie within 34.6 ps (SS) and 17.5 ps (FF)
-of that clock's mean, and the 181 of ``cfg_clk`` within 3.4 ps and 1.4 ps.
-The counts leave out the 764 observation flops and lockup latches that the
-func constraints hold off, and the TAP's falling-edge registers count from the
-falling edge. The Liberty views include the insertion delay in their arcs, so
-the chip balances its DMA and MAC registers against the clock pin of the
-block as those views give it.
+The 3,201 port registers of ``clk`` lie within 13.6 ps (SS) and 8.6 ps (FF) of
+that clock's mean, and the 181 of ``cfg_clk`` within 1.4 ps and 0.6 ps. The
+counts leave out the 764 observation flops and lockup latches that the func
+constraints hold off, and the TAP's falling-edge registers count from the
+falling edge. The 14 clock pins of the ten macros are sinks of the ``clk``
+tree, reached in 323.4 to 331.8 ps at SS and 172.3 to 180.6 ps at FF. The
+Liberty views include the insertion delay in their arcs, so the chip balances
+its DMA and MAC registers against the clock pin of the block as those views
+give it.
 
 
 Port budgets as met
@@ -243,73 +247,73 @@ input and the longest and shortest clock-to-output time of an output.
      - Worst port at SS
    * - ingress inputs
      - 400
-     - 109.6
-     - 509.6
-     - 26.1
-     - setup 164.5
-     - hold 146.5
-     - ``s_axis_tdata[5]``
+     - 89.2
+     - 489.2
+     - 25.4
+     - setup 181.7
+     - hold 150.4
+     - ``s_axis_tdata[67]``
    * - ``s_axis_tready``
      - 400
-     - 204.4
-     - 604.4
-     - 114.6
-     - 663.5
-     - 312.9
-     - 
+     - 215.8
+     - 615.8
+     - 107.0
+     - 651.3
+     - 299.1
+     -
    * - egress outputs
      - 450
-     - 137.2
-     - 587.2
-     - 44.9
-     - 675.5
-     - 243.1
-     - ``m_axis_tdata[251]``
+     - 147.7
+     - 597.7
+     - 45.8
+     - 676.2
+     - 246.2
+     - ``m_axis_tdata[200]``
    * - ``m_axis_tready``
      - 450
-     - 85.1
-     - 535.1
-     - 32.6
-     - setup 138.8
-     - hold 140.2
-     - 
+     - 71.4
+     - 521.4
+     - 33.7
+     - setup 146.8
+     - hold 143.2
+     -
    * - register inputs
      - 2,500
-     - 1,670.6
-     - 4,170.6
-     - 20.2
-     - setup 706.2
-     - hold 40.6
-     - ``cfg_addr[4]``
+     - 1,715.9
+     - 4,215.9
+     - 21.2
+     - setup 663.6
+     - hold 38.2
+     - ``cfg_addr[1]``
    * - register outputs
      - 2,500
-     - 2,209.4
-     - 4,709.4
-     - 51.4
-     - 373.4
-     - 124.7
+     - 2,211.7
+     - 4,711.7
+     - 63.9
+     - 368.6
+     - 135.8
      - ``cfg_rdata[29]``
    * - ``tms``, ``tdi``
      - 10,000
-     - 9,338.7
-     - 19,338.7
-     - 64.8
-     - setup 428.3
-     - hold 56.9
+     - 9,480.0
+     - 19,480.0
+     - 81.5
+     - setup 292.3
+     - hold 38.1
      - ``tms``
    * - ``tdo``, from the falling edge
      - 10,000
-     - 9,515.9
-     - 19,515.9
-     - 169.7
-     - 690.0
-     - 309.7
-     - 
+     - 9,595.9
+     - 19,595.9
+     - 132.8
+     - 605.8
+     - 273.1
+     -
 
-The capture and mbist modes differ from func by under 6 ps. In shift every
-stream, register and scan port has 5 ns outside and keeps at least 4,170.6 ps
-of setup slack and 17.7 ps of hold slack (``scan_in`` at FF). The timing summary
-of every mode is below.
+The capture mode differs from func by at most 5.0 ps, and mbist not at all.
+In shift every stream, register and scan port has 5 ns outside and keeps at
+least 4,215.9 ps of setup slack and 16.3 ps of hold slack (``scan_in`` at
+FF). The timing summary of every mode is below.
 
 .. list-table::
    :header-rows: 1
@@ -320,28 +324,27 @@ of every mode is below.
      - Hold WNS at FF (ps)
      - Failing endpoints
    * - func
-     - +5.9
-     - +14.3
-     - none of 35,875
+     - +21.2
+     - +15.1
+     - none of 35,827
    * - shift
-     - +821.8
-     - +14.3
-     - none of 35,746
+     - +818.4
+     - +15.1
+     - none of 35,756
    * - capture
-     - +5.9
-     - +14.3
-     - none of 35,730
+     - +21.2
+     - +15.1
+     - none of 35,740
    * - mbist
-     - +5.9
-     - +14.3
-     - none of 35,875
+     - +21.2
+     - +15.1
+     - none of 35,827
 
-The worst setup path of func, capture and mbist runs inside the register
-port's core side (``u_regs.core_state`` to ``u_regs.access_value``). These
-figures rest on the flow's own extraction. The partial sign-off of the same
-layout (``runs/017-port-buffers.rst``, commit adad5fb, whose flow is that of
-6425644) extracted afresh and read +14.6 ps of setup at SS and +14.0 ps of
-hold at FF.
+The worst setup path of func, capture and mbist runs from the offset engine
+to the packer's compactor (``u_offset_engine.out_slot[275]`` to
+``u_packer.u_compactor.setup_move[2]``). These figures rest on the flow's own
+extraction. No sign-off of this layout had finished when they were taken, so
+no fresh extraction of it is quoted here.
 
 
 Resets
@@ -399,7 +402,7 @@ TAP timing
 
 ``tdo`` changes on the falling edge of ``tck``. Its 10 ns output budget counts
 to the next falling edge, where the tester strobes it. The block uses at most
-0.69 ns of it (clock-to-output at SS, see Port budgets as met), and the chip
+0.61 ns of it (clock-to-output at SS, see Port budgets as met), and the chip
 path from ``tdo`` to the tester has the rest. A TAP chained after this one
 samples ``tdo`` on the next rising edge instead, so the chip must time that
 path with the clock-to-output delay of the Liberty view and not with the
@@ -502,33 +505,33 @@ which is 2.4% at the case's own power.
    * - func
      - power case (bench ``power`` run on the routed netlist, 430 to
        2,430 ns)
-     - 54.5
-     - 0.90%
-     - 0.80%
+     - 54.1
+     - 0.91%
+     - 0.76%
      - ``make ir-workload``
    * - func
      - throughput workload (bench ``workload``, 198 to 1,731 ns)
-     - 53.2
-     - 0.90%
-     - 0.80%
+     - 52.6
+     - 0.91%
+     - 0.78%
      - ``make ir-workload``
    * - mbist
      - group 1, macros 0 to 3
-     - 48.1
+     - 49.0
      - 1.77%
      - 0.78%
      - ``make ir-bist``
    * - mbist
      - group 2, macros 4 to 8
-     - 48.1
+     - 49.0
      - 1.11%
-     - 1.40%
+     - 1.39%
      - ``make ir-bist``
    * - mbist
      - group 2, macros 4, 5 and 9
-     - 40.2
+     - 41.0
      - 1.08%
-     - 0.85%
+     - 0.84%
      - ``make ir-bist``
    * - shift, capture
      - not measured
@@ -540,20 +543,31 @@ which is 2.4% at the case's own power.
 In BIST each working macro is charged at twice its read power (the estimate
 of ``doc/test.rst``), the idle ones at their leakage, and the other cells at
 their clock power. The worst BIST drops lie at the template store's bank 1
-(VDD) and at the egress buffer's bank 0 (VSS). The drops of the block and of the
-chip add, so whatever the chip loses between its supply and the bump pads
-must fit in the rest of the chip's budget.
+(VDD) and at the egress buffer's bank 0 (VSS), and so do the worst drops of
+both func cases. The drops of the block and of the chip add, so whatever the
+chip loses between its supply and the bump pads must fit in the rest of the
+chip's budget.
 
 
 Known limits
 ============
 
-- The block is not signed off. The whole sign-off run of commit 3f5b87a
-  failed clock slew at TT (92 ps against 60 ps on the leaves that also drive
-  a macro's clock pins), which is still open, and no whole run of this layout
-  has been made (``signoff/pending``, ``runs/017-port-buffers.rst``).
-- The timing of the views rests on the flow's extraction, which reads setup
-  at SS 8.7 ps lower than the partial sign-off of the same layout.
+- The block is not signed off, and release 1.0 has not been made. The whole
+  sign-off run of this layout had not finished when these figures were
+  taken, and its verdict is not given here.
+- The clock slew failure at TT of the whole sign-off run of commit 3f5b87a
+  (92 ps against 60 ps on the leaves that also drive a macro's clock pins)
+  is cleared on this layout by the flow's own report, which reads 28.3 ps at
+  worst over 17,019 register and macro clock pins (``make clocks``). The
+  sign-off's own clock check has not yet been read on it.
+- The continuing load assertion of review row R24 (``doc/design_review.rst``)
+  still fails in 7 of the 12 bench runs of ``make bench-checks``, and is
+  listed in ``signoff/pending``. Every message of those runs stays byte-exact
+  and within the latency limit.
+- The timing of the views rests on the flow's extraction, which has not been
+  compared with a sign-off extraction of this layout. On the layout of
+  ``runs/017-port-buffers.rst`` it read setup at SS 8.7 ps lower than the
+  partial sign-off.
 - The macros have typical-corner views only and take a 10% derate, so every
   path through a macro, the BIST power and the IR figures are estimates.
 - The Liberty views model the func mode only. Their writer leaves out the
