@@ -287,6 +287,11 @@ The groups follow the power-constrained scheduling of "Integrated Test
 Scheduling, Test Parallelization and TAM Design". As in its section 3.1, each
 test is given one fixed power. The limit is the macro power of the functional
 case, in which every macro reads every cycle: 6 x 3 mW + 4 x 2 mW = 26 mW.
+The macros' Liberty also charges every macro its clock energy in every mode,
+2.8 mW for a 256x64 macro and 5.5 mW for a 128x64 one, whether it works or
+not. That power is the same under any schedule, so it is left out of the test
+powers, as the idle power of a block is left out of the system model of
+section 4 of the reference.
 The power of a test is an estimate. A March write flips every cell of the
 word and drives every bit line full swing, so a write cycle is counted at
 twice the specification's read figure, and a test at its write figure
@@ -354,6 +359,44 @@ the macros working are one of the two sets of the schedule and group 2 ends
 at the same cycle. Sign-off charges the same power to every macro of a type
 and cannot tell the groups apart, so ``make ir-bist`` computes the static
 drop of each group on the routed grid (see ``doc/integration.rst``).
+
+The script (``make ir-bist``) charges every macro its Liberty power, adds the
+write figure to each working macro and the BIST logic to the controller, and
+holds the data of the core idle with every clock running. It solves the grid as
+sign-off does, and on the functional power case it agrees with sign-off within
+3% on each rail (``runs/022-own-drop.rst``). The worst drop of each group on the
+layout of ``runs/022``, with 2.4% allowed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Group
+     - VDD at TT
+     - VSS at TT
+     - VDD at FF
+     - VSS at FF
+   * - 1 (0 to 3)
+     - 1.96%
+     - 1.24%
+     - 1.62%
+     - 1.04%
+   * - 2 (4 to 8)
+     - 1.36%
+     - 2.10%
+     - 1.14%
+     - 1.75%
+   * - 2 (4, 5, 9)
+     - 1.36%
+     - 1.25%
+     - 1.14%
+     - 1.05%
+
+TT is sign-off's corner and FF the corner of the most power. Group 1 peaks at
+template store bank 1 and group 2 (4 to 8) at egress bank 0. At SS, which the
+script works only on request, group 1 reaches 2.41% on VDD and group 2 (4 to 8)
+2.58% on VSS. Those figures divide the macros' typical-only power by 0.63 V and
+overstate their current, and SS is not judged, but they leave little margin.
 
 Run
 ---

@@ -1,5 +1,6 @@
 # static drop of the BIST groups and of the throughput workload, fed at the bumps, on the routed design
 IR_DB ?= $(FLOW_DIR)/10_final.odb
+IR_DEF ?= $(FINAL_DEF)
 IR_SPEF ?= $(FINAL_SPEF)
 IR_SOURCES ?= $(POWER_SOURCES)
 IR_DIR := $(FLOW_DIR)/ir
@@ -7,19 +8,40 @@ IR_THREADS := 4
 IR_LIMITS := signoff/$(TOP).limits.toml
 IR_SCRIPTS := flow/ir.tcl flow/ir_load.tcl flow/settings.tcl flow/libraries.tcl
 
-ir_env = FLOW_THREADS=$(IR_THREADS) FLOW_LEFS="$(FLOW_LEFS)" FLOW_LIBS="$(FLOW_LIBS)" IR_DB=$(IR_DB) \
-    IR_SPEF="$(IR_SPEF)" IR_SOURCES=$(IR_SOURCES) IR_LIMITS=$(IR_LIMITS) IR_DIR=$(IR_DIR)
+# Each case is judged at TT, sign-off's corner, and at FF, where the block draws the most power. The
+# macros' Liberty is typical only, so their power is the same at every corner; at SS that overstates
+# their current by the ratio of the supplies, and SS is worked only on request (IR_CORNERS=SS).
+IR_CORNERS ?= TT FF
+ir_libs_SS = $(SLOW_LIBS) $(SLVT_SLOW_LIBS)
+ir_libs_TT = $(TYPICAL_LIBS) $(call kit_libs,TT,SL)
+ir_libs_FF = $(FAST_LIBS) $(SLVT_FAST_LIBS)
+
+# The router's timer gives the power of every cell in each case, and OpenROAD solves the grid, as sign-off
+# does. The router's own grid analysis spreads a macro's current over every node of its pin shapes and
+# reports the worst, which put the drop at the macros a third above sign-off's with the same powers,
+# resistances and feed points; OpenROAD joins the shapes of one pin.
+ir_env = FLOW_THREADS=$(IR_THREADS) FLOW_LEFS="$(FLOW_LEFS)" IR_DB=$(IR_DB) IR_SPEF="$(IR_SPEF)" IR_LIMITS=$(IR_LIMITS)
 ir_run = @echo "ir: $(2)"; $(ir_env) $(3) $(PNR) flow/$(1).tcl > $(IR_DIR)/$(2).log 2>&1 \
     || { grep "^ir:" $(IR_DIR)/$(2).log; tail -5 $(IR_DIR)/$(2).log; exit 1; }
+ir_power = $(call ir_run,$(1),$(2),FLOW_LIBS="$(ir_libs_$(3))" IR_CORNER=$(3) IR_DIR=$(IR_DIR)/$(3) $(4))
+IR_GRID = openroad -no_splash -exit -threads $(IR_THREADS) flow/ir_grid.tcl
+ir_grid_env = IR_LEFS="$(FLOW_LEFS)" IR_DEF=$(IR_DEF) IR_SOURCES=$(IR_SOURCES) IR_LIMITS=$(IR_LIMITS)
 
 .PHONY: ir-bist ir-workload ir-test
 
-ir-bist: $(IR_DIR)/bist.txt
+# the grid of one table of powers
+$(IR_DIR)/%.txt: $(IR_DIR)/%.tsv $(IR_DEF) $(IR_SOURCES) $(IR_LIMITS) flow/ir_grid.tcl flow/settings.tcl
+	@echo "ir: grid $*"; $(ir_grid_env) IR_TABLE=$< $(IR_GRID) > $(IR_DIR)/$*.grid.log 2>&1 \
+	    || { grep "^ir:" $(IR_DIR)/$*.grid.log; tail -5 $(IR_DIR)/$*.grid.log; exit 1; }
+	@grep "^ir:" $(IR_DIR)/$*.grid.log > $@
 
-$(IR_DIR)/bist.txt: $(IR_DB) $(IR_SOURCES) $(IR_LIMITS) $(IR_SCRIPTS) flow/ir_bist.tcl constraints/mbist.sdc
-	@mkdir -p $(IR_DIR)
-	$(call ir_run,ir_bist,bist,FLOW_SDC=constraints/mbist.sdc)
-	@grep "^ir:" $(IR_DIR)/bist.log > $@ && cat $@
+ir-bist: $(IR_CORNERS:%=$(IR_DIR)/%/bist.txt)
+	@cat $(IR_CORNERS:%=$(IR_DIR)/%/bist.power.txt) $^
+
+$(IR_CORNERS:%=$(IR_DIR)/%/bist.tsv): $(IR_DIR)/%/bist.tsv: $(IR_DB) $(IR_SPEF) $(IR_LIMITS) $(IR_SCRIPTS) flow/ir_bist.tcl constraints/mbist.sdc
+	@mkdir -p $(IR_DIR)/$*
+	$(call ir_power,ir_bist,$*/bist.power,$*,FLOW_SDC=constraints/mbist.sdc)
+	@grep "^ir:" $(IR_DIR)/$*/bist.power.log > $(IR_DIR)/$*/bist.power.txt
 
 # The activity comes from a zero-delay simulation of the database's own netlist, with cell models made
 # from the Liberty views. A probe bound into the bench dumps the design and prints the workload's window.
@@ -42,7 +64,7 @@ endef
 # the database's netlist, kept when a new database has the same one
 $(IR_GATE_DIR)/netlist.v: $(IR_DB) flow/ir_netlist.tcl flow/ir_load.tcl
 	@mkdir -p $(IR_GATE_DIR)
-	$(call ir_run,ir_netlist,netlist,IR_NETLIST=$@.new)
+	$(call ir_run,ir_netlist,netlist,FLOW_LIBS="$(FLOW_LIBS)" IR_NETLIST=$@.new)
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 # Only the nets between the cells are dumped, which the analysis gives to every pin on them. Tracing
@@ -76,28 +98,65 @@ $(IR_RUNS:%=$(IR_DIR)/%.vcd): $(IR_DIR)/%.vcd: $(IR_GATE_DIR)/obj/Voen_tb
 	    || { tail -20 $(IR_DIR)/$*.sim.log; exit 1; }
 
 # the throughput workload, and sign-off's power case beside it
-ir-workload: $(IR_RUNS:%=$(IR_DIR)/%.txt)
-	@cat $^
+IR_WORKLOADS := $(foreach corner,$(IR_CORNERS),$(IR_RUNS:%=$(corner)/%))
 
-$(IR_RUNS:%=$(IR_DIR)/%.txt): $(IR_DIR)/%.txt: $(IR_DIR)/%.vcd $(IR_DB) $(IR_SOURCES) $(IR_LIMITS) $(IR_SCRIPTS) flow/ir_workload.tcl constraints/func.sdc
-	$(call ir_run,ir_workload,$*,FLOW_SDC=constraints/func.sdc IR_RUN=$* IR_VCD=$(IR_DIR)/$*.vcd IR_SIM_LOG=$(IR_DIR)/$*.sim.log)
-	@grep "^ir:" $(IR_DIR)/$*.log > $@
+ir-workload: $(IR_WORKLOADS:%=$(IR_DIR)/%.txt)
+	@cat $(IR_WORKLOADS:%=$(IR_DIR)/%.power.txt) $^
 
-# each way of failing seen once: a rail without feed points, and each rail fed on one strap under one bump
-IR_TEST_CASES := no_feed one_strap
-ir_damage_no_feed = sed '/^sources.VSS/,$$d'
+$(IR_WORKLOADS:%=$(IR_DIR)/%.tsv): $(IR_DIR)/%.tsv: $(IR_DB) $(IR_SPEF) $(IR_LIMITS) $(IR_SCRIPTS) flow/ir_workload.tcl constraints/func.sdc
+	@mkdir -p $(IR_DIR)/$(*D)
+	$(call ir_power,ir_workload,$*.power,$(*D),FLOW_SDC=constraints/func.sdc IR_RUN=$(*F) IR_VCD=$(IR_DIR)/$(*F).vcd \
+	    IR_SIM_LOG=$(IR_DIR)/$(*F).sim.log)
+	@grep "^ir:" $(IR_DIR)/$*.power.log > $(IR_DIR)/$*.power.txt
+
+$(foreach run,$(IR_RUNS),$(eval $(IR_CORNERS:%=$(IR_DIR)/%/$(run).tsv): $(IR_DIR)/$(run).vcd))
+
+# Each way of failing is seen once, on a damaged copy of one input: the grid on the power case at TT, and the
+# timer's step on that run.
+ir_test_dir = $(IR_DIR)/test/$*
+IR_GRID_TESTS := no_feed one_strap bad_source bad_table no_table
+ir_damage_no_feed = sed -i '/^sources.VSS/,$$d' $(ir_test_dir)/sources.toml
 ir_expect_no_feed = gives no sources of VSS
-ir_damage_one_strap = awk '/^sources/ { kept = 0 } /^    \[/ && kept++ >= 3 { next } { print }'
+ir_damage_one_strap = awk '/^sources/ { kept = 0 } /^    \[/ && kept++ >= 3 { next } { print }' $(IR_SOURCES) > $(ir_test_dir)/sources.toml
 ir_expect_one_strap = over the limit
+ir_damage_bad_source = sed -i '0,/\["M9", /s//["M9" /' $(ir_test_dir)/sources.toml
+ir_expect_bad_source = unparsed line of sources.VDD
+ir_damage_bad_table = sed -i '0,/^power\t/s/\t[^\t]*$$/\t-1.0/' $(ir_test_dir)/table.tsv
+ir_expect_bad_table = unparsed line
+ir_damage_no_table = rm $(ir_test_dir)/table.tsv
+ir_expect_no_table = couldn't open
 
-ir-test: $(IR_TEST_CASES:%=$(IR_DIR)/test/%.passed)
+IR_POWER_TESTS := no_macro_power failed_run no_window no_sim_log
+ir_damage_no_macro_power = sed -i '/^macro_mw.fakeregfile_128x64/d' $(ir_test_dir)/limits.toml
+ir_expect_no_macro_power = gives no macro_mw.fakeregfile_128x64
+ir_damage_failed_run = sed -i '/^BENCH PASS/d' $(ir_test_dir)/power.sim.log
+ir_expect_failed_run = did not pass
+ir_damage_no_window = sed -i 's/^FIGURE power_to_ns .*/FIGURE power_to_ns end/' $(ir_test_dir)/power.sim.log
+ir_expect_no_window = gives no FIGURE power_to_ns
+ir_damage_no_sim_log = rm $(ir_test_dir)/power.sim.log
+ir_expect_no_sim_log = couldn't open
 
-$(IR_DIR)/test/%.passed: $(IR_DB) $(IR_SOURCES) $(IR_LIMITS) $(IR_SCRIPTS) flow/ir_bist.tcl constraints/mbist.sdc
-	@mkdir -p $(IR_DIR)/test/$*
-	@$(ir_damage_$*) $(IR_SOURCES) > $(IR_DIR)/test/$*/sources.toml
-	@echo "ir: test $*"; if $(ir_env) IR_SOURCES=$(IR_DIR)/test/$*/sources.toml IR_DIR=$(IR_DIR)/test/$* \
-	    FLOW_SDC=constraints/mbist.sdc $(PNR) flow/ir_bist.tcl > $(IR_DIR)/test/$*.log 2>&1; then \
-	    echo "ir: test $*: the analysis passed a damaged input"; exit 1; fi
-	@grep -q "$(ir_expect_$*)" $(IR_DIR)/test/$*.log \
-	    || { echo "ir: test $*: failed without '$(ir_expect_$*)'"; tail -5 $(IR_DIR)/test/$*.log; exit 1; }
-	@grep -m 1 "$(ir_expect_$*)" $(IR_DIR)/test/$*.log | tee $@
+ir-test: $(IR_GRID_TESTS:%=$(IR_DIR)/test/%.passed) $(IR_POWER_TESTS:%=$(IR_DIR)/test/%.passed)
+
+# the step must fail, and with the message that the damage calls for
+ir_test_verdict = \
+	if $(1) > $(ir_test_dir).log 2>&1; then echo "ir: test $*: the analysis passed a damaged input"; exit 1; fi; \
+	grep -q "$(ir_expect_$*)" $(ir_test_dir).log \
+	    || { echo "ir: test $*: failed without '$(ir_expect_$*)'"; tail -5 $(ir_test_dir).log; exit 1; }; \
+	grep -m 1 "$(ir_expect_$*)" $(ir_test_dir).log | tee $@
+
+$(IR_GRID_TESTS:%=$(IR_DIR)/test/%.passed): $(IR_DIR)/test/%.passed: $(IR_DIR)/TT/power.tsv $(IR_DEF) $(IR_SOURCES) $(IR_LIMITS) flow/ir_grid.tcl \
+    flow/settings.tcl
+	@rm -rf $(ir_test_dir) && mkdir -p $(ir_test_dir)
+	@cp $(IR_DIR)/TT/power.tsv $(ir_test_dir)/table.tsv && cp $(IR_SOURCES) $(ir_test_dir)/sources.toml
+	@$(ir_damage_$*)
+	@echo "ir: test $*"; $(call ir_test_verdict,$(ir_grid_env) IR_TABLE=$(ir_test_dir)/table.tsv \
+	    IR_SOURCES=$(ir_test_dir)/sources.toml $(IR_GRID))
+
+$(IR_POWER_TESTS:%=$(IR_DIR)/test/%.passed): $(IR_DIR)/test/%.passed: $(IR_DIR)/power.vcd $(IR_DB) $(IR_SPEF) $(IR_LIMITS) $(IR_SCRIPTS) flow/ir_workload.tcl
+	@rm -rf $(ir_test_dir) && mkdir -p $(ir_test_dir)
+	@cp $(IR_LIMITS) $(ir_test_dir)/limits.toml && cp $(IR_DIR)/power.sim.log $(ir_test_dir)/power.sim.log
+	@$(ir_damage_$*)
+	@echo "ir: test $*"; $(call ir_test_verdict,$(ir_env) FLOW_LIBS="$(ir_libs_TT)" IR_CORNER=TT IR_DIR=$(ir_test_dir) \
+	    IR_LIMITS=$(ir_test_dir)/limits.toml FLOW_SDC=constraints/func.sdc IR_RUN=power IR_VCD=$(IR_DIR)/power.vcd \
+	    IR_SIM_LOG=$(ir_test_dir)/power.sim.log $(PNR) flow/ir_workload.tcl)

@@ -21,13 +21,14 @@ set groups {
     {bist_2b 2 {4 5 9}}
 }
 
-# A March write counts at twice the macro's read power, and each working macro adds its share of the
-# BIST logic. An idle macro draws its leakage only, because its enable stays low.
+# A March write counts at twice the specification's read figure, on top of the macro's Liberty power, and
+# each working macro adds its share of the BIST logic. An idle macro keeps its Liberty power, which charges
+# every clock edge whatever the enable, as sign-off does in the functional case.
 set write_factor 2.0
 set bist_logic_w 0.1e-3
 
 # The core logic is held idle while BIST owns the macros, so only the clocks switch in the standard cells.
-# The BIST logic is spread over the controller's registers.
+# The BIST logic is spread over the controller's cells.
 set_power_activity -global -activity 0
 set_power_activity -input -activity 0
 set block [ord::get_db_block]
@@ -41,44 +42,34 @@ if {[llength $controller] == 0} {
     error "ir: no cells of the BIST controller u_mbist"
 }
 
-proc cell_power {name part} {
-    set instance [sta::find_instance $name]
-    if {$instance == "NULL" || $instance == ""} {
-        error "ir: no instance $name"
-    }
-    lassign [sta::instance_power $instance [sta::cmd_corner]] internal switching leakage total
-    return [set $part]
-}
-
+set cases {}
 foreach group $groups {
     lassign $group tag number working
-    set case "bist group $number ([join $working { }])"
-    set macro_power 0.0
+    set title "bist group $number ([join $working { }])"
+    set overrides [dict create]
     set watched {}
+    set macro_power 0.0
     for {set index 0} {$index < [llength $macros]} {incr index} {
         set name [lindex $macros $index]
         set inst [$block findInst $name]
         if {$inst == "NULL"} {
             error "ir: no macro $name for BIST index $index"
         }
+        set power [cell_power $name total]
         if {$index in $working} {
-            set power [expr {$write_factor * [dict get $macro_mw [[$inst getMaster] getName]] * 1e-3}]
+            set power [expr {$power + $write_factor * [dict get $macro_mw [[$inst getMaster] getName]] * 1e-3}]
             lappend watched $name
-        } else {
-            set power [cell_power $name leakage]
         }
-        set_pdnsim_inst_power -inst $name -power $power
+        dict set overrides $name $power
         set macro_power [expr {$macro_power + $power}]
     }
     set share [expr {$bist_logic_w * [llength $working] / [llength $controller]}]
     foreach name $controller {
-        set_pdnsim_inst_power -inst $name -power [expr {[cell_power $name total] + $share}]
+        dict set overrides [string map {\\ {}} $name] [expr {[cell_power $name total] + $share}]
     }
-    puts [format "ir: %s macros %.2f mW, BIST logic %.2f mW" $case [expr {1e3 * $macro_power}] \
+    puts [format "ir: %s macros %.2f mW, BIST logic %.2f mW" $title [expr {1e3 * $macro_power}] \
         [expr {1e3 * $bist_logic_w * [llength $working]}]]
-    foreach net {VDD VSS} {
-        analyze $case $tag $net $watched
-    }
+    lappend cases [list $tag $title $watched $overrides]
 }
 
-finish
+write_table $report_dir/bist.tsv $cases

@@ -9,7 +9,7 @@ if {![regexp -line {^BENCH PASS} $log]} {
     error "ir: the $run run did not pass in $::env(IR_SIM_LOG)"
 }
 foreach end {from to} {
-    if {![regexp -line "^FIGURE ${run}_${end}_ns (\[0-9.\]+)" $log -> window_$end]} {
+    if {![regexp -line "^FIGURE ${run}_${end}_ns (\[0-9.\]+)$" $log -> window_$end]} {
         error "ir: $::env(IR_SIM_LOG) gives no FIGURE ${run}_${end}_ns"
     }
 }
@@ -35,25 +35,23 @@ if {![regexp -line {^vcd\s+([0-9]+)} $annotation -> annotated]
 set annotated_pct [expr {100.0 * $annotated / ($annotated + $unannotated)}]
 puts [format "ir: %s window %.1f to %.1f ns, %.1f%% of the pins annotated" $run $window_from $window_to $annotated_pct]
 
-# every macro reads every cycle, at the specification's power
+# Every macro reads every cycle. The specification's figure is added to the clock and leakage power of the
+# macro's Liberty, which is how sign-off counts it.
 set block [ord::get_db_block]
+set overrides [dict create]
 set macro_power 0.0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[dict exists $macro_mw $master]} {
-        set power [expr {[dict get $macro_mw $master] * 1e-3}]
-        set_pdnsim_inst_power -inst [$inst getName] -power $power
+        set power [expr {[cell_power [$inst getName] total] + [dict get $macro_mw $master] * 1e-3}]
+        dict set overrides [string map {\\ {}} [$inst getName]] $power
         set macro_power [expr {$macro_power + $power}]
     }
 }
-if {$macro_power == 0.0} {
+if {[dict size $overrides] == 0} {
     error "ir: no macros in $database"
 }
 puts [format "ir: %s macros %.2f mW" $run [expr {1e3 * $macro_power}]]
-report_power > $report_dir/$run.power.txt
+report_power > $report_dir/$run.report_power.txt
 
-foreach net {VDD VSS} {
-    analyze $run $run $net
-}
-
-finish
+write_table $report_dir/$run.tsv [list [list $run $run {} $overrides]]

@@ -37,9 +37,9 @@ of `runs/014`) and the project's own scripts on the same layout (`runs/012`,
 | Hold at FF (and SS, TT) | slack >= 0 | func +14.7 ps, capture +14.7 ps, shift +9.6 ps at FF | runs/016 |
 | Latency, header accepted to first byte sampled | 13 cycles | 12 on the throughput workload; every record of every bench run within 13 | bench `workload`, runs/016 |
 | Egress throughput on the workload | goal 31.5 bytes a cycle | 31.98 | bench `workload` |
-| Static IR drop at 1.25 x the power case | 3% per rail (2.4% at the case's power) | sign-off: ir check passes (runs/016); own: 0.90% VDD, 0.80% VSS at 53.9 mW (SS) | runs/016, runs/013 |
-| IR on the throughput workload (own) | 2.4% | 0.90% VDD, 0.79% VSS at 52.7 mW | runs/013 |
-| BIST-mode IR of each group (own) | 2.4% | group 1 1.76% VDD; group 2 1.40% VSS (macros 4 to 8), 1.08% (4, 5, 9) | runs/013 |
+| Static IR drop at 1.25 x the power case | 3% per rail (2.4% at the case's power) | sign-off: 1.35% VDD, 1.73% VSS at 96.5 mW (TT); own: 1.31%, 1.71% at 99.1 mW (TT), 1.09%, 1.44% at 108.9 mW (FF) | runs/018 |
+| IR on the throughput workload (own) | 2.4% | 1.31% VDD, 1.73% VSS at 97.6 mW (TT); 1.08%, 1.45% at 106.9 mW (FF) | runs/018 |
+| BIST-mode IR of each group (own) | 2.4% | at TT group 1 1.96% VDD; group 2 2.10% VSS (macros 4 to 8), 1.36% VDD (4, 5, 9); lower at FF; at SS, not judged, 2.41% and 2.58% | runs/018 |
 | SLVT share | at most 28% of cells | 4.17% (5,260 of 126,064 cells) | runs/013 |
 | Scan | 16 chains within 10 flops, lockups at clock changes | 16 chains of 1,058 to 1,061 flops, 4 lockup latches, synchronizer pairs whole; shift simulated through every chain on the routed netlist | runs/012 |
 | Memory BIST and TAP | all ten macros, through the TAP | March C- in two groups, 5,120 operation cycles, no fail bit, on the routed netlist | runs/012 |
