@@ -19,61 +19,80 @@ for the test team in [doc/test.rst](doc/test.rst), the test plan in
 
 ## Status
 
-The design is **not signed off**. RTL freeze is declared: the RTL is that of
-commit bebfe40, and from then on an RTL change needs a reason from a report, a
-review or a failing test, named in its commit. The outline is fixed at
-154.44 x 308.88 um (47,703 um2), 46.3% utilization at the floorplan (commit
-8e8fd0d). The block is one flat level, so flat timing across a hierarchy does
-not apply.
+The design is **not signed off** while any item below stays open. The RTL was
+frozen at commit bebfe40. One change followed, for a fault that a review of
+the changed packer showed (review row R22, commit 27de710): a body buffer slot
+loads only while it is free. The outline is fixed at 154.44 x 308.88 um
+(47,703 um2), 46.3% utilization at the floorplan. The block is one flat level,
+so flat timing across a hierarchy does not apply.
 
-The figures below come from the whole sign-off run of commit 3f5b87a
-(`runs/016-whole-signoff.rst`, the layout of the frozen RTL with the repairs
-of `runs/014`) and the project's own scripts on the same layout (`runs/012`,
-`runs/013`), unless a row says otherwise.
+The figures below come from the layout that the flow builds from commit
+51252f4 (the RTL with the R22 change, the macro clock pins as sinks of the
+clock tree and the chains ordered by clock leaf after the tree), the whole
+sign-off run of that layout, which was stopped before every check had ended
+(`runs/021-whole-signoff.rst`), and the project's
+own scripts on the same layout, unless a row says otherwise.
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, every mode | slack >= 0 | setup WNS func +33.1 ps, capture +33.1 ps, mbist +33.1 ps, shift +655.9 ps (sign-off, extracted; slack check passes in every mode and corner; clocks check fails on clock slew at TT, see below) | runs/016 |
-| Hold at FF (and SS, TT) | slack >= 0 | func +14.7 ps, capture +14.7 ps, shift +9.6 ps at FF | runs/016 |
-| Latency, header accepted to first byte sampled | 13 cycles | 12 on the throughput workload; every record of every bench run within 13 | bench `workload`, runs/016 |
-| Egress throughput on the workload | goal 31.5 bytes a cycle | 31.98 | bench `workload` |
-| Static IR drop at 1.25 x the power case | 3% per rail (2.4% at the case's power) | sign-off: 1.35% VDD, 1.73% VSS at 96.5 mW (TT); own: 1.31%, 1.71% at 99.1 mW (TT), 1.09%, 1.44% at 108.9 mW (FF) | runs/018 |
-| IR on the throughput workload (own) | 2.4% | 1.31% VDD, 1.73% VSS at 97.6 mW (TT); 1.08%, 1.45% at 106.9 mW (FF) | runs/018 |
-| BIST-mode IR of each group (own) | 2.4% | at TT group 1 1.96% VDD; group 2 2.10% VSS (macros 4 to 8), 1.36% VDD (4, 5, 9); lower at FF; at SS, not judged, 2.41% and 2.58% | runs/018 |
-| SLVT share | at most 28% of cells | 4.17% (5,260 of 126,064 cells) | runs/013 |
-| Scan | 16 chains within 10 flops, lockups at clock changes | 16 chains of 1,058 to 1,061 flops, 4 lockup latches, synchronizer pairs whole; shift simulated through every chain on the routed netlist | runs/012 |
-| Memory BIST and TAP | all ten macros, through the TAP | March C- in two groups, 5,120 operation cycles, no fail bit, on the routed netlist | runs/012 |
-| Outline | tall 2:1 at 46%, fixed at RTL freeze | 154.44 x 308.88 um, 46.3% at the floorplan, 47.8% placed | runs/013 |
-| Coverage | 90% of lines and branches | 100% of lines, 99.29% of branches | runs/016 |
-| Mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 20 of 20; one survivor listed | runs/016 |
-| Size | about 50,000 cells (estimate; 150,000 allowed at synthesis) | 104,913 cells after synthesis, 126,064 routed | runs/013 |
+| Core clock at SS, 5% OCV, every mode | slack >= 0 | setup WNS func +44.0 ps, capture +44.0 ps, mbist +44.0 ps, shift +820.0 ps (sign-off's extracted timing) | runs/021 (reports of the stopped run) |
+| Hold at FF (and SS, TT) | slack >= 0 | +14.9 ps at FF in every mode; +24.0 ps at TT, +35.3 ps at SS | runs/021 (reports of the stopped run) |
+| Clock slew at TT | 60 ps | own: 28.3 ps worst on 17,019 register and macro clock pins | make clocks, runs/021 |
+| Latency, header accepted to first byte sampled | 13 cycles | 12 on the throughput workload; every record of every bench run within 13 | bench `workload`, runs/021 |
+| Egress throughput on the workload | goal 31.5 bytes a cycle | 31.98 | bench `workload`, runs/021 |
+| Static IR drop at 1.25 x the power case | 3% per rail (2.4% at the case's power) | sign-off: power check passes (ir check gave no verdict in runs/021); own at the command's corner and macro power, on the layout of 6425644: 1.31% VDD, 1.71% VSS at 99.1 mW (TT), against the command's 1.35% and 1.73% | runs/021, runs/022 |
+| IR on the throughput workload (own) | 2.4% | 1.31% VDD, 1.73% VSS at 97.6 mW (TT); 1.08%, 1.45% at 106.9 mW (FF), on the layout of 6425644 | runs/022 |
+| BIST-mode IR of each group (own) | 2.4% | at TT: group 1 1.96% VDD, 1.24% VSS; group 2 1.36% VDD, 2.10% VSS (macros 4 to 8); at FF under 1.8%; on the layout of 6425644 | runs/022 |
+| SLVT share | at most 28% of cells | 4.85% (5,776 of 119,171 cells) | make vt-share, runs/021 |
+| Scan | 16 chains within 10 flops, lockups at clock changes | 16 chains of 1,059 to 1,061 flops ordered by clock leaf, 4 lockup latches, synchronizer pairs whole; shift and one capture simulated on the routed netlist at zero delay and with SDF at SS and FF, 17,529 strobes a run, 16,951 captured flops equal to the zero-delay netlist, no timing check violation | make scan-sim, runs/021 |
+| Memory BIST and TAP | all ten macros, through the TAP | IDCODE 10E4E001; March C- in two groups (clk cycles 4 to 2,563 and 2,564 to 5,123), no fail bit, at zero delay and with SDF at SS and FF; a stuck bit in each macro model shows exactly its fail bit | make bist-sim, runs/021 |
+| Outline | tall 2:1 at 46%, fixed at RTL freeze | 154.44 x 308.88 um, 46.3% at the floorplan, 47.9% placed, 49.1% routed | runs/021 |
+| Coverage | 90% of lines and branches | 100% of lines, 99.29% of branches | runs/021 |
+| Mutants | 26 of 30 and 14 of 20 caught | 30 of 30 and 20 of 20 | runs/020, runs/021 |
+| Size | about 50,000 cells (estimate; 150,000 allowed at synthesis) | 105,651 cells after synthesis, 119,171 routed (without fill and macros) | runs/021 |
 
-Clock skew and insertion delay (own, SS): `clk` 314.9 to 360.1 ps, skew
-45.2 ps, the port registers within 34.5 ps of the mean; `cfg_clk` 121.0 to
-126.5 ps; `tck` 228.7 to 242.7 ps (`runs/013`). CI takes about 12 minutes
-(`runs/015-ci.rst`).
+Clock skew and insertion delay (own, `make clocks`, SS, routed): `clk` 318.3
+to 341.2 ps, skew 22.9 ps, the port registers within 13.6 ps of the mean, the
+ten macros' clock pins at 323.4 to 331.8 ps; `cfg_clk` 117.7 to 119.9 ps;
+`tck` 225.6 to 240.3 ps. Worst clock slew at TT on the 17,019 register and
+macro clock pins: 28.3 ps against 60 ps. CI takes about 19 minutes on a loaded
+machine (`runs/020-ci.rst`).
 
-Closed: RTL freeze; the clock tree, routing on M2 to M7, fill, the GDS and the
-hand-off views; whole sign-off runs of the routed design in every mode and
-corner, recorded; the scan shift, BIST-through-TAP and four-state reset
-simulations of the routed netlist; coverage, which joins CI; the own figures
-that the command does not measure.
+Closed: RTL freeze and the one change after it (R22); the clock tree with
+every macro clock pin as a sink of its own leaf; the chains ordered by clock
+leaf after the tree, with the full chain listing and test protocol in
+[doc/scan_chains.txt](doc/scan_chains.txt); routing on M2 to M7, fill, the GDS
+and the hand-off views with the timing reports of every mode
+([doc/views_excerpt.txt](doc/views_excerpt.txt)); the scan shift and capture,
+BIST-through-TAP and four-state reset simulations of the routed netlist, with
+SDF at SS and FF; every mutant caught; coverage and mutants in CI.
 
-Open, each also in [signoff/pending](signoff/pending):
+Open, each also in [signoff/pending](signoff/pending) where it is a miss:
 
-- The whole sign-off run of commit 3f5b87a fails clocks: the clock slew at
-  the registers reaches 92 ps at TT against 60 ps on 178 pins, the registers
-  on the leaves that also drive a macro's clock pins. Each macro needs its own
-  clock buffer on its leaf; not done yet.
-- The same run failed electrical on four scan inputs without a port buffer,
-  which a later repair had removed. Commit adad5fb keeps the port buffers; a
-  partial sign-off of that layout passes electrical and slack (setup +14.6 ps
-  at SS, hold +14.0 ps at FF, `runs/017-port-buffers.rst`), and no whole run
-  of it has been made yet.
-- One surviving mutant (an inverted observation flop of an egress wrapper,
-  seen only in `test_mode`) needs a better test; no simulation captures into
-  the observation flops.
-- The drc check runs its deck on a sample of the die's windows (100 of 496).
+- A whole sign-off run with a verdict on every check. The run of
+  `runs/021-whole-signoff.rst` passed the 18 checks that ended (among them
+  equiv, bench, coverage, mutants, gatesim, crossings, drc, lvs and power)
+  and was stopped by the kernel for want of memory before slack, clocks,
+  electrical, ir, routing, the constraint audits and the record gave a
+  verdict. A new whole run of the same build was started and has no verdict
+  yet.
+- Review row R24: the assertion that a continuing load has its place worked
+  out fires in 7 of the 12 bench runs (`make bench-checks`). Each such message
+  takes one more cycle to place and stays byte-exact and within the latency
+  limit. No RTL fix yet.
+- The setup loss of the shift hold repair on the register port's crossing into
+  `clk` is understood (`runs/019-scan-order.rst`) but not fixed at its cause;
+  that path is now the second worst at +48.4 ps.
+- The own drop scripts now agree with the command within 3% on each rail
+  (`runs/022-own-drop.rst`: TT, the command's macro power, the grid solved as
+  the command does), but they have run only on the layout of commit 6425644,
+  not yet on that of 51252f4. At SS, which is not judged, BIST group 1 reaches
+  2.41% on VDD and group 2 2.58% on VSS; a regrouping that meets 2.4% there is
+  given in that record and not made.
+- The drc check runs its deck on a sample of windows: three draws of 100 of
+  the die's 496 windows passed (`runs/021-whole-signoff.rst`).
+- Release 1.0 (`signoff run signoff/oen.toml --release` after `make signoff`
+  from a fresh clone) has not been made.
 
 ## Building
 
@@ -88,6 +107,7 @@ never committed.
 |---|---|
 | `make ci` | the test command: bench, coverage and mutants under the sign-off command, beside synthesis, the flow to legal placement with its checks, equivalence of the placed netlist to the RTL, the early sign-off of the placed DEF and the floorplan and scan rules |
 | `make bench` | the twelve bench runs under the sign-off command |
+| `make bench-checks` | the twelve bench runs with the assertions on the packer's internal state, which the sign-off bench leaves out; `make bench-checks-self-test` must see the body slot assertion fire |
 | `make synth`, `make place`, `make final`, `make gds` | synthesis; the flow to placement, to the routed DEF, to the GDS |
 | `make scan-sim`, `make bist-sim`, `make reset-sim` | the netlist simulations of the routed design (scan and BIST also with its SDF at SS and FF), each with a `-self-test` target that must see it fail |
 | `make sdf` | the routed design's SDF at SS and FF, for the netlist simulations |
