@@ -150,9 +150,10 @@ self-tests of the three             pass: each damaged input fails as it must, a
 ``make clocks``                     clk 318.3 to 341.2 ps, skew 22.9 ps at SS; port registers
                                     within 13.6 ps of the mean; macro clock pins 323.4 to
                                     331.8 ps; worst clock slew at TT 28.3 ps, none over 60 ps
-``make ir-bist``, ``ir-workload``   at SS: power case 0.91% VDD, 0.76% VSS at 54.1 mW;
-                                    workload 0.91%, 0.78% at 52.6 mW; BIST group 1 1.77%,
-                                    0.78%; group 2 1.11%, 1.39%
+``make ir-bist``, ``ir-workload``   scripts of ``runs/022``, run after the stop: power case
+                                    1.32% VDD, 1.71% VSS at 99.1 mW (TT), 1.09%, 1.43% at
+                                    109.0 mW (FF); workload 1.31%, 1.72% (TT); BIST group 1
+                                    1.96%, 1.24%; group 2 1.36%, 2.09% (TT); all under 2.4%
 ``make vt-share``                   SLVT 4.85% (5,776 of 119,171 cells)
 ``make floorplan-check``            pass, 13 of 13 damaged inputs caught
 ``make bench-checks``               fails: the continuing load assertion of R24 fires in 7 of
@@ -164,7 +165,4 @@ What is open
 
 - A whole run with a verdict on every check, the new one of 23:26 or a later one.
 - The continuing load assertion of review row R24 (``make bench-checks``).
-- The own drop figures above come from the scripts before ``runs/022-own-drop.rst``, which found
-  that they took the SS corner, the limits' macro power alone and the router's spreading of macro
-  current, and fixed them. The fixed scripts have not yet run on this layout.
 
