@@ -85,3 +85,10 @@ Sign-off
 
     PASS  electrical   25 of 25 items passed
     PASS  slack        84 of 84 items passed
+    PASS  clocks       44 of 44 items passed
+
+The first such run lost its clocks check when the machine's disk filled, and is not counted; the
+figures are those of the second. The worst register clock slew at TT was 32.6 ps, with none of
+16,241 pins over 60 ps, and the clock port skew of ``clk`` 6.7 ps against its bound of 50. Setup
+at SS was +43.0 ps in func, capture and mbist, and hold at FF +15.6 ps in func and mbist and
++14.5 ps in shift and capture.
