@@ -1,5 +1,5 @@
-Sign-off run of the layout with the body slot fix, macro clock sinks and leaf-ordered chains
-=============================================================================================
+Whole sign-off run of the layout with the body slot fix, macro clock sinks and leaf-ordered chains
+==================================================================================================
 
 ``signoff run signoff/oen.toml -j 6 --record`` ran on the layout that the flow builds from commit
 51252f4. Three changes since ``runs/016-whole-signoff.rst`` reach the layout:
@@ -11,38 +11,51 @@ Sign-off run of the layout with the body slot fix, macro clock sinks and leaf-or
 - The chains are ordered by clock leaf after the tree (``runs/019-scan-order.rst``), which took
   3,945 buffers and inverters of the old order out before the shift hold repair.
 
-The run was started once at 20:40, while the machine's disk filled with old build folders; the
-activity simulation of the power check failed to compile for want of space. That run was stopped
-and is not counted. The run recorded here started at 21:10 on the same build, after the space was
-freed. It did not end: at 22:28, 78 minutes in, the kernel stopped the command for want of memory
-(``Out of memory: Killed process (python3)``, with 10.6 GB resident), while the project's own drop
-analyses and two more drc draws ran beside it. The checks that had ended gave verdicts, and those
-are recorded below; the rest gave none and are not claimed. A new whole run of the same build was
-started at 23:26 with nothing heavy beside it. Before these runs the flow's own extraction read
-+21.2 ps of setup at SS and +15.1 ps of hold at FF after ``9_eco``.
+The run was started three times. The first, at 20:40, lost its power check's activity build when
+the machine's disk filled with old build folders, and was stopped. The second, at 21:10, was stopped
+by the kernel for want of memory after 78 minutes (``Out of memory: Killed process (python3)``, 10.6
+GB resident) while the project's own drop analyses and two more drc draws ran beside it. Neither is
+counted. The third, recorded here, started at 23:26 on the same build with one own drop analysis
+beside it, and ended after 2 hours 10 minutes. Before it the flow's own extraction read +21.2 ps of
+setup at SS and +15.1 ps of hold at FF after ``9_eco``.
 
 Verdicts
 --------
 
 ::
 
-    N/A   frozen       the configuration freezes nothing
-    PASS  lock, rebuilt (3 of 3), design, size, structure (4 listed latches), equiv, grid, rtl,
-          bench (17 of 17), coverage, placement, crossings, gatesim (24 of 24), macros, drc (3 of
-          3, 100 of 496 windows), lvs, mutants, power
-    N/A   antenna      the kit has no antenna rules
+    SIGNOFF FAIL oen (not signed off): 28 passed; failed: electrical;
+        not applicable: frozen, antenna, levels, faults, record
+    PASS  lock, rebuilt (3 of 3), size, structure (4 listed latches), design, equiv, placement,
+          rtl, bench (17 of 17), coverage (100% of lines, 99.29% of branches), crossings, grid,
+          gatesim (24 of 24), drc (3 of 3, 100 of 496 windows), mutants (100%, 100%), lvs, macros,
+          parasitics, slack (84 of 84), corners (17 of 17), power (96.5 mW at TT), ir, exceptions,
+          constrained, clocks (44 of 44), sdc (40 of 40), routing (5 of 5), goals (6 of 6)
+    FAIL  electrical   20 of 25 items passed
+            fail slew/func/SS: 6 pins over; worst u_offset_engine.out_index[2]$_DFF_P_/SI 0.4314 ns
+                (at most 0.32), _111853_/B 0.4239 ns (at most 0.32); the same in shift, capture, mbist
+            fail port_buffers: 1 ports meet logic with no buffer or pad between: cfg_rst_n
 
-No verdict, because the command was stopped before they ended: ir, slack, corners, parasitics,
-electrical, clocks, sdc, constrained, exceptions, routing, levels, goals, faults and record. The
-figures under Timing are read from the timing reports that the stopped run had written, not from
-a verdict of its slack check.
+The clocks check, which failed in ``runs/016`` on clock slew at TT, passes. The record was written
+to ``runs/signoff.csv`` (19 figures: setup slack 0.044 ns, hold slack 0.0149 ns, 96.517 mW,
+1.0564e+05 synthesized cells, die aspect 2).
+
+Electrical is the one failure, in two classes, both new with this layout and not yet fixed:
+
+- Slew at SS over 320 ps on six pins. The worst is the scan input of a flop of the offset engine,
+  a scan link that the leaf order made longer (``runs/019`` had already seen 305.9 ps on such a
+  link). No repair sizes the scan links after the order step's own ``repair_design``. The other
+  pins are not yet traced.
+- ``cfg_rst_n`` has no port buffer. The placement stage buffers every signal port and holds the
+  buffers with dont_touch; the step that removed this one is not yet traced.
+
+Both stand in ``signoff/pending``.
 
 Timing
 ------
 
-Worst slack in ps of each mode and corner, read from the reports that the stopped run's timing
-step wrote on its own extraction (``timing/MODE/CORNER/setup.rpt`` and ``hold.rpt``). Its slack
-check gave no verdict:
+Worst slack in ps of each mode and corner, from the timing reports of the command's own extraction
+(``timing/MODE/CORNER/setup.rpt`` and ``hold.rpt``); the slack check passes all 84 items:
 
 ======== ======== ======== ======== ======== ======== ========
 Mode     Setup SS Setup TT Setup FF Hold SS  Hold TT  Hold FF
@@ -59,8 +72,8 @@ crossing into ``clk`` behind the multiplexer that the core state's path shares. 
 clock pins balanced in the tree and the chains ordered by leaf, the tree step's hold repair and
 the later ones leave that path at +48.4 ps, and it is no longer the worst.
 
-Worst five paths of each mode from the same reports, with the flow stage that last sized their
-logic:
+Worst five paths of each mode from the same reports of the second run, with the flow stage that
+last sized their logic (the third run gave the same worst slacks):
 
 ================ ====== ============================================= ============================= ==============================================
 Mode, check      Slack  Start                                         End                           Stage
@@ -163,6 +176,6 @@ self-tests of the three             pass: each damaged input fails as it must, a
 What is open
 ------------
 
-- A whole run with a verdict on every check, the new one of 23:26 or a later one.
+- The two electrical classes above.
 - The continuing load assertion of review row R24 (``make bench-checks``).
 

@@ -34,4 +34,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
 018-macro-clock-sinks,2026-12-20,6425644+,routed,0.0334,0,0.0160,0,,47703,,macro clock pins made sinks of the clock tree; own clock slew at TT worst 33.4 ps routed with 0 of 17019 pins over 60 ps; setup and hold from the flow's extraction; partial sign-off slack and electrical pass
 019-scan-order,2026-12-20,6425644+,routed,0.0134,0,0.0120,0,,47703,118619,chains ordered by clock leaf after the clock tree; partial sign-off: slack and electrical pass; hold buffers 10191 to 3808 (6914 to 406 on scan inputs)
 020-ci,2026-12-20,e6dd5d7,placement,,,,0,,,,make ci from a fresh clone passes in 19 min 4 s on a loaded machine; mutants 100% and 100%
-021-whole-signoff,2026-12-20,51252f4,routed,0.0440,0,0.0149,0,0,47703,119171,whole sign-off stopped by the kernel for want of memory after 78 min; 18 checks pass (drc lvs equiv bench coverage mutants power ...); slack clocks electrical ir routing audits no verdict; timing from its reports; drc seeds 2 and 3 pass
+021-whole-signoff,2026-12-21,51252f4,routed,0.0440,0,0.0149,0,0,47703,119171,whole sign-off: 28 checks pass (slack clocks drc lvs ir routing audits goals); fails electrical (6 pins over 320 ps slew at SS; cfg_rst_n without port buffer); two earlier attempts stopped (disk full; out of memory); drc seeds 2 and 3 pass

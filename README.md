@@ -19,7 +19,9 @@ for the test team in [doc/test.rst](doc/test.rst), the test plan in
 
 ## Status
 
-The design is **not signed off** while any item below stays open. The RTL was
+The design is **not signed off**: the whole sign-off run of the layout of
+commit 51252f4 gives SIGNOFF FAIL on one check, electrical, and passes the
+other 28 (`runs/021-whole-signoff.rst`). The RTL was
 frozen at commit bebfe40. One change followed, for a fault that a review of
 the changed packer showed (review row R22, commit 27de710): a body buffer slot
 loads only while it is free. The outline is fixed at 154.44 x 308.88 um
@@ -29,18 +31,17 @@ so flat timing across a hierarchy does not apply.
 The figures below come from the layout that the flow builds from commit
 51252f4 (the RTL with the R22 change, the macro clock pins as sinks of the
 clock tree and the chains ordered by clock leaf after the tree), the whole
-sign-off run of that layout, which was stopped before every check had ended
-(`runs/021-whole-signoff.rst`), and the project's
+sign-off run of that layout (`runs/021-whole-signoff.rst`), and the project's
 own scripts on the same layout, unless a row says otherwise.
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, every mode | slack >= 0 | setup WNS func +44.0 ps, capture +44.0 ps, mbist +44.0 ps, shift +820.0 ps (sign-off's extracted timing) | runs/021 (reports of the stopped run) |
-| Hold at FF (and SS, TT) | slack >= 0 | +14.9 ps at FF in every mode; +24.0 ps at TT, +35.3 ps at SS | runs/021 (reports of the stopped run) |
-| Clock slew at TT | 60 ps | own: 28.3 ps worst on 17,019 register and macro clock pins | make clocks, runs/021 |
+| Core clock at SS, 5% OCV, every mode | slack >= 0 | setup WNS func +44.0 ps, capture +44.0 ps, mbist +44.0 ps, shift +820.0 ps (sign-off's extracted timing; slack check passes 84 of 84) | runs/021 |
+| Hold at FF (and SS, TT) | slack >= 0 | +14.9 ps at FF in every mode; +24.0 ps at TT, +35.3 ps at SS | runs/021 |
+| Clock slew at TT | 60 ps | own: 28.3 ps worst on 17,019 register and macro clock pins; sign-off's clocks check passes 44 of 44 | make clocks, runs/021 |
 | Latency, header accepted to first byte sampled | 13 cycles | 12 on the throughput workload; every record of every bench run within 13 | bench `workload`, runs/021 |
 | Egress throughput on the workload | goal 31.5 bytes a cycle | 31.98 | bench `workload`, runs/021 |
-| Static IR drop at 1.25 x the power case | 3% per rail (2.4% at the case's power) | sign-off: ir check passes (whole run in progress, see Open); own at the command's corner and macro power: 1.32% VDD, 1.71% VSS at 99.1 mW (TT), 1.09%, 1.43% at 109.0 mW (FF) | make ir-workload, runs/022 |
+| Static IR drop at 1.25 x the power case | 3% per rail (2.4% at the case's power) | sign-off: ir check passes at 96.5 mW (TT); own at the command's corner and macro power: 1.32% VDD, 1.71% VSS at 99.1 mW (TT), 1.09%, 1.43% at 109.0 mW (FF) | make ir-workload, runs/022 |
 | IR on the throughput workload (own) | 2.4% | 1.31% VDD, 1.72% VSS at 97.3 mW (TT); 1.09%, 1.44% at 107.0 mW (FF) | make ir-workload |
 | BIST-mode IR of each group (own) | 2.4% | at TT: group 1 1.96% VDD, 1.24% VSS; group 2 1.36% VDD, 2.09% VSS (macros 4 to 8), 1.36%, 1.25% (4, 5, 9); at FF 1.74% at most | make ir-bist |
 | SLVT share | at most 28% of cells | 4.85% (5,776 of 119,171 cells) | make vt-share, runs/021 |
@@ -69,13 +70,10 @@ SDF at SS and FF; every mutant caught; coverage and mutants in CI.
 
 Open, each also in [signoff/pending](signoff/pending) where it is a miss:
 
-- A whole sign-off run with a verdict on every check. The run of
-  `runs/021-whole-signoff.rst` passed the 18 checks that ended (among them
-  equiv, bench, coverage, mutants, gatesim, crossings, drc, lvs and power)
-  and was stopped by the kernel for want of memory before slack, clocks,
-  electrical, ir, routing, the constraint audits and the record gave a
-  verdict. A new whole run of the same build was started and has no verdict
-  yet.
+- Sign-off electrical fails (`runs/021-whole-signoff.rst`, pending rows):
+  six pins over the 320 ps slew limit at SS, the worst a scan link that the
+  leaf order lengthened (431.4 ps), and `cfg_rst_n` without a port buffer.
+  Neither cause is fixed yet.
 - Review row R24: the assertion that a continuing load has its place worked
   out fires in 7 of the 12 bench runs (`make bench-checks`). Each such message
   takes one more cycle to place and stays byte-exact and within the latency
