@@ -24,3 +24,6 @@ floorplan and scan rules                        pass, 13 of 13 damaged inputs ca
 
 The bench's figures are unchanged: 31.98 bytes a cycle on the throughput workload and a worst
 latency of 12 cycles.
+
+A later clone of commit b5b021a, which adds the corrected drop scripts and the records of the whole
+sign-off run, passed in 11 minutes 12 seconds on an otherwise idle machine.
