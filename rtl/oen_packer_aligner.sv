@@ -136,6 +136,8 @@ module oen_packer_aligner
   logic [STRINGS-1:0]          left_next;
   logic                        final_step;
   logic                        next_continues;
+  logic                        cont_ready;
+  logic                        cont_placed;
   logic                        flush;
   logic [6:0]                  step_bytes;
   logic [4:0]                  cont_lane;
@@ -230,7 +232,7 @@ module oen_packer_aligner
   assign final_wanted = step_wanted & ~(slot_pending & ~(do_slot_wanted & step_slot == cur_slots - 4'd1))
                       & ((cur_left & ~place_wanted) == '0);
   assign hold_final = final_wanted & ~next_continues & entry_valid[head] & entry_order[head]
-                    & ~entry_dropped[head] & (fill >= 7'd64);
+                    & ~entry_dropped[head] & ((fill >= 7'd64) | cont_ready);
   assign do_slot = do_slot_wanted & ~hold_final;
   assign place = place_wanted & {STRINGS{~hold_final}};
   assign step = do_slot | (|place);
@@ -253,9 +255,16 @@ module oen_packer_aligner
   // holding the last byte leaves with tlast. A next message that could not
   // step at once would hold that beat, and with it the first byte of a
   // short message, past the latency limit.
-  assign next_continues = head_ready
-                        & (entry_released[head] | (release_now & release_now_index == head))
-                        & (~entry_uses_set[head] | entry_strings_ready[head]);
+  //
+  // It goes on only once the next message's place has been worked out for
+  // the lane and beat where the current one ends (cont_placed), which is one
+  // cycle after head_ready can first be seen; until then a final step whose
+  // next message is otherwise ready waits that one cycle, so that a message
+  // loaded at a final step that continues the burst has geometry_ok set.
+  assign cont_ready = head_ready
+                    & (entry_released[head] | (release_now & release_now_index == head))
+                    & (~entry_uses_set[head] | entry_strings_ready[head]);
+  assign next_continues = cont_ready & cont_placed;
   assign flush = final_step & ~next_continues;
 
   // message end in the stream, as lane and window beat, kept from the load
@@ -466,6 +475,7 @@ module oen_packer_aligner
 
   assign place_fixed = place_of(next_lane, next_beat, cur_field_end[4:0], cur_offset, cur_length_six);
   assign ahead_same = (ahead_index_used == head) & ahead_sized_used;
+  assign cont_placed = ahead_same & (ahead_lane_used == cont_lane) & (ahead_beat_used == cont_beat);
 
   // A load and a fix never meet: a message whose geometry is being fixed
   // takes no step, so it has no final step either.
