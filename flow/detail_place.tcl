@@ -14,6 +14,7 @@ foreach clock [all_clocks] {
         lappend clock_ports [get_full_name $source]
     }
 }
+set kept_buffers {}
 set block [ord::get_db_block]
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
@@ -22,11 +23,22 @@ foreach bterm [$block getBTerms] {
     }
     set iterms [$net getITerms]
     if {[llength $iterms] == 1 && [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+        # A buffer that an earlier repair put at the port, where buffer_ports then adds none, serves as its
+        # port buffer and is kept as well: the clock tree stage's repair took out cfg_rst_n's one when it was
+        # left free. buffer_ports' own (input*, output*) stay free to be sized, and the repairs keep them.
+        set name [[[lindex $iterms 0] getInst] getName]
+        if {![regexp {^(input|output)[0-9]+$} $name]} {
+            lappend kept_buffers $name
+        }
         continue
     }
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets [$net getName]] -buffer_name port_buffer -net_name port_net
 }
 set_dont_touch [get_cells port_buffer*]
+foreach name $kept_buffers {
+    set_dont_touch [get_cells $name]
+}
+puts "placement: [llength [get_cells port_buffer*]] port buffers inserted, [llength $kept_buffers] kept from earlier repairs"
 repair_design
 source $flow/supplies.tcl
 

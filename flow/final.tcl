@@ -1,5 +1,5 @@
 set flow [file dirname [info script]]
-set input 9_eco
+set input 9_eco_test
 set ::clock_tree_built 1
 source $flow/load.tcl
 set_propagated_clock [all_clocks]

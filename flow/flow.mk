@@ -147,12 +147,20 @@ $(FLOW_DIR)/9_eco.odb: $(FLOW_DIR)/9_eco.stamp $(FLOW_DIR)/8_route.odb
 	$(call late_run,eco,9_eco)
 	@grep "^eco:" $(FLOW_DIR)/9_eco.log
 
+# slew and load in scan shift, on extracted wires of the routed database
+$(FLOW_DIR)/9_eco_test.stamp: FORCE
+	$(call flow_stamp,flow/eco_test.tcl flow/route_markers.tcl flow/extract.tcl $(SDC_FILES) $(wildcard constraints/*.tcl))
+
+$(FLOW_DIR)/9_eco_test.odb: $(FLOW_DIR)/9_eco_test.stamp $(FLOW_DIR)/9_eco.odb
+	$(call late_run,eco_test,9_eco_test,constraints/shift.sdc)
+	@grep "^eco test:" $(FLOW_DIR)/9_eco_test.log
+
 # fill, and the DEF, netlist and parasitics of the routed design
 
 $(FLOW_DIR)/10_final.stamp: FORCE
 	$(call flow_stamp,flow/final.tcl flow/supplies.tcl flow/extract.tcl)
 
-$(FLOW_DIR)/10_final.odb $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SPEF) &: $(FLOW_DIR)/10_final.stamp $(FLOW_DIR)/9_eco.odb
+$(FLOW_DIR)/10_final.odb $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SPEF) &: $(FLOW_DIR)/10_final.stamp $(FLOW_DIR)/9_eco_test.odb
 	$(call late_run,final,10_final)
 	@grep "^final:" $(FLOW_DIR)/10_final.log
 

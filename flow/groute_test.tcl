@@ -10,6 +10,9 @@ global_route -congestion_report_file $::env(FLOW_DIR)/7_groute_test.congestion.r
 estimate_parasitics -global_routing
 report_worst_slack -min
 global_route -start_incremental
+# Slew and load in scan shift too: the wrappers' observation flops are clocked only in test_mode, so the
+# functional mode's repairs see no slew on their outputs, whose nets the chain order may make long.
+repair_design
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(FLOW_DIR)/7_groute_test.congestion.rpt

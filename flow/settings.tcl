@@ -58,6 +58,9 @@ set hold_margin 15
 # repair margins on extracted wires, in ps
 set eco_setup_margin 5
 set eco_hold_margin 10
+# slew margin of the repair in scan shift on extracted wires, in percent of the Liberty limit; the
+# sign-off extraction gives vias a resistance that the flow's does not, about 2% more slew on long nets
+set eco_test_slew_margin 10
 
 # fill and the cells that the netlist leaves out
 set fill_cells {}
