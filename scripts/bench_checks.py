@@ -4,7 +4,8 @@
 The sign-off bench refuses a bench that reaches inside the design, so tb/oen_checks.sv, which binds
 the assertions into the packer, runs only here. Each run prints one verdict line, and the script fails
 when a run fails, prints no verdict of its own, or an assertion fires. --self-test builds the design
-with the body slot enable of review row R22 taken back and must see the body slot assertion fire.
+once with the body slot enable of review row R22 taken back, and once with the continuation rule of
+review row R24 taken back, and must see the body slot and the continuing load assertion fire.
 """
 
 import argparse
@@ -15,8 +16,12 @@ import sys
 import tempfile
 from pathlib import Path
 
-R22_FIXED = "body_expect & (body_free != '0) & (body_write"
-R22_FROZEN = "body_expect & (body_write"
+# each fix taken back: review row, fixed text, text before the fix, run, words of the assertion that must fire
+TAKEN_BACK = [
+    ("R22", "body_expect & (body_free != '0) & (body_write", "body_expect & (body_write", "+test=pause", "body slot"),
+    ("R24", "assign next_continues = cont_ready & cont_placed;", "assign next_continues = cont_ready;",
+     "+test=strings", "continuing loads"),
+]
 
 
 def build(rtl_files, models, obj, threads):
@@ -68,25 +73,26 @@ def main():
     args.out.mkdir(parents=True, exist_ok=True)
 
     if args.self_test:
-        scratch = Path(tempfile.mkdtemp(dir=args.out))
-        try:
-            changed = []
-            for path in rtl_files:
-                text = path.read_text()
-                if R22_FIXED in text:
-                    text = text.replace(R22_FIXED, R22_FROZEN)
-                    changed.append(path.name)
-                copy = scratch / path.name
-                copy.write_text(text)
-            if len(changed) != 1:
-                sys.exit(f"bench-checks self-test: the body slot enable was found in {len(changed)} files, not one")
-            build([scratch / path.name for path in rtl_files], models, scratch / "obj", args.threads)
-            verdict, detail = run(scratch / "obj", "+test=pause", args.out / "self_test.pause.log", args.time_limit)
-            if verdict == "PASS" or "body slot" not in detail:
-                sys.exit(f"bench-checks self-test: FAIL, the bad design gave {verdict}: {detail}")
-            print(f"bench-checks self-test: PASS, the bad design fails: {detail}")
-        finally:
-            shutil.rmtree(scratch)
+        for row, fixed, before, plusargs, words in TAKEN_BACK:
+            scratch = Path(tempfile.mkdtemp(dir=args.out))
+            try:
+                changed = []
+                for path in rtl_files:
+                    text = path.read_text()
+                    if fixed in text:
+                        text = text.replace(fixed, before)
+                        changed.append(path.name)
+                    (scratch / path.name).write_text(text)
+                if len(changed) != 1:
+                    sys.exit(f"bench-checks self-test: the {row} fix was found in {len(changed)} files, not one")
+                build([scratch / path.name for path in rtl_files], models, scratch / "obj", args.threads)
+                name = plusargs.split("=", 1)[1]
+                verdict, detail = run(scratch / "obj", plusargs, args.out / f"self_test.{row}.{name}.log", args.time_limit)
+                if verdict == "PASS" or words not in detail:
+                    sys.exit(f"bench-checks self-test: FAIL, the design without the {row} fix gave {verdict}: {detail}")
+                print(f"bench-checks self-test: PASS, the design without the {row} fix fails: {detail}")
+            finally:
+                shutil.rmtree(scratch)
         return
 
     build(rtl_files, models, args.out / "obj", args.threads)
