@@ -266,12 +266,16 @@ was eased. The covering runs are those of the testbench, named as in
        ``geometry_ok`` takes one two cycles old, so a message that was sized
        one edge before the final step of the one ahead is loaded with
        ``geometry_ok`` low and takes one more cycle to fix its place.
-     - open
-     - None yet. The assertion that a continuing load has ``geometry_ok`` set
-       fails in seven of the twelve runs (latency, strings, tap, random,
-       pause, reset_cfg, reset_core). Every message stays byte-exact and
-       within the latency limit in those runs, because the aligner's own
-       fix-up cycle places it. The miss is listed in ``signoff/pending``.
+     - low
+     - Commit fc92b3e. The burst goes on only once the next message's place
+       has been worked out for the lane and beat where the current one ends
+       (``cont_placed``); a final step whose next message is otherwise ready
+       waits that one cycle. Before the fix the assertion that a continuing
+       load has ``geometry_ok`` set failed in seven of the twelve runs
+       (latency, strings, tap, random, pause, reset_cfg, reset_core), with
+       every message byte-exact and within the latency limit; with it, it
+       holds in all twelve, and the workload still gives 31.98 bytes a cycle
+       and a worst latency of 12 cycles.
      - the continuing load assertion of ``make bench-checks``
 
 The review after freeze traced the following and found that they hold: the

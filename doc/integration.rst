@@ -561,9 +561,8 @@ Known limits
   worst over 17,019 register and macro clock pins (``make clocks``). The
   sign-off's own clock check has not yet been read on it.
 - The continuing load assertion of review row R24 (``doc/design_review.rst``)
-  still fails in 7 of the 12 bench runs of ``make bench-checks``, and is
-  listed in ``signoff/pending``. Every message of those runs stays byte-exact
-  and within the latency limit.
+  failed in 7 of the 12 bench runs of ``make bench-checks`` until commit
+  fc92b3e, and holds in all 12 since (``runs/023-electrical-r24.rst``).
 - The timing of the views rests on the flow's extraction, which has not been
   compared with a sign-off extraction of this layout. On the layout of
   ``runs/017-port-buffers.rst`` it read setup at SS 8.7 ps lower than the

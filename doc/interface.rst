@@ -413,7 +413,9 @@ in the byte after the end of the one before. A run of beats up to
 A flush ends a burst. It is decided in the cycle in which the packer places the
 last bytes of a message. When no further record has been released to the packer
 by that cycle, the beat holding those bytes leaves with ``m_axis_tlast`` and
-``m_axis_tkeep`` set to its filled bytes. A checker can thus concatenate the
+``m_axis_tkeep`` set to its filled bytes. When a released record's place in the
+window is not yet worked out, the packer places those last bytes one cycle
+later and the burst goes on. A checker can thus concatenate the
 kept bytes, parse the messages by L and require each ``m_axis_tlast`` to fall on
 the end of a message.
 

@@ -271,7 +271,12 @@ with ``m_axis_tlast`` and P returns to 0. The next message then starts in byte
 0 of a new beat, and its place in the window is worked out again in the cycle
 after it is taken. The last step of a message waits while the next order is
 still arriving and the window already holds two whole beats, so that the burst
-goes on without a flush and the egress is not starved.
+goes on without a flush and the egress is not starved. The burst goes on only
+once the next message's place has been worked out for the lane and beat where
+the current one ends; a next message that is ready one cycle before its place
+is known makes the last step wait that one cycle, so that a message taken at
+the last step of the one ahead never has its place worked out again (review
+row R24).
 
 Egress
 ------

@@ -439,8 +439,8 @@ slot's clock gate is now also enabled only while ``body_free`` is not zero.
 With that RTL the ``pause`` run passes in the sign-off bench check and the
 body slot assertion holds in all twelve runs.
 
-The continuing load assertion still fails, and stays in as a listed miss
-(R24, ``signoff/pending``):
+The continuing load assertion failed on the RTL before commit fc92b3e
+(R24), in the following runs:
 
 .. list-table::
    :header-rows: 1
@@ -459,6 +459,10 @@ The continuing load assertion still fails, and stays in as a listed miss
        the cycle before, leaves the loaded message to work out its place
        again, at the cost of one cycle. The messages stay byte-exact and
        within the latency limit.
+
+With commit fc92b3e the burst goes on only once the next message's place is
+worked out for where the current one ends, and the assertion holds in all
+twelve runs of ``make bench-checks`` (``runs/023-electrical-r24.rst``).
 
 
 Limits of the testbench

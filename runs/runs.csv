@@ -35,3 +35,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
 019-scan-order,2026-12-20,6425644+,routed,0.0134,0,0.0120,0,,47703,118619,chains ordered by clock leaf after the clock tree; partial sign-off: slack and electrical pass; hold buffers 10191 to 3808 (6914 to 406 on scan inputs)
 020-ci,2026-12-20,e6dd5d7,placement,,,,0,,,,make ci from a fresh clone passes in 19 min 4 s on a loaded machine; mutants 100% and 100%
 021-whole-signoff,2026-12-21,51252f4,routed,0.0440,0,0.0149,0,0,47703,119171,whole sign-off: 28 checks pass (slack clocks drc lvs ir routing audits goals); fails electrical (6 pins over 320 ps slew at SS; cfg_rst_n without port buffer); two earlier attempts stopped (disk full; out of memory); drc seeds 2 and 3 pass
+023-electrical-r24,2026-12-21,806f9f8,routed,0.0451,0,0.0144,0,,47703,118681,slew repaired in scan shift at global route and on extracted wires (new stage 9_eco_test); port buffer of cfg_rst_n kept; R24 continuation rule in the RTL; partial sign-off slack electrical bench power placement size pass; mutants and coverage pass; record rewritten for 13 figures

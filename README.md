@@ -19,20 +19,21 @@ for the test team in [doc/test.rst](doc/test.rst), the test plan in
 
 ## Status
 
-The design is **not signed off**: the whole sign-off run of the layout of
-commit 51252f4 gives SIGNOFF FAIL on one check, electrical, and passes the
-other 28 (`runs/021-whole-signoff.rst`). The RTL was
-frozen at commit bebfe40. One change followed, for a fault that a review of
-the changed packer showed (review row R22, commit 27de710): a body buffer slot
-loads only while it is free. The outline is fixed at 154.44 x 308.88 um
-(47,703 um2), 46.3% utilization at the floorplan. The block is one flat level,
-so flat timing across a hierarchy does not apply.
+The design is **not signed off** yet. The whole sign-off run of the layout of
+commit 51252f4 gave SIGNOFF FAIL on electrical alone (`runs/021-whole-signoff.rst`).
+Both of its classes are fixed at their causes in the flow, and review row R24
+in the RTL (`runs/023-electrical-r24.rst`): on the layout that the flow builds
+from commit 806f9f8 a partial sign-off passes slack, electrical, bench, power,
+placement, size, mutants and coverage, and `signoff/pending` is empty. The
+release run of that layout from a fresh clone has not given its verdict yet.
+The RTL was frozen at commit bebfe40; two changes followed, for review rows
+R22 (commit 27de710) and R24 (commit fc92b3e). The outline is fixed at
+154.44 x 308.88 um (47,703 um2). The block is one flat level, so flat timing
+across a hierarchy does not apply.
 
-The figures below come from the layout that the flow builds from commit
-51252f4 (the RTL with the R22 change, the macro clock pins as sinks of the
-clock tree and the chains ordered by clock leaf after the tree), the whole
-sign-off run of that layout (`runs/021-whole-signoff.rst`), and the project's
-own scripts on the same layout, unless a row says otherwise.
+Unless a row says otherwise, the figures below come from the layout of commit
+51252f4 and the whole sign-off run of it (`runs/021-whole-signoff.rst`); those
+of the layout of commit 806f9f8 are in `runs/023-electrical-r24.rst`.
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
@@ -70,14 +71,6 @@ SDF at SS and FF; every mutant caught; coverage and mutants in CI.
 
 Open, each also in [signoff/pending](signoff/pending) where it is a miss:
 
-- Sign-off electrical fails (`runs/021-whole-signoff.rst`, pending rows):
-  six pins over the 320 ps slew limit at SS, the worst a scan link that the
-  leaf order lengthened (431.4 ps), and `cfg_rst_n` without a port buffer.
-  Neither cause is fixed yet.
-- Review row R24: the assertion that a continuing load has its place worked
-  out fires in 7 of the 12 bench runs (`make bench-checks`). Each such message
-  takes one more cycle to place and stays byte-exact and within the latency
-  limit. No RTL fix yet.
 - The setup loss of the shift hold repair on the register port's crossing into
   `clk` is understood (`runs/019-scan-order.rst`) but not fixed at its cause;
   that path is now the second worst at +48.4 ps.
@@ -104,7 +97,7 @@ never committed.
 |---|---|
 | `make ci` | the test command: bench, coverage and mutants under the sign-off command, beside synthesis, the flow to legal placement with its checks, equivalence of the placed netlist to the RTL, the early sign-off of the placed DEF and the floorplan and scan rules |
 | `make bench` | the twelve bench runs under the sign-off command |
-| `make bench-checks` | the twelve bench runs with the assertions on the packer's internal state, which the sign-off bench leaves out; `make bench-checks-self-test` must see the body slot assertion fire |
+| `make bench-checks` | the twelve bench runs with the assertions on the packer's internal state, which the sign-off bench leaves out; `make bench-checks-self-test` must see the body slot and the continuing load assertions fire on the design with the R22 or the R24 fix taken back |
 | `make synth`, `make place`, `make final`, `make gds` | synthesis; the flow to placement, to the routed DEF, to the GDS |
 | `make scan-sim`, `make bist-sim`, `make reset-sim` | the netlist simulations of the routed design (scan and BIST also with its SDF at SS and FF), each with a `-self-test` target that must see it fail |
 | `make sdf` | the routed design's SDF at SS and FF, for the netlist simulations |
