@@ -10,10 +10,10 @@ leave the north edge. The ports and their behaviour are specified in
 ``doc/plan.rst``. This page gives what the chip needs beyond them.
 
 The figures on this page come from the routed layout that the flow builds
-from commit 51252f4, through the reports of ``make views``, ``make clocks``,
-``make ir-bist`` and ``make ir-workload`` on that layout. Their short excerpt
-is ``doc/views_excerpt.txt``, which ``make views-excerpt`` writes. The block
-is not signed off (see Known limits).
+from commit 806f9f8, through the reports of ``make views``, ``make clocks``,
+``make ir-bist`` and ``make ir-workload`` on that layout, unless a sentence
+names another. Their short excerpt is ``doc/views_excerpt.txt``, which ``make
+views-excerpt`` writes. The sign-off state is in Known limits.
 
 
 Hand-off views
@@ -80,8 +80,9 @@ takes the 5% OCV that the constraints set. Each Liberty view is written from
 the func constraints without the ports' driving cells, which the model would
 otherwise count into every arc from a clock port, so its arcs hold the block
 alone and the chip adds its own drivers. The fast view holds its own
-clock-to-output times (the longest arc from ``clk`` to ``s_axis_tready`` at
-the smallest clock slew and load is 316 ps, against 588 ps in the slow view).
+clock-to-output times (on the layout of commit 51252f4, the longest arc from
+``clk`` to ``s_axis_tready`` at the smallest clock slew and load was 316 ps,
+against 588 ps in the slow view).
 The written constraints name register clock pins of this layout as the
 reference of the port budgets, so they change with every layout. A report step
 fails when its report lacks a section or a number cannot be read, and ``make
@@ -194,29 +195,29 @@ from which the port budgets count (``make views``, func mode).
      - Budget reference SS / FF (ps)
    * - ``clk``
      - 16,002
-     - 318.3 / 327.6 / 341.2
-     - 165.2 / 174.9 / 184.6
-     - 22.9 / 19.3
-     - 305.9 / 187.8
+     - 308.1 / 317.8 / 335.0
+     - 160.3 / 168.7 / 181.6
+     - 27.0 / 21.3
+     - 296.3 / 181.5
    * - ``cfg_clk``
      - 185
-     - 117.7 / 119.1 / 119.9
-     - 58.3 / 58.9 / 59.5
-     - 2.1 / 1.2
-     - 111.0 / 63.3
+     - 105.6 / 108.5 / 110.0
+     - 55.5 / 56.7 / 58.1
+     - 4.4 / 2.6
+     - 100.3 / 61.5
    * - ``tck``
      - 50
-     - 225.6 / 227.7 / 240.3
-     - 118.9 / 119.5 / 123.2
-     - 14.7 / 4.3
-     - 212.2 / 127.2
+     - 216.3 / 219.2 / 228.3
+     - 116.3 / 117.4 / 120.7
+     - 12.0 / 4.5
+     - 204.2 / 125.2
 
-The 3,201 port registers of ``clk`` lie within 13.6 ps (SS) and 8.6 ps (FF) of
-that clock's mean, and the 181 of ``cfg_clk`` within 1.4 ps and 0.6 ps. The
+The 3,201 port registers of ``clk`` lie within 17.2 ps (SS) and 12.9 ps (FF) of
+that clock's mean, and the 181 of ``cfg_clk`` within 2.9 ps and 1.4 ps. The
 counts leave out the 764 observation flops and lockup latches that the func
 constraints hold off, and the TAP's falling-edge registers count from the
 falling edge. The 14 clock pins of the ten macros are sinks of the ``clk``
-tree, reached in 323.4 to 331.8 ps at SS and 172.3 to 180.6 ps at FF. The
+tree, reached in 312.8 to 321.3 ps at SS and 166.8 to 171.3 ps at FF. The
 Liberty views include the insertion delay in their arcs, so the chip balances
 its DMA and MAC registers against the clock pin of the block as those views
 give it.
@@ -247,73 +248,73 @@ input and the longest and shortest clock-to-output time of an output.
      - Worst port at SS
    * - ingress inputs
      - 400
-     - 89.2
-     - 489.2
-     - 25.4
-     - setup 181.7
-     - hold 150.4
-     - ``s_axis_tdata[67]``
+     - 40.8
+     - 440.8
+     - 29.0
+     - setup 240.0
+     - hold 140.8
+     - ``s_axis_tvalid``
    * - ``s_axis_tready``
      - 400
-     - 215.8
-     - 615.8
-     - 107.0
-     - 651.3
-     - 299.1
+     - 168.4
+     - 568.4
+     - 132.8
+     - 689.6
+     - 327.4
      -
    * - egress outputs
      - 450
-     - 147.7
-     - 597.7
-     - 45.8
-     - 676.2
-     - 246.2
-     - ``m_axis_tdata[200]``
+     - 120.1
+     - 570.1
+     - 44.0
+     - 688.0
+     - 238.5
+     -
    * - ``m_axis_tready``
      - 450
-     - 71.4
-     - 521.4
-     - 33.7
-     - setup 146.8
-     - hold 143.2
+     - 47.4
+     - 497.4
+     - 29.2
+     - setup 181.9
+     - hold 140.1
      -
    * - register inputs
      - 2,500
-     - 1,715.9
-     - 4,215.9
-     - 21.2
-     - setup 663.6
-     - hold 38.2
-     - ``cfg_addr[1]``
+     - 1,671.9
+     - 4,171.9
+     - 20.8
+     - setup 718.1
+     - hold 36.4
+     -
    * - register outputs
      - 2,500
-     - 2,211.7
-     - 4,711.7
-     - 63.9
-     - 368.6
-     - 135.8
-     - ``cfg_rdata[29]``
+     - 2,197.6
+     - 4,697.6
+     - 68.8
+     - 374.3
+     - 137.4
+     -
    * - ``tms``, ``tdi``
      - 10,000
-     - 9,480.0
-     - 19,480.0
-     - 81.5
-     - setup 292.3
-     - hold 38.1
-     - ``tms``
+     - 9,215.0
+     - 19,215.0
+     - 129.2
+     - setup 565.4
+     - hold -11.7
+     -
    * - ``tdo``, from the falling edge
      - 10,000
-     - 9,595.9
-     - 19,595.9
-     - 132.8
-     - 605.8
-     - 273.1
+     - 9,489.8
+     - 19,489.8
+     - 189.6
+     - 703.1
+     - 325.3
      -
 
-The capture mode differs from func by at most 5.0 ps, and mbist not at all.
+The capture mode differs from func by at most 7.7 ps, and mbist not at all.
 In shift every stream, register and scan port has 5 ns outside and keeps at
-least 4,215.9 ps of setup slack and 16.3 ps of hold slack (``scan_in`` at
-FF). The timing summary of every mode is below.
+least 4,171.9 ps of setup slack and 20.8 ps of hold slack. The timing summary
+of every mode is below.
 
 .. list-table::
    :header-rows: 1
@@ -324,27 +325,27 @@ FF). The timing summary of every mode is below.
      - Hold WNS at FF (ps)
      - Failing endpoints
    * - func
-     - +21.2
-     - +15.1
-     - none of 35,827
+     - +36.2
+     - +14.8
+     - none of 35,790
    * - shift
-     - +818.4
-     - +15.1
-     - none of 35,756
+     - +827.2
+     - +14.8
+     - none of 35,746
    * - capture
-     - +21.2
-     - +15.1
-     - none of 35,740
+     - +36.2
+     - +14.8
+     - none of 35,730
    * - mbist
-     - +21.2
-     - +15.1
-     - none of 35,827
+     - +36.2
+     - +14.8
+     - none of 35,790
 
 The worst setup path of func, capture and mbist runs from the offset engine
-to the packer's compactor (``u_offset_engine.out_slot[275]`` to
-``u_packer.u_compactor.setup_move[2]``). These figures rest on the flow's own
-extraction. No sign-off of this layout had finished when they were taken, so
-no fresh extraction of it is quoted here.
+to the packer's compactor (``u_offset_engine.out_slot[62]`` to
+``u_packer.u_compactor.setup_move[1]``). These figures rest on the flow's own
+extraction. The sign-off's extraction of the same layout reads +45.3 ps of
+setup at SS and +14.4 ps of hold at FF (``runs/023-electrical-r24.rst``).
 
 
 Resets
@@ -487,10 +488,12 @@ their registers and macros, with a legend.
 Power and IR drop
 =================
 
-The power of each case is the total of the static drop analysis at SS, with
-the activity named in the table. The drop is static, fed at the bumps, on the
-routed wires, against the specification's 3% at 1.25 times the power case,
-which is 2.4% at the case's own power.
+The power of each case is the total of the static drop analysis at TT, the
+sign-off's power corner, and at FF, where the block's power is highest, with
+the activity named in the table and each macro's Liberty power plus the
+limits' figure. The drop is static, fed at the bumps, on the routed wires,
+against the specification's 3% at 1.25 times the power case, which is 2.4% at
+the case's own power.
 
 .. list-table::
    :header-rows: 1
@@ -498,40 +501,40 @@ which is 2.4% at the case's own power.
 
    * - Mode
      - Case
-     - Power (mW)
-     - VDD drop
-     - VSS drop
+     - Power TT / FF (mW)
+     - VDD drop TT / FF
+     - VSS drop TT / FF
      - Made by
    * - func
      - power case (bench ``power`` run on the routed netlist, 430 to
        2,430 ns)
-     - 54.1
-     - 0.91%
-     - 0.76%
+     - 98.6 / 108.0
+     - 1.31% / 1.09%
+     - 1.70% / 1.42%
      - ``make ir-workload``
    * - func
      - throughput workload (bench ``workload``, 198 to 1,731 ns)
-     - 52.6
-     - 0.91%
-     - 0.78%
+     - 97.2 / 106.0
+     - 1.31% / 1.09%
+     - 1.71% / 1.44%
      - ``make ir-workload``
    * - mbist
      - group 1, macros 0 to 3
-     - 49.0
-     - 1.77%
-     - 0.78%
+     - 91.7 / 99.6
+     - 1.96% / 1.63%
+     - 1.23% / 1.03%
      - ``make ir-bist``
    * - mbist
      - group 2, macros 4 to 8
-     - 49.0
-     - 1.11%
-     - 1.39%
+     - 91.8 / 99.7
+     - 1.36% / 1.14%
+     - 2.09% / 1.73%
      - ``make ir-bist``
    * - mbist
      - group 2, macros 4, 5 and 9
-     - 41.0
-     - 1.08%
-     - 0.84%
+     - 83.6 / 91.5
+     - 1.36% / 1.14%
+     - 1.24% / 1.03%
      - ``make ir-bist``
    * - shift, capture
      - not measured
