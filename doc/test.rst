@@ -163,12 +163,12 @@ Timing
      - At the pins
    * - ``tms``, ``tdi``
      - taken on the rising edge, driven by the tester from the falling edge
-     - setup 0.43 ns before the rising edge (SS), hold 0.06 ns after it (FF)
+     - setup 0.57 ns before the rising edge (SS), hold -0.01 ns after it (FF)
    * - ``tdo``
      - changes on the falling edge in Shift-IR and Shift-DR and is 0 in every
        other state, strobed by the tester at the next falling edge
-     - valid at most 0.69 ns after the falling edge (SS), changes no earlier
-       than 0.31 ns after it (FF)
+     - valid at most 0.70 ns after the falling edge (SS), changes no earlier
+       than 0.33 ns after it (FF)
    * - instruction, start bit
      - change on the falling edge in Update-IR and Update-DR
      -
@@ -178,8 +178,8 @@ Timing
 
 The pin times count from the edge of ``tck`` at its own pin and come from
 ``make views`` (func mode, ``doc/views_excerpt.txt``) on the routed layout of
-the flow at commit 6425644. With the 20 ns TCK period of the constraints, an
-input driven at the falling edge has 9.57 ns to reach its pin, and ``tdo``
+the flow at commit 806f9f8. With the 20 ns TCK period of the constraints, an
+input driven at the falling edge has 9.43 ns to reach its pin, and ``tdo``
 leaves more than 19 ns before the strobe. The block has no enable for
 ``tdo``, which is driven low outside the shift states, so TAPs that share one
 wire need a multiplexer in the chip.
@@ -365,7 +365,7 @@ write figure to each working macro and the BIST logic to the controller, and
 holds the data of the core idle with every clock running. It solves the grid as
 sign-off does, and on the functional power case it agrees with sign-off within
 3% on each rail (``runs/022-own-drop.rst``). The worst drop of each group on the
-layout of ``runs/022``, with 2.4% allowed:
+layout of commit 806f9f8 (``make views``), with 2.4% allowed:
 
 .. list-table::
    :header-rows: 1
@@ -378,24 +378,24 @@ layout of ``runs/022``, with 2.4% allowed:
      - VSS at FF
    * - 1 (0 to 3)
      - 1.96%
-     - 1.24%
-     - 1.62%
-     - 1.04%
+     - 1.23%
+     - 1.63%
+     - 1.03%
    * - 2 (4 to 8)
      - 1.36%
-     - 2.10%
+     - 2.09%
      - 1.14%
-     - 1.75%
+     - 1.73%
    * - 2 (4, 5, 9)
      - 1.36%
-     - 1.25%
+     - 1.24%
      - 1.14%
-     - 1.05%
+     - 1.03%
 
 TT is sign-off's corner and FF the corner of the most power. Group 1 peaks at
 template store bank 1 and group 2 (4 to 8) at egress bank 0. At SS, which the
-script works only on request, group 1 reaches 2.41% on VDD and group 2 (4 to 8)
-2.58% on VSS. Those figures divide the macros' typical-only power by 0.63 V and
+script works only on request, group 1 reached 2.41% on VDD and group 2 (4 to 8)
+2.58% on VSS on the layout of ``runs/022``; SS was not run on this layout. Those figures divide the macros' typical-only power by 0.63 V and
 overstate their current, and SS is not judged, but they leave little margin.
 
 Run
