@@ -36,3 +36,5 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
 020-ci,2026-12-20,e6dd5d7,placement,,,,0,,,,make ci from a fresh clone passes in 19 min 4 s on a loaded machine; mutants 100% and 100%
 021-whole-signoff,2026-12-21,51252f4,routed,0.0440,0,0.0149,0,0,47703,119171,whole sign-off: 28 checks pass (slack clocks drc lvs ir routing audits goals); fails electrical (6 pins over 320 ps slew at SS; cfg_rst_n without port buffer); two earlier attempts stopped (disk full; out of memory); drc seeds 2 and 3 pass
 023-electrical-r24,2026-12-21,806f9f8,routed,0.0451,0,0.0144,0,,47703,118681,slew repaired in scan shift at global route and on extracted wires (new stage 9_eco_test); port buffer of cfg_rst_n kept; R24 continuation rule in the RTL; partial sign-off slack electrical bench power placement size pass; mutants and coverage pass; record rewritten for 13 figures
+025-ci,2026-12-21,c855259,placement,,,,0,,,,make ci from a fresh clone passes in 12 min 29 s beside the release run's own scripts; mutants 30 of 30 and 20 of 20
+024-release,2026-12-21,438867b,routed,0.0453,0,0.0144,0,0,47703,118681,release run from a fresh clone (make signoff SIGNOFF_FLAGS=--release): SIGNOFF FAIL on record alone (excepted_endpoints 1298 against 1304 recorded from the layout of 021); 29 checks pass incl. electrical slack clocks drc lvs ir routing audits goals; signoff 1 h 53 min
