@@ -57,8 +57,13 @@ room, but a count of endpoints is compared exactly: the exceptions check counts 
 under an exception on this layout and 1,304 on that one. The miss is in the record, not in the
 design; it is mended only by a run that writes the record for this layout. A partial run with
 ``--only exceptions,constrained --record`` on the main working copy's build of the same layout was
-started at 05:33 for that (its result is given below). A second release run then takes another two
-hours and did not fit in this session.
+started at 05:33 for that. It passed both checks and wrote their four figures in 86 minutes
+(``signoff run signoff/oen.toml --only exceptions,constrained --record -j 6 --out
+build/signoff/rec2``: ``excepted_endpoints`` 1,298, ``timed_endpoints`` 137,104, ``exceptions`` 23,
+``max_delays_ns`` 11). The record now holds this layout's figures but for the wire length, which
+stays from ``runs/021`` (1,072,728 um against 1,081,337 um measured, within its 2%), since a routing
+run takes two hours. A second release run takes another two hours and did not fit in this session,
+so release 1.0 is not made.
 
 Timing
 ------

@@ -8,7 +8,7 @@ oen,cell_area_um2,16818.7
 oen,core_area_um2,45720.5
 oen,die_area_um2,47703.4
 oen,die_aspect,2
-oen,excepted_endpoints,1304
+oen,excepted_endpoints,1298
 oen,exceptions,23
 oen,hold_slack_ns,0.014422
 oen,max_delays_ns,11
@@ -16,5 +16,5 @@ oen,period_ns,1
 oen,power_mw,96.053
 oen,setup_slack_ns,0.045086
 oen,synth_cells,105692
-oen,timed_endpoints,137106
+oen,timed_endpoints,137104
 oen,wire_length_um,1.07273e+06
