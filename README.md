@@ -26,9 +26,10 @@ checks pass, among them slack, electrical, clocks, drc, lvs, ir, routing and
 the four constraint audits, and `signoff/pending` is empty. The record check
 compares the run's figures with `runs/signoff.csv`, in which one count, the
 endpoints under a timing exception, was still that of the earlier layout
-(1,304 against 1,298 measured); counts are compared exactly. The miss is in the
-record, which a run with `--record` of this layout mends, and not in the
-design. The RTL was frozen at commit bebfe40; two changes followed, for review
+(1,304 against 1,298 measured); counts are compared exactly. The miss was in
+the record, not in the design: a partial run with `--record` of the exceptions
+and constrained checks has since written this layout's figures (commit
+26e3392, `runs/024-release.rst`), and the release run has not been made again. The RTL was frozen at commit bebfe40; two changes followed, for review
 rows R22 (commit 27de710) and R24 (commit fc92b3e). The outline is fixed at
 154.44 x 308.88 um (47,703 um2). The block is one flat level, so flat timing
 across a hierarchy does not apply.
@@ -93,9 +94,10 @@ every mutant caught; coverage and mutants in CI.
 
 Open:
 
-- The release: a run with `--record` of this layout, then `make signoff
-  SIGNOFF_FLAGS=--release` from a fresh clone again. Every check but record
-  passed in `runs/024-release.rst`.
+- Release 1.0: `make signoff SIGNOFF_FLAGS=--release` from a fresh clone again,
+  now that the record holds this layout's figures. Every check but record
+  passed in `runs/024-release.rst`, so the sign-off now rests on that one
+  run.
 - The own drop scripts agree with the command within 3% on each rail
   (`runs/022-own-drop.rst`). At SS, which is not judged, BIST group 1 reached
   2.41% on VDD and group 2 2.58% on VSS on the layout of that record; a
