@@ -555,21 +555,18 @@ chip's budget.
 Known limits
 ============
 
-- The block is not signed off, and release 1.0 has not been made. The whole
-  sign-off run of this layout had not finished when these figures were
-  taken, and its verdict is not given here.
-- The clock slew failure at TT of the whole sign-off run of commit 3f5b87a
-  (92 ps against 60 ps on the leaves that also drive a macro's clock pins)
-  is cleared on this layout by the flow's own report, which reads 28.3 ps at
-  worst over 17,019 register and macro clock pins (``make clocks``). The
-  sign-off's own clock check has not yet been read on it.
+- The block is not signed off, and release 1.0 has not been made. The
+  release run of this layout from a fresh clone (``runs/024-release.rst``)
+  passed 29 checks, clocks (worst clock slew 31.9 ps at TT) and electrical
+  among them, and failed the record check alone, on a count left in the
+  record from an earlier layout; the record has since been written for this
+  layout, and the release run has not been made again.
 - The continuing load assertion of review row R24 (``doc/design_review.rst``)
   failed in 7 of the 12 bench runs of ``make bench-checks`` until commit
   fc92b3e, and holds in all 12 since (``runs/023-electrical-r24.rst``).
-- The timing of the views rests on the flow's extraction, which has not been
-  compared with a sign-off extraction of this layout. On the layout of
-  ``runs/017-port-buffers.rst`` it read setup at SS 8.7 ps lower than the
-  partial sign-off.
+- The timing of the views rests on the flow's extraction. On this layout it
+  reads setup at SS 9.1 ps lower and hold at FF 0.4 ps higher than the
+  sign-off's extraction (+36.2 against +45.3 ps, +14.8 against +14.4 ps).
 - The macros have typical-corner views only and take a 10% derate, so every
   path through a macro, the BIST power and the IR figures are estimates.
 - The Liberty views model the func mode only. Their writer leaves out the

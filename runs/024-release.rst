@@ -144,7 +144,36 @@ Clocks (sign-off): latency 299.3 ps, skew 24.5 ps, port registers within 15.4 ps
 Own scripts of the release run
 ------------------------------
 
-The own scripts run after the sign-off in ``make signoff`` on the release clone's routed netlist;
-their results are in the next commit's record once they end. The same scripts on the main build of
-the same layout are in ``runs/023-electrical-r24.rst`` and ``make views`` (drop figures in
-``doc/integration.rst``).
+``make signoff`` then ran the own scripts on the release clone's routed netlist, from 05:23 to
+07:06; all passed. ``make signoff`` exits with status 2 because the sign-off run failed; its wall
+time was 3 hours 48 minutes.
+
+=================================== ==========================================================
+Script                              Result
+=================================== ==========================================================
+``make vt-share``                   pass: SLVT 3.72% (4,414 of 118,681 cells); its self-test
+                                    caught a design all in SLVT
+``make scan-sim``                   pass: zero delay, SDF at SS and at FF, each at clk lags 0,
+                                    +1.5 and -1.5 ns; 17,529 strobes a run; capture of 16,951
+                                    flops, 1,426 changed, none unknown, none differing from the
+                                    zero-delay netlist; no timing check violation
+``make bist-sim``                   pass: zero delay, SDF at SS and at FF; IDCODE 10E4E001;
+                                    done 5,650 clk cycles after the start bit; groups at clk
+                                    cycles 4 to 2,563 and 2,564 to 5,123; no fail bit
+``make reset-sim``                  pass: no control output unknown in 1,000 cycles after reset
+``make ir-bist``                    TT: group 1 1.96% VDD, 1.23% VSS at 91.7 mW; group 2 (4 to 8)
+                                    1.36%, 2.09% at 91.8 mW; (4, 5, 9) 1.36%, 1.24% at 83.6 mW.
+                                    FF: 1.63%, 1.03%; 1.14%, 1.73%; 1.14%, 1.03%. All under 2.4%
+``make ir-workload``                power case 1.31% VDD, 1.70% VSS at 98.6 mW (TT), 1.09%,
+                                    1.42% at 108.0 mW (FF); workload 1.31%, 1.71% at 97.2 mW
+                                    (TT), 1.09%, 1.44% at 106.0 mW (FF)
+``make clocks``                     routed, SS: clk 308.1 to 335.0 ps, skew 27.0 ps, port
+                                    registers within 17.2 ps of the mean, macro clock pins 312.8
+                                    to 321.3 ps; worst clock slew at TT 32.5 ps on 17,018 pins
+                                    (35.1 ps after the tree, 39.1 ps at global route), none over
+                                    60 ps
+``make floorplan-check``            pass, 13 of 13 damaged inputs caught
+=================================== ==========================================================
+
+The self-tests of the netlist simulations were not run in the release clone; they ran on the
+layout of ``runs/021`` and are part of CI's own checks only where ``make ci`` names them.

@@ -56,8 +56,8 @@ layout, as the last column says.
 | IR on the throughput workload (own) | 2.4% | 1.31% VDD, 1.71% VSS at 97.2 mW (TT); 1.09%, 1.44% at 106.0 mW (FF) | make ir-workload |
 | BIST-mode IR of each group (own) | 2.4% | at TT: group 1 1.96% VDD, 1.23% VSS; group 2 1.36%, 2.09% (macros 4 to 8), 1.36%, 1.24% (4, 5, 9); at FF 1.73% at most | make ir-bist |
 | SLVT share | at most 28% of cells | 3.72% (4,414 of 118,681 cells) | make vt-share |
-| Scan | 16 chains within 10 flops, lockups at clock changes | 16 chains of 1,058 to 1,061 flops ordered by clock leaf, 3 lockup latches, synchronizer pairs whole; shift at three clock phasings and one capture on the routed netlist at zero delay and with SDF at SS and FF, 17,529 strobes a run, 16,951 captured flops equal to the zero-delay netlist, no timing check violation | make scan-sim |
-| Memory BIST and TAP | all ten macros, through the TAP | IDCODE 10E4E001; March C- in two groups (clk cycles 4 to 2,563 and 2,564 to 5,123), no fail bit, at zero delay and with SDF at SS and FF; a stuck bit in each macro model shows exactly its fail bit | make bist-sim |
+| Scan | 16 chains within 10 flops, lockups at clock changes | 16 chains of 1,058 to 1,061 flops ordered by clock leaf, 3 lockup latches, synchronizer pairs whole; shift at three clock phasings and one capture on the routed netlist at zero delay and with SDF at SS and FF, 17,529 strobes a run, 16,951 captured flops equal to the zero-delay netlist, no timing check violation | make scan-sim, runs/024 |
+| Memory BIST and TAP | all ten macros, through the TAP | IDCODE 10E4E001; March C- in two groups (clk cycles 4 to 2,563 and 2,564 to 5,123), no fail bit, at zero delay and with SDF at SS and FF; a stuck bit in each macro model shows exactly its fail bit | make bist-sim, runs/024 |
 | Outline | tall 2:1 at 46%, fixed at RTL freeze | 154.44 x 308.88 um, 46.4% at the floorplan, 48.8% routed; goals 6 of 6 | runs/024 |
 | Coverage | 90% of lines and branches | 100% of lines, 99.29% of branches | runs/024 |
 | Mutants | 26 of 30 and 14 of 20 caught | 30 of 30 and 20 of 20 | runs/024 |
@@ -65,8 +65,9 @@ layout, as the last column says.
 
 The own scripts' figures (make scan-sim, bist-sim, reset-sim, clocks,
 ir-workload, ir-bist, vt-share, floorplan-check) come from the release run's
-own scripts and from the same scripts on the main build of the same layout
-(`runs/023-electrical-r24.rst`, `runs/024-release.rst`). Clock skew and
+own scripts, which all passed (`runs/024-release.rst`); the same scripts gave
+the same figures on the main build of the same layout
+(`runs/023-electrical-r24.rst`). Clock skew and
 insertion delay (own, `make clocks`, SS, routed): `clk` 308.1 to 335.0 ps,
 skew 27.0 ps, the port registers within 17.2 ps of the mean, the ten macros'
 fourteen clock pins at 312.8 to 321.3 ps; `cfg_clk` 105.6 to 110.0 ps; `tck`
