@@ -32,13 +32,7 @@ repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 detailed_placement
 global_route -end_incremental
-file delete $markers_file
-detailed_route -output_drc $markers_file -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
-set markers [route_markers $markers_file]
-puts "eco: $markers markers left"
-if {$markers > 0} {
-    error "eco: the repaired route leaves $markers markers"
-}
+route_repaired eco $markers_file $bottom_layer $top_layer
 # the database is written before extraction, which drops the router's patches
 write_db $::env(FLOW_DIR)/9_eco.odb
 

@@ -22,14 +22,7 @@ global_route -start_incremental
 repair_design -slew_margin $eco_test_slew_margin
 detailed_placement
 global_route -end_incremental
-set markers_file $::env(FLOW_DIR)/9_eco_test.drc.rpt
-file delete $markers_file
-detailed_route -output_drc $markers_file -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
-set markers [route_markers $markers_file]
-puts "eco test: $markers markers left"
-if {$markers > 0} {
-    error "eco test: the repaired route leaves $markers markers"
-}
+route_repaired "eco test" $::env(FLOW_DIR)/9_eco_test.drc.rpt $bottom_layer $top_layer
 write_db $::env(FLOW_DIR)/9_eco_test.odb
 
 extract_for_timing 9_eco_test

@@ -32,3 +32,14 @@ proc reroute_marked {path} {
     global_route -end_incremental
     return [llength $nets]
 }
+
+# a repaired route routed again in full, which must leave no marker
+proc route_repaired {stage markers_file bottom_layer top_layer} {
+    file delete $markers_file
+    detailed_route -output_drc $markers_file -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+    set markers [route_markers $markers_file]
+    puts "$stage: $markers markers left"
+    if {$markers > 0} {
+        error "$stage: the repaired route leaves $markers markers"
+    }
+}
