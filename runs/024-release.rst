@@ -175,5 +175,9 @@ Script                              Result
 ``make floorplan-check``            pass, 13 of 13 damaged inputs caught
 =================================== ==========================================================
 
-The self-tests of the netlist simulations were not run in the release clone; they ran on the
-layout of ``runs/021`` and are part of CI's own checks only where ``make ci`` names them.
+``make signoff`` does not run the netlist simulations' self-tests. They ran on the main build of the
+same layout (its DEF and netlist equal the release clone's byte for byte) from 07:06 to 07:13, and
+all passed: ``make scan-sim-self-test`` (damaged chain lengths, swaps, a missing lockup and the
+verdict script's damaged logs each fail as they must), ``make bist-sim-self-test`` (a stuck bit in
+each macro model shows exactly its fail bit, also with SDF at SS) and ``make reset-sim-self-test``
+(a floating ``cfg_rst_n`` leaves ``cfg_ack`` unknown).
