@@ -42,7 +42,9 @@ release bars, then the project's own scripts. It was made once, from commit
 438867b (the build inputs of 806f9f8), and its verdict is SIGNOFF FAIL on the
 record check alone (`runs/024-release.rst`), so release 1.0 is **not** made.
 Every figure below comes from that run or from the own scripts on the same
-layout, as the last column says.
+layout, as the last column says. Later commits change records, documents and,
+in commit 3bed228, the ECO stages' script without changing the layout (the
+same DEF and netlist byte for byte).
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
