@@ -555,12 +555,11 @@ chip's budget.
 Known limits
 ============
 
-- The block is not signed off, and release 1.0 has not been made. The
-  release run of this layout from a fresh clone (``runs/024-release.rst``)
-  passed 29 checks, clocks (worst clock slew 31.9 ps at TT) and electrical
-  among them, and failed the record check alone, on a count left in the
-  record from an earlier layout; the record has since been written for this
-  layout, and the release run has not been made again.
+- Release 1.0 is this layout, signed off with SIGNOFF PASS and nothing
+  pending in a release run from a fresh clone of commit 28dc7f5
+  (``runs/026-release.rst``). The drc check of that run, and two more draws,
+  ran the deck on 100 of the die's 496 windows each, so at least 196 windows
+  were never checked.
 - The continuing load assertion of review row R24 (``doc/design_review.rst``)
   failed in 7 of the 12 bench runs of ``make bench-checks`` until commit
   fc92b3e, and holds in all 12 since (``runs/023-electrical-r24.rst``).

@@ -19,17 +19,12 @@ for the test team in [doc/test.rst](doc/test.rst), the test plan in
 
 ## Status
 
-The design is **not signed off**. The release run of the layout that the flow
-builds from commit 806f9f8, made from a fresh clone with an empty build folder
-(`runs/024-release.rst`), gives **SIGNOFF FAIL** on one check, `record`: 29
-checks pass, among them slack, electrical, clocks, drc, lvs, ir, routing and
-the four constraint audits, and `signoff/pending` is empty. The record check
-compares the run's figures with `runs/signoff.csv`, in which one count, the
-endpoints under a timing exception, was still that of the earlier layout
-(1,304 against 1,298 measured); counts are compared exactly. The miss was in
-the record, not in the design: a partial run with `--record` of the exceptions
-and constrained checks has since written this layout's figures (commit
-26e3392, `runs/024-release.rst`), and the release run has not been made again. The RTL was frozen at commit bebfe40; two changes followed, for review
+The design is **signed off**. Release 1.0 is the layout that the flow builds
+from commit 28dc7f5, made from a fresh clone with an empty build folder on a
+machine with no earlier build (`runs/026-release.rst`): `make signoff
+SIGNOFF_FLAGS=--release` gives **SIGNOFF PASS** with 30 checks passed and
+`signoff/pending` empty, and the project's own scripts all pass on the same
+layout. The RTL was frozen at commit bebfe40; two changes followed, for review
 rows R22 (commit 27de710) and R24 (commit fc92b3e). The outline is fixed at
 154.44 x 308.88 um (47,703 um2). The block is one flat level, so flat timing
 across a hierarchy does not apply.
@@ -38,43 +33,41 @@ across a hierarchy does not apply.
 
 Release 1.0 is `make signoff SIGNOFF_FLAGS=--release` from a fresh clone with
 an empty build folder: synthesis, the flow to GDS, the whole sign-off with the
-release bars, then the project's own scripts. It was made once, from commit
-438867b (the build inputs of 806f9f8), and its verdict is SIGNOFF FAIL on the
-record check alone (`runs/024-release.rst`), so release 1.0 is **not** made.
-Every figure below comes from that run or from the own scripts on the same
-layout, as the last column says. Later commits change records, documents and,
-in commit 3bed228, the ECO stages' script without changing the layout (the
-same DEF and netlist byte for byte).
+release bars, then the project's own scripts. It was made from commit 28dc7f5
+and took 3 hours 56 minutes (`runs/026-release.rst`). Its layout is that of commit
+806f9f8 (`runs/023-electrical-r24.rst`); the flow is pinned to a thread count,
+so every figure of the sign-off report equals that of the earlier release
+attempt (`runs/024-release.rst`), which failed the record check alone on a
+count left from an older layout. Every figure below comes from the release run
+or from the own scripts on its layout, as the last column says.
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, every mode | slack >= 0 | setup WNS func +45.3 ps, capture +45.1 ps, mbist +45.3 ps, shift +828.2 ps; slack check 84 of 84 | runs/024 |
-| Hold at FF (and SS, TT) | slack >= 0 | +14.4 ps at FF in every mode; +22.3 ps at TT, +34.0 ps at SS | runs/024 |
-| Slew and load | Liberty's 320 ps, 23.04 fF | worst slew 266.4 ps at SS; electrical check 25 of 25 | runs/024 |
-| Clock slew at TT | 60 ps | sign-off 31.9 ps, clocks check 44 of 44; own 32.5 ps on 17,018 register and macro clock pins | runs/024, make clocks |
-| Latency, header accepted to first byte sampled | 13 cycles | 12 on the throughput workload; every record of every bench run within 13 | bench `workload`, runs/024 |
-| Egress throughput on the workload | goal 31.5 bytes a cycle | 31.98 | bench `workload`, runs/024 |
-| Static IR drop at 1.25 x the power case | 3% per rail (2.4% at the case's power) | sign-off 1.36% VDD, 1.72% VSS at 96.05 mW (TT); own 1.31%, 1.70% at 98.6 mW (TT), 1.09%, 1.42% at 108.0 mW (FF) | runs/024, make ir-workload |
+| Core clock at SS, 5% OCV, every mode | slack >= 0 | setup WNS func +45.3 ps, capture +45.1 ps, mbist +45.3 ps, shift +828.2 ps; slack check 84 of 84 | runs/026 |
+| Hold at FF (and SS, TT) | slack >= 0 | +14.4 ps at FF in every mode; +22.3 ps at TT, +34.0 ps at SS | runs/026 |
+| Slew and load | Liberty's 320 ps, 23.04 fF | worst slew 266.4 ps at SS; electrical check 25 of 25 | runs/026 |
+| Clock slew at TT | 60 ps | sign-off 31.9 ps, clocks check 44 of 44; own 32.5 ps on 17,018 register and macro clock pins | runs/026, make clocks |
+| Latency, header accepted to first byte sampled | 13 cycles | 12 on the throughput workload; every record of every bench run within 13 | bench `workload`, runs/026 |
+| Egress throughput on the workload | goal 31.5 bytes a cycle | 31.98 | bench `workload`, runs/026 |
+| Static IR drop at 1.25 x the power case | 3% per rail (2.4% at the case's power) | sign-off 1.36% VDD, 1.72% VSS at 96.05 mW (TT); own 1.31%, 1.70% at 98.6 mW (TT), 1.09%, 1.42% at 108.0 mW (FF) | runs/026, make ir-workload |
 | IR on the throughput workload (own) | 2.4% | 1.31% VDD, 1.71% VSS at 97.2 mW (TT); 1.09%, 1.44% at 106.0 mW (FF) | make ir-workload |
 | BIST-mode IR of each group (own) | 2.4% | at TT: group 1 1.96% VDD, 1.23% VSS; group 2 1.36%, 2.09% (macros 4 to 8), 1.36%, 1.24% (4, 5, 9); at FF 1.73% at most | make ir-bist |
 | SLVT share | at most 28% of cells | 3.72% (4,414 of 118,681 cells) | make vt-share |
-| Scan | 16 chains within 10 flops, lockups at clock changes | 16 chains of 1,058 to 1,061 flops ordered by clock leaf, 3 lockup latches, synchronizer pairs whole; shift at three clock phasings and one capture on the routed netlist at zero delay and with SDF at SS and FF, 17,529 strobes a run, 16,951 captured flops equal to the zero-delay netlist, no timing check violation | make scan-sim, runs/024 |
-| Memory BIST and TAP | all ten macros, through the TAP | IDCODE 10E4E001; March C- in two groups (clk cycles 4 to 2,563 and 2,564 to 5,123), no fail bit, at zero delay and with SDF at SS and FF; a stuck bit in each macro model shows exactly its fail bit | make bist-sim, runs/024 |
-| Outline | tall 2:1 at 46%, fixed at RTL freeze | 154.44 x 308.88 um, 46.4% at the floorplan, 48.8% routed; goals 6 of 6 | runs/024 |
-| Coverage | 90% of lines and branches | 100% of lines, 99.29% of branches | runs/024 |
-| Mutants | 26 of 30 and 14 of 20 caught | 30 of 30 and 20 of 20 | runs/024 |
-| Size | about 50,000 cells (estimate; 150,000 allowed at synthesis) | 105,692 cells after synthesis, 118,681 routed (without fill and macros) | runs/024 |
+| Scan | 16 chains within 10 flops, lockups at clock changes | 16 chains of 1,058 to 1,061 flops ordered by clock leaf, 3 lockup latches, synchronizer pairs whole; shift at three clock phasings and one capture on the routed netlist at zero delay and with SDF at SS and FF, 17,529 strobes a run, 16,951 captured flops equal to the zero-delay netlist, no timing check violation | make scan-sim, runs/026 |
+| Memory BIST and TAP | all ten macros, through the TAP | IDCODE 10E4E001; March C- in two groups (clk cycles 4 to 2,563 and 2,564 to 5,123), no fail bit, at zero delay and with SDF at SS and FF; a stuck bit in each macro model shows exactly its fail bit | make bist-sim, runs/026 |
+| Outline | tall 2:1 at 46%, fixed at RTL freeze | 154.44 x 308.88 um, 46.4% at the floorplan, 48.8% routed; goals 6 of 6 | runs/026 |
+| Coverage | 90% of lines and branches | 100% of lines, 99.29% of branches | runs/026 |
+| Mutants | 26 of 30 and 14 of 20 caught | 30 of 30 and 20 of 20 | runs/026 |
+| Size | about 50,000 cells (estimate; 150,000 allowed at synthesis) | 105,692 cells after synthesis, 118,681 routed (without fill and macros) | runs/026 |
 
 The own scripts' figures (make scan-sim, bist-sim, reset-sim, clocks,
 ir-workload, ir-bist, vt-share, floorplan-check) come from the release run's
-own scripts, which all passed (`runs/024-release.rst`); the same scripts gave
-the same figures on the main build of the same layout
-(`runs/023-electrical-r24.rst`). Clock skew and
+own scripts, which all passed (`runs/026-release.rst`). Clock skew and
 insertion delay (own, `make clocks`, SS, routed): `clk` 308.1 to 335.0 ps,
 skew 27.0 ps, the port registers within 17.2 ps of the mean, the ten macros'
 fourteen clock pins at 312.8 to 321.3 ps; `cfg_clk` 105.6 to 110.0 ps; `tck`
 216.3 to 228.3 ps. CI from a fresh clone takes about 12 minutes
-(`runs/025-ci.rst`).
+(`runs/027-ci.rst`).
 
 The hand-off views (`make views`: GDS, routed database, DEF, netlists with and
 without supplies, LEF abstract, Liberty at SS and FF written one corner a
@@ -84,30 +77,39 @@ committed, and their excerpt is [doc/views_excerpt.txt](doc/views_excerpt.txt).
 [doc/integration.rst](doc/integration.rst) gives how each is made and the
 figures for chip integration.
 
-Closed: RTL freeze and the two changes after it (R22, R24); the electrical
-misses of `runs/021` at their causes (slew repaired in scan shift, where the
-observation flops are clocked, at global route and on the routed wires; the
-port buffer of `cfg_rst_n` kept); the clock tree with every macro clock pin as
-a sink of its own leaf; the chains ordered by clock leaf after the tree, with
-the full chain listing and test protocol in
-[doc/scan_chains.txt](doc/scan_chains.txt); routing on M2 to M7, fill, the GDS
-and the hand-off views; the scan shift and capture, BIST-through-TAP and
-four-state reset simulations of the routed netlist, with SDF at SS and FF;
-every mutant caught; coverage and mutants in CI.
+Closed: release 1.0 with SIGNOFF PASS and nothing pending; RTL freeze and the
+two changes after it (R22, R24); the electrical misses of `runs/021` at their
+causes (slew repaired in scan shift, where the observation flops are clocked,
+at global route and on the routed wires; the port buffer of `cfg_rst_n` kept);
+the clock tree with every macro clock pin as a sink of its own leaf; the chains
+ordered by clock leaf after the tree, with the full chain listing and test
+protocol in [doc/scan_chains.txt](doc/scan_chains.txt); routing on M2 to M7,
+fill, the GDS and the hand-off views; the scan shift and capture,
+BIST-through-TAP and four-state reset simulations of the routed netlist, with
+SDF at SS and FF; every mutant caught; coverage and mutants in CI.
 
-Open:
+Open, and limits of what was shown:
 
-- Release 1.0: `make signoff SIGNOFF_FLAGS=--release` from a fresh clone again,
-  now that the record holds this layout's figures. Every check but record
-  passed in `runs/024-release.rst`, so the sign-off now rests on that one
-  run.
+- The drc check runs its deck on a sample of windows. On the release layout
+  three draws of 100 of the die's 496 windows passed (the release run, and
+  seeds 2 and 3); their overlap was not counted, so at least 196 windows
+  were never checked.
+- The sign-off's rtl check rests 67 of its 50,129 compare points
+  (`u_ingress.e_last_count` and others) on 20,000 random cycles rather than a
+  proof. The own equivalence run of the placed netlist against the RTL
+  (`make equiv`, in CI) is a full proof.
 - The own drop scripts agree with the command within 3% on each rail
   (`runs/022-own-drop.rst`). At SS, which is not judged, BIST group 1 reached
-  2.41% on VDD and group 2 2.58% on VSS on the layout of that record; a
+  2.41% on VDD and group 2 2.58% on VSS on the layout of that record, within
+  the 3% limit but over the 2.4% that the schedule keeps at TT and FF; a
   regrouping that meets 2.4% there is given in it and not made.
-- The drc check runs its deck on a sample of windows: 100 of the die's 496
-  in the release run, and two more draws of 100 on the layout of
-  `runs/021-whole-signoff.rst`.
+- The record (`runs/signoff.csv`) was written for this layout by partial runs
+  with `--record` (`runs/023-electrical-r24.rst`, `runs/024-release.rst`),
+  not by one whole run; its wire length stays from the layout of
+  `runs/021-whole-signoff.rst` (1,072,728 um against 1,081,337 um measured,
+  within its 2%).
+- The macros have typical-corner views only, so paths through them, their
+  power and the drop are estimates.
 - The register port's crossing path, which the shift hold repair slowed
   (`runs/019-scan-order.rst`), is no longer among the five worst setup paths;
   its cause was not changed.
