@@ -125,7 +125,7 @@ views: $(VIEWS) $(VIEW_REPORTS) views-check-test clocks ir-bist ir-workload
 .PHONY: views-excerpt
 views-excerpt: views
 	$(PYTHON) scripts/views_excerpt.py --self-test --timing $(VIEW_DIR)/timing --clocks $(FLOW_DIR)/reports/clocks.txt \
-	    --ir $(IR_DIR) --lef $(VIEW_DIR)/$(TOP).lef -o doc/views_excerpt.txt
+	    --ir $(IR_DIR) --corners $(IR_CORNERS) --lef $(VIEW_DIR)/$(TOP).lef -o doc/views_excerpt.txt
 
 # The whole sign-off from the sources: the command, then the project's own scripts on the routed design.
 # Every step runs, and the target fails if any of them failed.

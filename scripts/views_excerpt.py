@@ -138,10 +138,10 @@ def read_clocks(path):
     return trees
 
 
-def read_ir(directory):
+def read_ir(directory, corners):
     cases = []
-    for name in IR_FILES:
-        path = directory / f"{name}.txt"
+    for corner, name in ((corner, name) for corner in corners for name in IR_FILES):
+        path = directory / corner / f"{name}.txt"
         if not path.is_file():
             raise Failure(f"no IR report {path}")
         found = []
@@ -149,18 +149,18 @@ def read_ir(directory):
             match = re.match(rf"^ir: (.+?) (VDD|VSS) ({NUMBER})% ({NUMBER}) mV at ({NUMBER}) mW, (within|over) the limit of "
                              rf"({NUMBER})%, worst at (.+)$", line)
             if match:
-                found.append({"file": name, "case": match.group(1), "net": match.group(2), "pct": float(match.group(3)),
+                found.append({"file": f"{corner}/{name}", "case": match.group(1), "net": match.group(2), "pct": float(match.group(3)),
                               "mw": float(match.group(5)), "verdict": match.group(6), "limit": float(match.group(7)),
                               "place": match.group(8)})
         names = {case["case"] for case in found}
         if not names:
-            raise Failure(f"{path.name}: no drop of any case")
+            raise Failure(f"{corner}/{path.name}: no drop of any case")
         for case in sorted(names):
             nets = {entry["net"] for entry in found if entry["case"] == case}
             if nets != {"VDD", "VSS"}:
-                raise Failure(f"{path.name}: {case} has no drop of {', '.join(sorted({'VDD', 'VSS'} - nets))}")
+                raise Failure(f"{corner}/{path.name}: {case} has no drop of {', '.join(sorted({'VDD', 'VSS'} - nets))}")
         if name == "bist" and len(names) < 2:
-            raise Failure(f"{path.name}: {len(names)} BIST case, fewer than the two groups")
+            raise Failure(f"{corner}/{path.name}: {len(names)} BIST case, fewer than the two groups")
         cases += found
     return cases
 
@@ -205,10 +205,10 @@ def read_pins(path):
     return {"width": width, "height": height, "buses": buses, "supplies": supplies}
 
 
-def collect(timing_dir, clocks, ir_dir, lef):
+def collect(timing_dir, clocks, ir_dir, corners, lef):
     reports = [read_timing(timing_dir / f"{mode}.{check}.rpt", mode, check, corner)
                for mode in MODES for check, corner in CHECKS]
-    return {"timing": reports, "clocks": read_clocks(clocks), "ir": read_ir(ir_dir), "pins": read_pins(lef)}
+    return {"timing": reports, "clocks": read_clocks(clocks), "ir": read_ir(ir_dir, corners), "pins": read_pins(lef)}
 
 
 def render(data):
@@ -273,7 +273,7 @@ def render(data):
 
     out += ["", "Static IR drop (make ir-workload, make ir-bist), fed at the bumps, against the limit at the case's power", ""]
     for case in data["ir"]:
-        out.append(f"{case['file'] + ': ' + case['case']:34} {case['net']} {case['pct']:5.2f}% at {case['mw']:6.1f} mW, "
+        out.append(f"{case['file'] + ': ' + case['case']:42} {case['net']} {case['pct']:5.2f}% at {case['mw']:6.1f} mW, "
                    f"{case['verdict']} {case['limit']:.2f}%, worst at {case['place']}")
     return "\n".join(out) + "\n"
 
@@ -297,22 +297,23 @@ def damage_cases():
                                                                           r"ingress_inputs\1 n/a\3", text, flags=re.M)),
         ("paths cut short", "timing/mbist.setup.rpt", lambda text: text[:text.index("\nworst 50 paths\n") + 2000]),
         ("clock line missing", "clocks.txt", lambda text: re.sub(r"^clocks: design fast +tck .*\n", "", text, flags=re.M)),
-        ("IR without VSS", "ir/power.txt", lambda text: re.sub(r"^ir: .* VSS .*\n", "", text, flags=re.M)),
-        ("IR empty", "ir/bist.txt", first_lines(0)),
+        ("IR without VSS", "ir/FF/power.txt", lambda text: re.sub(r"^ir: .* VSS .*\n", "", text, flags=re.M)),
+        ("IR empty", "ir/TT/bist.txt", first_lines(0)),
         ("abstract without VSS", "oen.lef", lambda text: re.sub(r"USE GROUND", "USE SIGNAL", text)),
     ]
 
 
-def self_test(timing_dir, clocks, ir_dir, lef):
+def self_test(timing_dir, clocks, ir_dir, corners, lef):
     caught = 0
     cases = damage_cases()
     with tempfile.TemporaryDirectory() as scratch:
         root = Path(scratch)
         shutil.copytree(timing_dir, root / "timing", ignore=shutil.ignore_patterns("*.log"))
         shutil.copy(clocks, root / "clocks.txt")
-        (root / "ir").mkdir()
-        for name in IR_FILES:
-            shutil.copy(ir_dir / f"{name}.txt", root / "ir")
+        for corner in corners:
+            (root / "ir" / corner).mkdir(parents=True)
+            for name in IR_FILES:
+                shutil.copy(ir_dir / corner / f"{name}.txt", root / "ir" / corner)
         shutil.copy(lef, root / "oen.lef")
         for label, name, damage in cases:
             target = root / name
@@ -321,7 +322,7 @@ def self_test(timing_dir, clocks, ir_dir, lef):
             if target.read_text() == original:
                 raise Failure(f"self-test: the damage '{label}' left {name} as it was")
             try:
-                collect(root / "timing", root / "clocks.txt", root / "ir", root / "oen.lef")
+                collect(root / "timing", root / "clocks.txt", root / "ir", corners, root / "oen.lef")
             except Failure as failure:
                 caught += 1
                 print(f"views_excerpt: self-test {label}: caught ({failure})")
@@ -336,14 +337,15 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--timing", required=True, type=Path, help="folder of the timing reports of make views")
     parser.add_argument("--clocks", required=True, type=Path, help="report of make clocks")
-    parser.add_argument("--ir", required=True, type=Path, help="folder of the IR reports")
+    parser.add_argument("--ir", required=True, type=Path, help="folder of the IR reports, a folder a corner")
+    parser.add_argument("--corners", required=True, nargs="+", help="corners of the IR reports")
     parser.add_argument("--lef", required=True, type=Path, help="abstract of make views")
     parser.add_argument("--self-test", action="store_true", help="also see each kind of damaged report fail")
     parser.add_argument("-o", "--output", required=True, type=Path)
     args = parser.parse_args()
     try:
-        text = render(collect(args.timing, args.clocks, args.ir, args.lef))
-        if args.self_test and not self_test(args.timing, args.clocks, args.ir, args.lef):
+        text = render(collect(args.timing, args.clocks, args.ir, args.corners, args.lef))
+        if args.self_test and not self_test(args.timing, args.clocks, args.ir, args.corners, args.lef):
             return 1
     except (Failure, OSError) as failure:
         print(f"views_excerpt: {failure}", file=sys.stderr)
