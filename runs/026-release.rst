@@ -150,3 +150,18 @@ the TAP, and in macro 7 also with SDF at SS) and ``make reset-sim-self-test`` (a
 
 The main working copy's build of commit 28dc7f5, made on the same machine, has a synthesized
 netlist, routed DEF and routed netlist equal to the release clone's byte for byte.
+
+Hand-off views
+--------------
+
+``make views`` and ``make views-excerpt`` ran on the main working copy's build of the same layout
+from 12:08 to 13:16. Every view was written: the GDS, the routed database, the DEF, the netlist with
+and without supplies, the LEF abstract, Liberty at SS and FF, the SPEF, the SDC of each mode and
+the timing reports of every mode, and the views' check test caught a report with an ingress budget
+of 350 ps. The excerpt step then failed on this clean build (``views_excerpt: no IR report
+build/flow/ir/power.txt``): it read the drop reports from the top of the drop folder, while the drop
+scripts have written one folder a corner since commit e0db0bf. The excerpt committed before had
+been made on a build that still held the older single-corner reports, so its drop section showed
+figures of the older scripts (54.1 mW at SS). Commit 44a85ba reads each corner's folder; the rerun
+passed, its self-test caught 12 of 12 damaged inputs, and the excerpt's timing, clock and pin
+sections are unchanged while its drop section now gives the TT and FF figures above.
