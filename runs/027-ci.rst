@@ -19,3 +19,8 @@ early sign-off of the placed DEF                PARTIAL with every check passing
                                                 placement, exceptions, constrained, sdc)
 floorplan and scan rules                        pass, 13 of 13 damaged inputs caught
 =============================================== =========================================
+
+After the views excerpt's fix (commit 44a85ba, which changes the Makefile), ``.ci/run`` ran again in
+the same way on a fresh clone of commit 17558a5, with nothing else running. It passed in 9 minutes 1
+second with the same results (mutants 30 of 30 and 20 of 20, equivalence EQUIVALENT with exit 0,
+the early sign-off's five checks passing, 13 of 13 damaged floorplan inputs caught).

@@ -40,3 +40,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
 024-release,2026-12-21,438867b,routed,0.0453,0,0.0144,0,0,47703,118681,release run from a fresh clone (make signoff SIGNOFF_FLAGS=--release): SIGNOFF FAIL on record alone (excepted_endpoints 1298 against 1304 recorded from the layout of 021); 29 checks pass incl. electrical slack clocks drc lvs ir routing audits goals; signoff 1 h 53 min
 026-release,2026-12-21,28dc7f5,routed,0.0451,0,0.0144,0,0,47703,118681,release 1.0 from a fresh clone on a new machine (make signoff SIGNOFF_FLAGS=--release): SIGNOFF PASS with 30 checks and nothing pending; own scripts pass; drc seeds 2 and 3 pass; make 3 h 56 min
 027-ci,2026-12-21,28dc7f5,placement,,,,0,,,,make ci from a fresh clone on a new machine passes in 12 min 6 s beside the release run; mutants 30 of 30 and 20 of 20
+027-ci-2,2026-12-21,17558a5,placement,,,,0,,,,make ci from a fresh clone passes in 9 min 1 s after the views excerpt fix; mutants 30 of 30 and 20 of 20

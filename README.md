@@ -66,7 +66,7 @@ own scripts, which all passed (`runs/026-release.rst`). Clock skew and
 insertion delay (own, `make clocks`, SS, routed): `clk` 308.1 to 335.0 ps,
 skew 27.0 ps, the port registers within 17.2 ps of the mean, the ten macros'
 fourteen clock pins at 312.8 to 321.3 ps; `cfg_clk` 105.6 to 110.0 ps; `tck`
-216.3 to 228.3 ps. CI from a fresh clone takes about 12 minutes
+216.3 to 228.3 ps. CI from a fresh clone takes 9 to 12 minutes
 (`runs/027-ci.rst`).
 
 The hand-off views (`make views`: GDS, routed database, DEF, netlists with and
