@@ -29,34 +29,46 @@ $(LINT_STAMP): $(BUILD)/lint/inputs.stamp
 	    || { cat $(BUILD)/lint/verilator.log; exit 1; }
 	touch $@
 
-# synthesis
-$(SYNTH_DIR)/inputs.stamp: FORCE
-	@$(PYTHON) scripts/stamp.py $@ --text "top $(TOP)" \
-	    --text "dont_use $(SYNTH_DONT_USE_CELLS)" $(RTL_FILES) $(CONSTRAINT_FILES) tools/synth.tcl $(SLOW_LIBS) $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+# synthesis: $(1) the output folder, $(2) the sources; release 1.0 and the ECO's patched copy take the same settings
+define synth_rule
+$(1)/inputs.stamp: FORCE
+	@mkdir -p $(1)
+	@$$(PYTHON) scripts/stamp.py $$@ --text "top $$(TOP)" \
+	    --text "dont_use $$(SYNTH_DONT_USE_CELLS)" $(2) $$(CONSTRAINT_FILES) tools/synth.tcl $$(SLOW_LIBS) $$(TECH_LEF) $$(CELL_LEFS) $$(MACRO_LEFS)
 
-$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.stamp
-	@test -f "$(SDC_HELPER)" || { echo "the sign-off installation has no sdc.tcl (SDC_HELPER=$(SDC_HELPER))"; exit 1; }
-	rm -rf $(SYNTH_DIR)/stages
-	SYNTH_OUT=$(SYNTH_DIR) SYNTH_TOP=$(TOP) SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_PARAMETERS="" \
-	SYNTH_SOURCES="$(RTL_FILES)" SYNTH_SDC=constraints/func.sdc SYNTH_LIBS="$(SLOW_LIBS)" \
-	SYNTH_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" DONT_USE_CELLS="$(SYNTH_DONT_USE_CELLS)" \
-	    $(SYNTH) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
-	@grep -h "FLOW-040\|PROOF-001" $(SYNTH_DIR)/synth.log
+$(1)/$$(TOP).v: $(1)/inputs.stamp
+	@test -f "$$(SDC_HELPER)" || { echo "the sign-off installation has no sdc.tcl (SDC_HELPER=$$(SDC_HELPER))"; exit 1; }
+	rm -rf $(1)/stages
+	SYNTH_OUT=$(1) SYNTH_TOP=$$(TOP) SYNTH_THREADS=$$(SYNTH_THREADS) SYNTH_PARAMETERS="" \
+	SYNTH_SOURCES="$(2)" SYNTH_SDC=constraints/func.sdc SYNTH_LIBS="$$(SLOW_LIBS)" \
+	SYNTH_LEFS="$$(TECH_LEF) $$(CELL_LEFS) $$(MACRO_LEFS)" DONT_USE_CELLS="$$(SYNTH_DONT_USE_CELLS)" \
+	    $$(SYNTH) tools/synth.tcl > $(1)/synth.log 2>&1 || { tail -30 $(1)/synth.log; exit 1; }
+	@grep -h "FLOW-040\|PROOF-001" $(1)/synth.log
+endef
+$(eval $(call synth_rule,$(SYNTH_DIR),$(RTL_FILES)))
 
 # equivalence of a netlist to the RTL
 # Scan is held off and the scan outputs are left out of both sides. The checker refuses links and
 # inputs in its own folder, so it runs in the real folder with its inputs one folder below.
-$(BUILD)/equiv/reference/inputs.stamp: FORCE
-	@$(PYTHON) scripts/stamp.py $@ $(RTL_FILES) $(SLOW_LIBS)
 
-$(BUILD)/equiv/reference/ref.v: $(BUILD)/equiv/reference/inputs.stamp
-	$(SYNTH) ref --top $(TOP) $(SLOW_LIBS:%=--lib %) --remove-port scan_out \
-	    --findings $(BUILD)/equiv/reference/findings.txt -o $@ $(RTL_FILES) > $(BUILD)/equiv/reference/ref.log 2>&1 \
-	    || { cat $(BUILD)/equiv/reference/ref.log; exit 1; }
+# the reference of an RTL: $(1) its folder, $(2) the sources
+define reference_rule
+$(1)/inputs.stamp: FORCE
+	@mkdir -p $(1)
+	@$$(PYTHON) scripts/stamp.py $$@ $(2) $$(SLOW_LIBS)
 
+$(1)/ref.v: $(1)/inputs.stamp
+	$$(SYNTH) ref --top $$(TOP) $$(SLOW_LIBS:%=--lib %) --remove-port scan_out \
+	    --findings $(1)/findings.txt -o $$@ $(2) > $(1)/ref.log 2>&1 \
+	    || { cat $(1)/ref.log; exit 1; }
+endef
+$(eval $(call reference_rule,$(BUILD)/equiv/reference,$(RTL_FILES)))
+
+# $(1) the run's folder, $(2) the netlist, $(3) synthesis's stages as hints, $(4) the reference's folder if not release 1.0's
 define equiv_recipe
 rm -rf $(1) && mkdir -p $(1)
-$(PYTHON) tools/equiv_job.py --folder $(1) --reference $(BUILD)/equiv/reference/ref.v --findings $(BUILD)/equiv/reference/findings.txt \
+$(PYTHON) tools/equiv_job.py --folder $(1) --reference $(or $(4),$(BUILD)/equiv/reference)/ref.v \
+    --findings $(or $(4),$(BUILD)/equiv/reference)/findings.txt \
     --netlist $(2) --top $(TOP) $(EQUIV_LIBS:%=--lib %) $(EQUIV_CLOCKS:%=--clock %) --constant scan_en=0 --remove-port scan_out \
     --threads $(EQUIV_THREADS) $(if $(3),--hints $(3))
 cd "$$(realpath $(1))" && $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; tail -3 run.log; \
@@ -104,7 +116,7 @@ synth-units:
 	@grep -h "FLOW-040" $(BUILD)/synth_units/synth.log
 
 # gate-level simulation: a netlist from X with the kit's cell models, at zero delay or with an SDF file's delays
-GATE_SIM = $(SIM) sim --threads 4 --top gate_tb -I sim/gate
+GATE_SIM = $(SIM) sim --threads 4 --top gate_tb -I $(GATE_BENCH_DIR)
 GATE_ZERO_DELAY := -nospecify
 # $(1) the corner (maximum delays at slow, minimum at fast), $(2) the SDF file, $(3) the report of timing check
 # violations; a violation makes the flop or latch unknown, negative limits act, and wires to the ports are timed
