@@ -3,7 +3,39 @@ BUILD := build
 PYTHON ?= python3
 SIGNOFF ?= signoff
 SIGNOFF_FLAGS ?=
-CONFIG := signoff/$(TOP).toml
+
+# the ECO on release 1.0's routed database, with its own sign-off level
+ECO := bist_groups
+ECO_LEVEL := $(TOP)_$(ECO)
+ECO_DIR := $(BUILD)/eco/$(ECO)
+ECO_SRC := $(ECO_DIR)/src
+ECO_FLOW := $(ECO_DIR)/flow
+
+# The level that the sign-off targets, the views and the own checks judge: release 1.0's layout from the
+# sources, or the ECO's layout from the patched copy.
+LEVEL ?= $(TOP)
+ifeq ($(LEVEL),$(TOP))
+LEVEL_SRC := .
+LEVEL_PATCHED :=
+LEVEL_REFERENCE := $(BUILD)/equiv/reference
+LAYOUT_DIR := $(BUILD)/flow
+GATE_DIR := $(BUILD)/gate
+SIGNOFF_DIR := $(BUILD)/signoff
+VIEWS_EXCERPT := doc/views_excerpt.txt
+else ifeq ($(LEVEL),$(ECO_LEVEL))
+LEVEL_SRC := $(ECO_SRC)
+LEVEL_PATCHED := $(ECO_DIR)/src.patched
+LEVEL_REFERENCE := $(ECO_DIR)/equiv/reference
+LAYOUT_DIR := $(ECO_FLOW)
+GATE_DIR := $(ECO_DIR)/gate
+SIGNOFF_DIR := $(ECO_DIR)/signoff
+VIEWS_EXCERPT := doc/views_excerpt_$(ECO).txt
+else
+$(error LEVEL is $(TOP) or $(ECO_LEVEL), not $(LEVEL))
+endif
+CONFIG := signoff/$(LEVEL).toml
+# a source file of the level, from the project's root
+level_file = $(if $(filter .,$(LEVEL_SRC)),$(1),$(addprefix $(LEVEL_SRC)/,$(1)))
 
 .PHONY: all lint design-files bench function synth place equiv equiv-synth early floorplan-check vt-share ci views signoff sim FORCE
 .DELETE_ON_ERROR:
@@ -50,6 +82,7 @@ SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 
 include tools/tools.mk
+include eco/eco.mk
 -include flow/flow.mk
 -include sim/gate.mk
 -include flow/ir.mk
@@ -65,10 +98,10 @@ design-files:
 	    || { echo "design.json lists other files than rtl/*.sv: $(filter-out $(RTL_FILES),$(wildcard rtl/*.sv)) $(filter-out $(wildcard rtl/*.sv),$(RTL_FILES))"; exit 1; }
 
 bench:
-	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) --only lock,design,bench --out $(BUILD)/signoff/bench
+	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) --only lock,design,bench --out $(SIGNOFF_DIR)/bench
 
 function:
-	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/function
+	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_DIR)/function
 
 # the bench's runs with the assertions on the packer, which the sign-off bench leaves out
 bench-checks:
@@ -124,18 +157,51 @@ views: $(VIEWS) $(VIEW_REPORTS) views-check-test clocks ir-bist ir-workload
 # short excerpts of the hand-off reports, committed with the documents; each kind of damaged report is seen to fail
 .PHONY: views-excerpt
 views-excerpt: views
-	$(PYTHON) scripts/views_excerpt.py --self-test --timing $(VIEW_DIR)/timing --clocks $(FLOW_DIR)/reports/clocks.txt \
-	    --ir $(IR_DIR) --corners $(IR_CORNERS) --lef $(VIEW_DIR)/$(TOP).lef -o doc/views_excerpt.txt
+	$(PYTHON) scripts/views_excerpt.py --self-test --timing $(VIEW_DIR)/timing --clocks $(LAYOUT_DIR)/reports/clocks.txt \
+	    --ir $(IR_DIR) --corners $(IR_CORNERS) --lef $(VIEW_DIR)/$(TOP).lef -o $(VIEWS_EXCERPT)
 
-# The whole sign-off from the sources: the command, then the project's own scripts on the routed design.
-# Every step runs, and the target fails if any of them failed.
+# equivalence of the level's routed netlist to the level's RTL, by the project's own run
+.PHONY: equiv-routed
+equiv-routed: $(LAYOUT_DIR)/equiv/passed
+
+$(LAYOUT_DIR)/equiv/passed: $(LEVEL_REFERENCE)/ref.v $(FINAL_NETLIST)
+	$(call equiv_recipe,$(LAYOUT_DIR)/equiv,$(FINAL_NETLIST),$(SYNTH_DIR)/stages,$(LEVEL_REFERENCE))
+
+# The whole sign-off from the sources. Release 1.0 is built and signed off as level oen; the ECO starts on its
+# routed database as soon as that exists and is signed off as its own level. Each level's sign-off run and its own
+# scripts run side by side, so four streams share the machine: SIGNOFF_JOBS is each sign-off run's share.
+# Every step runs, and the target fails if any of them failed. SIGNOFF_LEVELS chooses one level while working.
 SIGNOFF_JOBS ?= 4
-OWN_CHECKS := scan-sim bist-sim reset-sim ir-bist ir-workload clocks floorplan-check
-signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
-	$(call flow_defines,FINAL_DEF)
-	$(call flow_defines,FINAL_GDS)
-	@status=0; \
-	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/full || status=1; \
-	$(MAKE) vt-share VT_DEF=$(FINAL_DEF) || status=1; \
-	for check in $(OWN_CHECKS); do $(MAKE) $$check NETLIST=$(FINAL_NETLIST) || { echo "own check $$check failed"; status=1; }; done; \
-	exit $$status
+SIGNOFF_LEVELS ?= $(TOP) $(ECO_LEVEL)
+OWN_CHECKS := vt-share scan-sim bist-sim reset-sim ir-bist ir-workload clocks floorplan-check equiv-routed
+SIGNOFF_LOG_DIR := $(BUILD)/signoff-logs
+
+.PHONY: signoff signoff-level signoff-command own-checks
+signoff: $(SYNTH_NETLIST) $(BUILD)/flow/final.def $(BUILD)/flow/final.gds
+	@mkdir -p $(SIGNOFF_LOG_DIR)
+	@for level in $(SIGNOFF_LEVELS); do \
+	    ( $(MAKE) --no-print-directory signoff-level LEVEL=$$level > $(SIGNOFF_LOG_DIR)/$$level.log 2>&1; \
+	      echo $$? > $(SIGNOFF_LOG_DIR)/$$level.status ) & \
+	done; wait
+	@status=0; for level in $(SIGNOFF_LEVELS); do \
+	    grep -h "^SIGNOFF\|^own check\|^level" $(SIGNOFF_LOG_DIR)/$$level.log; \
+	    test "$$(cat $(SIGNOFF_LOG_DIR)/$$level.status)" = 0 || { echo "level $$level failed, see $(SIGNOFF_LOG_DIR)/$$level.log"; status=1; }; \
+	done; exit $$status
+
+# one level: its layout, then the command and the own scripts side by side
+signoff-level: $(FINAL_DEF) $(FINAL_GDS)
+	@echo "level $(LEVEL): layout ready at $$(date -u +%H:%M:%S)"
+	@( $(MAKE) --no-print-directory signoff-command > $(SIGNOFF_LOG_DIR)/$(LEVEL).command.log 2>&1; \
+	   echo $$? > $(SIGNOFF_LOG_DIR)/$(LEVEL).command.status ) & \
+	$(MAKE) --no-print-directory own-checks; own=$$?; wait; \
+	grep -h "^SIGNOFF" $(SIGNOFF_LOG_DIR)/$(LEVEL).command.log; \
+	echo "level $(LEVEL): done at $$(date -u +%H:%M:%S)"; \
+	test "$$(cat $(SIGNOFF_LOG_DIR)/$(LEVEL).command.status)" = 0 -a $$own -eq 0
+
+signoff-command:
+	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/full
+
+own-checks:
+	@status=0; for check in $(OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check VT_DEF=$(FINAL_DEF) NETLIST=$(FINAL_NETLIST) || { echo "own check $$check failed"; status=1; }; \
+	done; exit $$status

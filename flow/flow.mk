@@ -10,10 +10,12 @@ PLACED_DEF := $(FLOW_DIR)/$(TOP)_placed.def
 PLACED_NETLIST := $(FLOW_DIR)/$(TOP)_placed.v
 SCAN_CHAINS := $(FLOW_DIR)/scan_chains.json
 POWER_SOURCES := $(FLOW_DIR)/power_sources.toml
-FINAL_DEF := $(FLOW_DIR)/final.def
-FINAL_NETLIST := $(FLOW_DIR)/final.v
-FINAL_SPEF := $(FLOW_DIR)/final.spef
-FINAL_GDS := $(FLOW_DIR)/final.gds
+# the routed layout of the level that the views and own checks judge (LAYOUT_DIR, set in the Makefile)
+FINAL_ODB := $(LAYOUT_DIR)/10_final.odb
+FINAL_DEF := $(LAYOUT_DIR)/final.def
+FINAL_NETLIST := $(LAYOUT_DIR)/final.v
+FINAL_SPEF := $(LAYOUT_DIR)/final.spef
+FINAL_GDS := $(LAYOUT_DIR)/final.gds
 FLOORPLAN_CHECK = $(PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF) --chains $(SCAN_CHAINS) \
     --settings flow/settings.tcl $(FLOW_LEFS:%=--lef %) && \
     $(PYTHON) scripts/check_floorplan.py --self-test --def $(PLACED_DEF) --chains $(SCAN_CHAINS) \
@@ -160,15 +162,15 @@ $(FLOW_DIR)/9_eco_test.odb: $(FLOW_DIR)/9_eco_test.stamp $(FLOW_DIR)/9_eco.odb
 $(FLOW_DIR)/10_final.stamp: FORCE
 	$(call flow_stamp,flow/final.tcl flow/supplies.tcl flow/extract.tcl)
 
-$(FLOW_DIR)/10_final.odb $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SPEF) &: $(FLOW_DIR)/10_final.stamp $(FLOW_DIR)/9_eco_test.odb
+$(FLOW_DIR)/10_final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v $(FLOW_DIR)/final.spef &: $(FLOW_DIR)/10_final.stamp $(FLOW_DIR)/9_eco_test.odb
 	$(call late_run,final,10_final)
 	@grep "^final:" $(FLOW_DIR)/10_final.log
 
 # GDS streamed by the layout viewer's Python, with the kit's cell layouts; the kit draws none for its fake memories
 KIT_GDS := $(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_*_220121a.gds)
-$(FINAL_GDS): $(FINAL_DEF) scripts/def_to_gds.py
+$(BUILD)/%/final.gds: $(BUILD)/%/final.def scripts/def_to_gds.py
 	@test -n "$(PYTHON_EXE)" || { echo "PYTHON_EXE names no Python with the layout viewer's module"; exit 1; }
-	$(PYTHON_EXE) scripts/def_to_gds.py --def $(FINAL_DEF) --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	$(PYTHON_EXE) scripts/def_to_gds.py --def $< --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	    $(FLOW_LEFS:%=--lef %) $(KIT_GDS:%=--gds %) --black-box 'fake*' $@
 
 # utilization, routing overflow, slack and the checks of every mode at placement; a fault fails its mode
@@ -207,18 +209,18 @@ doc/$(TOP)_placed.png: $(PLACED_DEF) scripts/draw_placement.py scripts/check_flo
 # from the mean, and the clock slew at TT, on the routed design and, from estimated wires, after the tree and the global route
 .PHONY: clocks clocks-tree picture
 CLOCK_STAGES := 6_cts 7_groute_test
-clocks: clocks-tree $(FLOW_DIR)/reports/clocks.txt
+clocks: $(if $(filter $(TOP),$(LEVEL)),clocks-tree) $(LAYOUT_DIR)/reports/clocks.txt
 clocks-tree: $(CLOCK_STAGES:%=$(FLOW_DIR)/reports/clocks_%.txt)
 
 clock_report = @mkdir -p $(dir $@); echo "flow: clock report of $(1)"; \
-    $(late_env) FLOW_TYPICAL_LIBS="$(TYPICAL_LIBS) $(call kit_libs,TT,SL)" FLOW_SDC=constraints/func.sdc FLOW_CLOCK_STAGE=$(1) \
+    $(late_env) FLOW_DIR=$(3) FLOW_TYPICAL_LIBS="$(TYPICAL_LIBS) $(call kit_libs,TT,SL)" FLOW_SDC=constraints/func.sdc FLOW_CLOCK_STAGE=$(1) \
     $(PNR) flow/report_clocks.tcl > $(2) 2>&1 || { tail -30 $(2); exit 1; }; grep "^clocks:" $(2) > $@ && cat $@
 
-$(FLOW_DIR)/reports/clocks.txt: $(FLOW_DIR)/10_final.odb $(FINAL_SPEF) flow/report_clocks.tcl $(SDC_FILES) $(wildcard constraints/*.tcl)
-	$(call clock_report,10_final,$(FLOW_DIR)/reports/clocks.log)
+$(LAYOUT_DIR)/reports/clocks.txt: $(FINAL_ODB) $(FINAL_SPEF) flow/report_clocks.tcl $(SDC_FILES) $(wildcard constraints/*.tcl)
+	$(call clock_report,10_final,$(LAYOUT_DIR)/reports/clocks.log,$(LAYOUT_DIR))
 
 $(FLOW_DIR)/reports/clocks_%.txt: $(FLOW_DIR)/%.odb flow/report_clocks.tcl $(SDC_FILES) $(wildcard constraints/*.tcl)
-	$(call clock_report,$*,$(FLOW_DIR)/reports/clocks_$*.log)
+	$(call clock_report,$*,$(FLOW_DIR)/reports/clocks_$*.log,$(FLOW_DIR))
 
 # picture of the routed block for the documents, drawn by the open layout tool without a window
 picture: doc/$(TOP)_routed.png
@@ -228,17 +230,17 @@ doc/$(TOP)_routed.png: $(FINAL_DEF) flow/image_routed.tcl
 	    openroad -no_splash -exit flow/image_routed.tcl > $(FLOW_DIR)/image_routed.log 2>&1 || { tail -20 $(FLOW_DIR)/image_routed.log; exit 1; }
 
 # hand-off views of the routed design, with the timing reports of every mode
-VIEW_DIR := $(FLOW_DIR)/views
+VIEW_DIR := $(LAYOUT_DIR)/views
 VIEW_THREADS := 4
 VIEW_LINKS := $(addprefix $(VIEW_DIR)/$(TOP),.gds .odb .def .v .spef)
 VIEWS := $(VIEW_LINKS) $(VIEW_DIR)/$(TOP)_supplies.v $(VIEW_DIR)/$(TOP).lef $(VIEW_DIR)/$(TOP)_ss.lib $(VIEW_DIR)/$(TOP)_ff.lib \
     $(FLOW_MODES:%=$(VIEW_DIR)/$(TOP)_%.sdc)
 VIEW_REPORTS := $(foreach mode,$(FLOW_MODES),$(VIEW_DIR)/timing/$(mode).setup.rpt $(VIEW_DIR)/timing/$(mode).hold.rpt)
-view_env = FLOW_THREADS=$(VIEW_THREADS) FLOW_LEFS="$(FLOW_LEFS)" VIEW_DIR=$(VIEW_DIR)
+view_env = FLOW_DIR=$(LAYOUT_DIR) FLOW_THREADS=$(VIEW_THREADS) FLOW_LEFS="$(FLOW_LEFS)" VIEW_DIR=$(VIEW_DIR)
 
 # the routed design's own files, hard linked so that the hand-off folder takes no space of its own
 $(VIEW_DIR)/$(TOP).gds: $(FINAL_GDS)
-$(VIEW_DIR)/$(TOP).odb: $(FLOW_DIR)/10_final.odb
+$(VIEW_DIR)/$(TOP).odb: $(FINAL_ODB)
 $(VIEW_DIR)/$(TOP).def: $(FINAL_DEF)
 $(VIEW_DIR)/$(TOP).v: $(FINAL_NETLIST)
 $(VIEW_DIR)/$(TOP).spef: $(FINAL_SPEF)
@@ -260,11 +262,11 @@ view_run = @echo "views: $(1) corner"; $(view_env) FLOW_LIBS="$(2)" FLOW_SDC=$(V
     $(PNR) flow/views.tcl > $(VIEW_DIR)/$(1).log 2>&1 || { tail -30 $(VIEW_DIR)/$(1).log; exit 1; }; \
     grep -q '^ *cell *( *"*$(TOP)"* *)' $(VIEW_DIR)/$(TOP)_$(1).lib || { echo "views: $(TOP)_$(1).lib holds no cell $(TOP)"; exit 1; }
 
-$(VIEW_DIR)/$(TOP)_ss.lib $(VIEW_DIR)/$(TOP).lef $(VIEW_DIR)/$(TOP)_supplies.v &: $(FLOW_DIR)/10_final.odb $(FINAL_SPEF) \
+$(VIEW_DIR)/$(TOP)_ss.lib $(VIEW_DIR)/$(TOP).lef $(VIEW_DIR)/$(TOP)_supplies.v &: $(FINAL_ODB) $(FINAL_SPEF) \
     $(VIEW_SDC_DIR)/func.sdc flow/views.tcl flow/settings.tcl flow/libraries.tcl
 	$(call view_run,ss,$(SLOW_LIBS) $(SLVT_SLOW_LIBS))
 
-$(VIEW_DIR)/$(TOP)_ff.lib: $(FLOW_DIR)/10_final.odb $(FINAL_SPEF) $(VIEW_SDC_DIR)/func.sdc flow/views.tcl flow/settings.tcl flow/libraries.tcl
+$(VIEW_DIR)/$(TOP)_ff.lib: $(FINAL_ODB) $(FINAL_SPEF) $(VIEW_SDC_DIR)/func.sdc flow/views.tcl flow/settings.tcl flow/libraries.tcl
 	$(call view_run,ff,$(FAST_LIBS) $(SLVT_FAST_LIBS))
 
 # Setup at SS and hold at FF of every mode, one corner a session, on the extracted parasitics: summary,
@@ -280,7 +282,7 @@ view_timing = @mkdir -p $(VIEW_DIR)/timing; echo "views: $(2) of mode $(1)"; \
     || { echo "views: $(1).$(2).rpt has no section $$section"; rm -f $(VIEW_DIR)/timing/$(1).$(2).rpt; exit 1; }; done; \
     grep "^timing:" $(VIEW_DIR)/timing/$(1).$(2).log
 
-VIEW_TIMING_INPUTS := $(FLOW_DIR)/10_final.odb $(FINAL_SPEF) $(wildcard constraints/*.tcl) flow/report_timing.tcl \
+VIEW_TIMING_INPUTS := $(FINAL_ODB) $(FINAL_SPEF) $(wildcard constraints/*.tcl) flow/report_timing.tcl \
     flow/settings.tcl flow/libraries.tcl
 
 $(VIEW_DIR)/timing/%.setup.rpt $(VIEW_DIR)/$(TOP)_%.sdc: constraints/%.sdc $(VIEW_TIMING_INPUTS)
@@ -307,11 +309,11 @@ $(VIEW_DIR)/check_test/passed: $(VIEW_TIMING_INPUTS) $(CONSTRAINT_FILES)
 	@echo "views: check test: the report fails on an ingress budget of 350 ps"
 
 # delays of the routed design for the netlist simulations, one corner a session
-FINAL_SDF := $(FLOW_DIR)/final_slow.sdf $(FLOW_DIR)/final_fast.sdf
+FINAL_SDF := $(LAYOUT_DIR)/final_slow.sdf $(LAYOUT_DIR)/final_fast.sdf
 SDF_LIBS_slow = $(SLOW_LIBS) $(SLVT_SLOW_LIBS)
 SDF_LIBS_fast = $(FAST_LIBS) $(SLVT_FAST_LIBS)
 sdf: $(FINAL_SDF)
 
-$(FLOW_DIR)/final_%.sdf: $(FLOW_DIR)/10_final.odb $(FINAL_SPEF) flow/sdf.tcl constraints/capture.sdc $(wildcard constraints/*.tcl)
-	@echo "flow: SDF, $* corner"; $(flow_env) FLOW_LIBS="$(SDF_LIBS_$*)" FLOW_THREADS=4 FLOW_SDC=constraints/capture.sdc FLOW_SDF=$@ \
-	    $(PNR) flow/sdf.tcl > $(FLOW_DIR)/sdf_$*.log 2>&1 || { tail -30 $(FLOW_DIR)/sdf_$*.log; exit 1; }
+$(LAYOUT_DIR)/final_%.sdf: $(FINAL_ODB) $(FINAL_SPEF) flow/sdf.tcl constraints/capture.sdc $(wildcard constraints/*.tcl)
+	@echo "flow: SDF, $* corner"; $(flow_env) FLOW_DIR=$(LAYOUT_DIR) FLOW_LIBS="$(SDF_LIBS_$*)" FLOW_THREADS=4 FLOW_SDC=constraints/capture.sdc FLOW_SDF=$@ \
+	    $(PNR) flow/sdf.tcl > $(LAYOUT_DIR)/sdf_$*.log 2>&1 || { tail -30 $(LAYOUT_DIR)/sdf_$*.log; exit 1; }

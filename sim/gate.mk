@@ -4,17 +4,18 @@ NETLIST ?= $(FINAL_NETLIST)
 # the chain order of the routed design, which the step after the clock tree sets
 GATE_CHAINS ?= $(BUILD)/flow/scan_order.json
 
-GATE_DIR ?= $(BUILD)/gate
+# the level's own netlist bench: the ECO's includes come from its patched copy, never from the frozen folder
 GATE_CELLS := $(GATE_DIR)/cells.v
-GATE_BENCH := sim/gate/gate_tb.sv
-GATE_BENCH_FILES := $(GATE_BENCH) $(wildcard sim/gate/*.svh)
+GATE_BENCH_DIR := $(call level_file,sim/gate)
+GATE_BENCH := $(GATE_BENCH_DIR)/gate_tb.sv
+GATE_BENCH_FILES := $(GATE_BENCH) $(wildcard $(GATE_BENCH_DIR)/*.svh)
 GATE_MODELS := $(MACRO_MODELS)
-GATE_INPUTS := $(GATE_CELLS) $(NETLIST) $(GATE_MODELS) $(GATE_BENCH_FILES) scripts/gate_verdict.py
+GATE_INPUTS := $(GATE_CELLS) $(NETLIST) $(GATE_MODELS) $(GATE_BENCH_FILES) scripts/gate_verdict.py $(LEVEL_PATCHED)
 KIT_VERILOG := $(PLATFORM_DIR)/verilog/stdcell
 
 # corners with SDF; the SDF files hold the delays of the final netlist
 GATE_CORNERS := slow fast
-gate_sdf_file = $(if $(filter slow fast,$(1)),$(FLOW_DIR)/final_$(1).sdf)
+gate_sdf_file = $(if $(filter slow fast,$(1)),$(LAYOUT_DIR)/final_$(1).sdf)
 # wall-clock limit of one simulation, in seconds
 GATE_TIMEOUT ?= 3600
 
@@ -188,7 +189,7 @@ $(VERILATOR_DIR)/inputs.stamp: $(NETLIST) FORCE
 # The flat netlist gives some 370 MB of C++; -O1 compiles it in far less time than the default -Os.
 $(GATE_VERILATOR): $(VERILATOR_DIR)/inputs.stamp $(GATE_CELLS)
 	verilator --binary --timing --x-initial unique --x-assign unique -j 4 --top-module gate_tb --timescale 1ns/1ps +define+MACRO_FAULTS \
-	    -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Isim/gate --Mdir $(VERILATOR_DIR) -MAKEFLAGS "OPT_FAST=-O1" \
+	    -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -I$(GATE_BENCH_DIR) --Mdir $(VERILATOR_DIR) -MAKEFLAGS "OPT_FAST=-O1" \
 	    -o gate_sim $(GATE_CELLS) $(GATE_MODELS) $(NETLIST) $(GATE_BENCH) > $(VERILATOR_DIR)/build.log 2>&1 \
 	    || { tail -30 $(VERILATOR_DIR)/build.log; exit 1; }
 
