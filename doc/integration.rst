@@ -481,8 +481,10 @@ The abstract blocks every layer from M1 to M9 over the whole die, so the chip
 routes no wire and places no cell over the block, and reaches the pins at the
 die edge. Inside, the macros keep cells 2.16 um away beside them and 1.08 um
 above and below them, and the macro power grid keeps a halo of 1.08 by
-0.54 um. ``doc/oen_placed.png`` (``make image``) shows the placed units by
-their registers and macros, with a legend.
+0.54 um. ``doc/oen_placed.png`` (``make image``) shows each placed cell in the
+colour of its unit, taken from the nearest named registers or macros along
+the nets, with a legend; ``doc/oen_routed.png`` (``make picture``) adds the
+routed wires between units and to the ports on M4 to M7.
 
 
 Power and IR drop

@@ -198,12 +198,14 @@ $(FLOW_DIR)/check_test/%.passed: $(FLOW_DIR)/5_place.odb $(SDC_FILES) $(wildcard
 # the place stage stands only with every mode's checks passed and each check seen to fail
 place: place-report place-check-test
 
-# picture of the placed block for the documents, drawn with the layout viewer's Python
-image: doc/$(TOP)_placed.png
+# picture of the placed block for the documents, drawn with the layout viewer's Python; an ECO's layout has no
+# placed DEF of its own, so its picture is drawn from the routed DEF
+image: doc/$(LEVEL)_placed.png
 
-doc/$(TOP)_placed.png: $(PLACED_DEF) scripts/draw_placement.py scripts/check_floorplan.py
+doc/$(LEVEL)_placed.png: $(if $(filter $(TOP),$(LEVEL)),$(PLACED_DEF),$(FINAL_DEF)) scripts/draw_placement.py \
+    scripts/check_floorplan.py
 	@test -n "$(PYTHON_EXE)" || { echo "PYTHON_EXE names no Python with the layout viewer's module"; exit 1; }
-	$(PYTHON_EXE) scripts/draw_placement.py --def $(PLACED_DEF) $(FLOW_LEFS:%=--lef %) $@
+	$(PYTHON_EXE) scripts/draw_placement.py --def $< $(FLOW_LEFS:%=--lef %) $@
 
 # insertion delay and skew of each clock and of the macros against their registers, the port registers' distance
 # from the mean, and the clock slew at TT, on the routed design and, from estimated wires, after the tree and the global route
@@ -222,12 +224,12 @@ $(LAYOUT_DIR)/reports/clocks.txt: $(FINAL_ODB) $(FINAL_SPEF) flow/report_clocks.
 $(FLOW_DIR)/reports/clocks_%.txt: $(FLOW_DIR)/%.odb flow/report_clocks.tcl $(SDC_FILES) $(wildcard constraints/*.tcl)
 	$(call clock_report,$*,$(FLOW_DIR)/reports/clocks_$*.log,$(FLOW_DIR))
 
-# picture of the routed block for the documents, drawn by the open layout tool without a window
-picture: doc/$(TOP)_routed.png
+# picture of the routed block for the documents, drawn with the layout viewer's Python
+picture: doc/$(LEVEL)_routed.png
 
-doc/$(TOP)_routed.png: $(FINAL_DEF) flow/image_routed.tcl
-	FLOW_LEFS="$(FLOW_LEFS)" FLOW_DEF=$(FINAL_DEF) FLOW_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
-	    openroad -no_splash -exit flow/image_routed.tcl > $(FLOW_DIR)/image_routed.log 2>&1 || { tail -20 $(FLOW_DIR)/image_routed.log; exit 1; }
+doc/$(LEVEL)_routed.png: $(FINAL_DEF) scripts/draw_routed.py scripts/draw_placement.py scripts/check_floorplan.py
+	@test -n "$(PYTHON_EXE)" || { echo "PYTHON_EXE names no Python with the layout viewer's module"; exit 1; }
+	$(PYTHON_EXE) scripts/draw_routed.py --def $(FINAL_DEF) $(FLOW_LEFS:%=--lef %) $@
 
 # hand-off views of the routed design, with the timing reports of every mode
 VIEW_DIR := $(LAYOUT_DIR)/views
