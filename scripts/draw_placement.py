@@ -231,6 +231,35 @@ def legend_width(keys, step, box_height, height):
     return 1.3 * step + 8 * microns_per_pixel * max(len(label) for _, label in keys) + 4
 
 
+def draw_cells(top, layers, placed, masters, blocks, units, sizes):
+    """The die's outline, every placed cell on its unit's layer, and the pins on the edges."""
+    x0, y0, x1, y1 = placed["die"]
+    outline = [db.DPoint(x0, y0), db.DPoint(x1, y0), db.DPoint(x1, y1), db.DPoint(x0, y1), db.DPoint(x0, y0)]
+    top.shapes(layers["outline"]).insert(db.DPath(outline, 0.4))
+    for component in placed["components"]:
+        name = component["name"]
+        if name not in masters:
+            continue
+        unit = units[name]
+        if component["master"] in blocks:
+            layer = f"macro{unit}"
+        elif unit is None:
+            layer = "unattributed"
+        elif unit == CLOCK:
+            layer = "clock"
+        else:
+            layer = f"unit{unit}"
+        top.shapes(layers[layer]).insert(db.DBox(*footprint(component, sizes)))
+    for pin in placed["pins"]:
+        kind = next(index for index, (_, prefix, _) in enumerate(PINS) if pin["name"].startswith(prefix))
+        if PINS[kind][1] == "":
+            box = db.DBox(pin["x"] - 0.15, y1 - 2.0, pin["x"] + 0.15, y1)
+        else:
+            box = db.DBox(x0, pin["y"] - 0.15, x0 + 2.0, pin["y"] + 0.15)
+        top.shapes(layers[f"pins{kind}"]).insert(box)
+
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("--def", dest="def_file", required=True, type=Path)
@@ -256,30 +285,8 @@ def main():
     looks += [("macro key", "#ffffff", MACRO_FRAME), TEXT_LOOK]
     layers = {name: layout.layer(number + 1, 0) for number, (name, _, _) in enumerate(looks)}
 
+    draw_cells(top, layers, placed, masters, blocks, units, sizes)
     x0, y0, x1, y1 = placed["die"]
-    outline = [db.DPoint(x0, y0), db.DPoint(x1, y0), db.DPoint(x1, y1), db.DPoint(x0, y1), db.DPoint(x0, y0)]
-    top.shapes(layers["outline"]).insert(db.DPath(outline, 0.4))
-    for component in placed["components"]:
-        name = component["name"]
-        if name not in masters:
-            continue
-        unit = units[name]
-        if component["master"] in blocks:
-            layer = f"macro{unit}"
-        elif unit is None:
-            layer = "unattributed"
-        elif unit == CLOCK:
-            layer = "clock"
-        else:
-            layer = f"unit{unit}"
-        top.shapes(layers[layer]).insert(db.DBox(*footprint(component, sizes)))
-    for pin in placed["pins"]:
-        kind = next(index for index, (_, prefix, _) in enumerate(PINS) if pin["name"].startswith(prefix))
-        if PINS[kind][1] == "":
-            box = db.DBox(pin["x"] - 0.15, y1 - 2.0, pin["x"] + 0.15, y1)
-        else:
-            box = db.DBox(x0, pin["y"] - 0.15, x0 + 2.0, pin["y"] + 0.15)
-        top.shapes(layers[f"pins{kind}"]).insert(box)
 
     # legend to the east of the die, with macros shown as a framed key
     keys = [(f"unit{index}", name) for index, (name, _, _) in enumerate(UNITS)]

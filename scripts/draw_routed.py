@@ -17,7 +17,7 @@ import klayout.db as db
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 from check_floorplan import footprint, read_def, read_lefs  # noqa: E402
-from draw_placement import (CLOCK, CLOCK_TREE, MACRO_FRAME, PINS, TEXT_LOOK, UNATTRIBUTED, UNITS,  # noqa: E402
+from draw_placement import (CLOCK, CLOCK_TREE, MACRO_FRAME, PINS, TEXT_LOOK, UNATTRIBUTED, UNITS, draw_cells,  # noqa: E402
                             add_legend, cell_counts, cell_units, legend_width, read_nets, save_picture)
 
 WIRE_COLOURS = {"M4": "#1f4e99", "M5": "#17803d", "M6": "#6a3d9a", "M7": "#c0141c"}
@@ -125,30 +125,8 @@ def main():
     if not all(lengths.values()):
         raise SystemExit(f"draw_routed: no wire drawn on {', '.join(k for k, v in lengths.items() if not v)}")
 
+    draw_cells(top, layers, placed, masters, blocks, units, sizes)
     x0, y0, x1, y1 = placed["die"]
-    outline = [db.DPoint(x0, y0), db.DPoint(x1, y0), db.DPoint(x1, y1), db.DPoint(x0, y1), db.DPoint(x0, y0)]
-    top.shapes(layers["outline"]).insert(db.DPath(outline, 0.4))
-    for component in placed["components"]:
-        name = component["name"]
-        if name not in masters:
-            continue
-        unit = units[name]
-        if component["master"] in blocks:
-            layer = f"macro{unit}"
-        elif unit is None:
-            layer = "unattributed"
-        elif unit == CLOCK:
-            layer = "clock"
-        else:
-            layer = f"unit{unit}"
-        top.shapes(layers[layer]).insert(db.DBox(*footprint(component, sizes)))
-    for pin in placed["pins"]:
-        kind = next(index for index, (_, prefix, _) in enumerate(PINS) if pin["name"].startswith(prefix))
-        if PINS[kind][1] == "":
-            box = db.DBox(pin["x"] - 0.15, y1 - 2.0, pin["x"] + 0.15, y1)
-        else:
-            box = db.DBox(x0, pin["y"] - 0.15, x0 + 2.0, pin["y"] + 0.15)
-        top.shapes(layers[f"pins{kind}"]).insert(box)
 
     keys = [(f"unit{index}", name) for index, (name, _, _) in enumerate(UNITS)]
     keys += [("macro key", "macros, framed"), ("clock", CLOCK_TREE[0]), ("unattributed", UNATTRIBUTED[0])]
