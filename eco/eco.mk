@@ -37,3 +37,5 @@ $(ECO_SYNTH_DIR)/inputs.stamp: $(ECO_PATCHED)
 
 $(eval $(call reference_rule,$(ECO_DIR)/equiv/reference,$(ECO_RTL_FILES)))
 $(ECO_DIR)/equiv/reference/inputs.stamp: $(ECO_PATCHED)
+
+include eco/layout.mk
