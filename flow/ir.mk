@@ -1,17 +1,17 @@
-# static drop of the BIST groups and of the throughput workload, fed at the bumps, on the routed design
-IR_DB ?= $(FLOW_DIR)/10_final.odb
+# static drop of the BIST sets and of the throughput workload, fed at the bumps, on the level's routed layout
+IR_DB ?= $(FINAL_ODB)
 IR_DEF ?= $(FINAL_DEF)
 IR_SPEF ?= $(FINAL_SPEF)
 IR_SOURCES ?= $(POWER_SOURCES)
-IR_DIR := $(FLOW_DIR)/ir
+IR_DIR := $(LAYOUT_DIR)/ir
 IR_THREADS := 4
 IR_LIMITS := signoff/$(TOP).limits.toml
 IR_SCRIPTS := flow/ir.tcl flow/ir_load.tcl flow/settings.tcl flow/libraries.tcl
 
-# Each case is judged at TT, sign-off's corner, and at FF, where the block draws the most power. The
-# macros' Liberty is typical only, so their power is the same at every corner; at SS that overstates
-# their current by the ratio of the supplies, and SS is worked only on request (IR_CORNERS=SS).
-IR_CORNERS ?= TT FF
+# Each case is judged at SS, the specification's corner, at TT, sign-off's, and at FF, where the block draws
+# the most power. The macros' Liberty is typical only, so their power is the same at every corner. At SS that
+# overstates their current by the ratio of the supplies, and the SS figures are estimates on the high side.
+IR_CORNERS ?= SS TT FF
 ir_libs_SS = $(SLOW_LIBS) $(SLVT_SLOW_LIBS)
 ir_libs_TT = $(TYPICAL_LIBS) $(call kit_libs,TT,SL)
 ir_libs_FF = $(FAST_LIBS) $(SLVT_FAST_LIBS)
@@ -21,13 +21,13 @@ ir_libs_FF = $(FAST_LIBS) $(SLVT_FAST_LIBS)
 # reports the worst, which put the drop at the macros a third above sign-off's with the same powers,
 # resistances and feed points; OpenROAD joins the shapes of one pin.
 ir_env = FLOW_THREADS=$(IR_THREADS) FLOW_LEFS="$(FLOW_LEFS)" IR_DB=$(IR_DB) IR_SPEF="$(IR_SPEF)" IR_LIMITS=$(IR_LIMITS)
-ir_run = @echo "ir: $(2)"; $(ir_env) $(3) $(PNR) flow/$(1).tcl > $(IR_DIR)/$(2).log 2>&1 \
-    || { grep "^ir:" $(IR_DIR)/$(2).log; tail -5 $(IR_DIR)/$(2).log; exit 1; }
-ir_power = $(call ir_run,$(1),$(2),FLOW_LIBS="$(ir_libs_$(3))" IR_CORNER=$(3) IR_DIR=$(IR_DIR)/$(3) $(4))
+ir_run = @echo "ir: $(2)"; $(ir_env) $(3) $(PNR) flow/$(1).tcl > $(2).log 2>&1 \
+    || { grep "^ir:" $(2).log; tail -5 $(2).log; exit 1; }
+ir_power = $(call ir_run,$(1),$(2),FLOW_LIBS="$(ir_libs_$(3))" IR_CORNER=$(3) IR_DIR=$(patsubst %/,%,$(dir $(2))) $(4))
 IR_GRID = openroad -no_splash -exit -threads $(IR_THREADS) flow/ir_grid.tcl
 ir_grid_env = IR_LEFS="$(FLOW_LEFS)" IR_DEF=$(IR_DEF) IR_SOURCES=$(IR_SOURCES) IR_LIMITS=$(IR_LIMITS)
 
-.PHONY: ir-bist ir-workload ir-test
+.PHONY: ir-bist ir-workload ir-test ir-candidates
 
 # the grid of one table of powers
 $(IR_DIR)/%.txt: $(IR_DIR)/%.tsv $(IR_DEF) $(IR_SOURCES) $(IR_LIMITS) flow/ir_grid.tcl flow/settings.tcl
@@ -35,13 +35,53 @@ $(IR_DIR)/%.txt: $(IR_DIR)/%.tsv $(IR_DEF) $(IR_SOURCES) $(IR_LIMITS) flow/ir_gr
 	    || { grep "^ir:" $(IR_DIR)/$*.grid.log; tail -5 $(IR_DIR)/$*.grid.log; exit 1; }
 	@grep "^ir:" $(IR_DIR)/$*.grid.log > $@
 
-ir-bist: $(IR_CORNERS:%=$(IR_DIR)/%/bist.txt)
-	@cat $(IR_CORNERS:%=$(IR_DIR)/%/bist.power.txt) $^
+# The BIST sets come from the schedule of the level's RTL, and each report is checked against that RTL.
+IR_BIST_RTL ?= $(call level_file,rtl/oen_mbist.sv)
+IR_BIST_INPUTS := $(IR_DB) $(IR_SPEF) $(IR_LIMITS) $(IR_SCRIPTS) flow/ir_bist.tcl constraints/mbist.sdc
+BIST_TABLE := $(PYTHON) scripts/bist_table.py
+# $(1) the corner's folder, $(2) the corner, $(3) the RTL
+define ir_bist_power
+@mkdir -p $(1)
+$(call ir_power,ir_bist,$(1)/bist.power,$(2),FLOW_SDC=constraints/mbist.sdc IR_BIST_RTL=$(3))
+@grep "^ir:" $(1)/bist.power.log > $(1)/bist.power.txt
+endef
 
-$(IR_CORNERS:%=$(IR_DIR)/%/bist.tsv): $(IR_DIR)/%/bist.tsv: $(IR_DB) $(IR_SPEF) $(IR_LIMITS) $(IR_SCRIPTS) flow/ir_bist.tcl constraints/mbist.sdc
-	@mkdir -p $(IR_DIR)/$*
-	$(call ir_power,ir_bist,$*/bist.power,$*,FLOW_SDC=constraints/mbist.sdc)
-	@grep "^ir:" $(IR_DIR)/$*/bist.power.log > $(IR_DIR)/$*/bist.power.txt
+ir-bist: $(IR_CORNERS:%=$(IR_DIR)/%/bist.txt) scripts/bist_table.py
+	@cat $(IR_CORNERS:%=$(IR_DIR)/%/bist.power.txt) $(IR_CORNERS:%=$(IR_DIR)/%/bist.txt)
+	@$(BIST_TABLE) check --rtl $(IR_BIST_RTL) --report $(IR_CORNERS:%=$(IR_DIR)/%)
+
+$(IR_CORNERS:%=$(IR_DIR)/%/bist.tsv): $(IR_DIR)/%/bist.tsv: $(IR_BIST_INPUTS) $(IR_BIST_RTL) $(LEVEL_PATCHED)
+	$(call ir_bist_power,$(IR_DIR)/$*,$*,$(IR_BIST_RTL))
+
+# Other schedules on the same layout, each from a copy of release 1.0's RTL with the two constants replaced:
+# name=MACRO_GROUP/MACRO_HALF in binary digits of macro 9 down to 0. A case over the limit is reported and
+# does not stop the study.
+IR_STUDY_DIR := $(BUILD)/ir_candidates
+IR_STUDY_CORNERS ?= $(IR_CORNERS)
+IR_CANDIDATES ?= plan=1100101010/1010000000 runs022=1100100110/1010000000 split=0110101010/1010000000 \
+    split022=0110100110/1010000000 apart=1100110010/1010000000
+ir_candidate_names = $(foreach candidate,$(IR_CANDIDATES),$(firstword $(subst =, ,$(candidate))))
+ir_candidate_reports = $(foreach name,$(ir_candidate_names),$(IR_STUDY_CORNERS:%=$(IR_STUDY_DIR)/$(name)/%/bist.txt))
+
+define ir_candidate
+$(IR_STUDY_DIR)/$(1)/oen_mbist.sv: rtl/oen_mbist.sv scripts/bist_table.py
+	@$(BIST_TABLE) write --rtl $$< --group $(2) --half $(3) -o $$@
+
+$(IR_STUDY_CORNERS:%=$(IR_STUDY_DIR)/$(1)/%/bist.tsv): $(IR_STUDY_DIR)/$(1)/%/bist.tsv: $(IR_STUDY_DIR)/$(1)/oen_mbist.sv $(IR_BIST_INPUTS)
+	$$(call ir_bist_power,$(IR_STUDY_DIR)/$(1)/$$*,$$*,$(IR_STUDY_DIR)/$(1)/oen_mbist.sv)
+endef
+$(foreach candidate,$(IR_CANDIDATES),$(eval $(call ir_candidate,$(firstword $(subst =, ,$(candidate))),$(firstword \
+    $(subst /, ,$(lastword $(subst =, ,$(candidate))))),$(lastword $(subst /, ,$(candidate))))))
+
+$(IR_STUDY_DIR)/%/bist.txt: $(IR_STUDY_DIR)/%/bist.tsv $(IR_DEF) $(IR_SOURCES) $(IR_LIMITS) flow/ir_grid.tcl flow/settings.tcl
+	@echo "ir: grid $*"; $(ir_grid_env) IR_TABLE=$< $(IR_GRID) > $(@D)/bist.grid.log 2>&1 \
+	    || grep -q "ir: [0-9]* of [0-9]* analyses over the limit" $(@D)/bist.grid.log \
+	    || { grep "^ir:" $(@D)/bist.grid.log; tail -5 $(@D)/bist.grid.log; exit 1; }
+	@grep "^ir:" $(@D)/bist.grid.log > $@
+
+ir-candidates: $(ir_candidate_reports) scripts/bist_table.py
+	@$(BIST_TABLE) summary --study $(IR_STUDY_DIR) --candidates $(ir_candidate_names) --corners $(IR_STUDY_CORNERS) \
+	    -o $(IR_STUDY_DIR)/summary.txt
 
 # The activity comes from a zero-delay simulation of the database's own netlist, with cell models made
 # from the Liberty views. A probe bound into the bench dumps the design and prints the workload's window.
@@ -64,7 +104,7 @@ endef
 # the database's netlist, kept when a new database has the same one
 $(IR_GATE_DIR)/netlist.v: $(IR_DB) flow/ir_netlist.tcl flow/ir_load.tcl
 	@mkdir -p $(IR_GATE_DIR)
-	$(call ir_run,ir_netlist,netlist,FLOW_LIBS="$(FLOW_LIBS)" IR_NETLIST=$@.new)
+	$(call ir_run,ir_netlist,$(IR_DIR)/netlist,FLOW_LIBS="$(FLOW_LIBS)" IR_NETLIST=$@.new)
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 # Only the nets between the cells are dumped, which the analysis gives to every pin on them. Tracing
@@ -83,13 +123,18 @@ $(IR_GATE_DIR)/probe.sv: FORCE
 	@mkdir -p $(IR_GATE_DIR)
 	@printf '%s\n' "$$IR_PROBE" | cmp -s - $@ || printf '%s\n' "$$IR_PROBE" > $@
 
-$(IR_GATE_DIR)/obj/Voen_tb: $(IR_GATE_DIR)/netlist.v $(IR_GATE_DIR)/cells.v $(IR_GATE_DIR)/probe.sv $(MACRO_MODELS) $(BENCH_FILES) $(wildcard tb/*.svh)
+# the level's own bench
+IR_BENCH_FILES := $(call level_file,$(BENCH_FILES))
+IR_BENCH_INCLUDE := $(call level_file,tb)
+
+$(IR_GATE_DIR)/obj/Voen_tb: $(IR_GATE_DIR)/netlist.v $(IR_GATE_DIR)/cells.v $(IR_GATE_DIR)/probe.sv $(MACRO_MODELS) $(IR_BENCH_FILES) \
+    $(wildcard $(IR_BENCH_INCLUDE)/*.svh) $(LEVEL_PATCHED)
 	@echo "ir: gate simulation build"
 	@rm -rf $(IR_GATE_DIR)/obj
 	@verilator --binary --timing --trace --trace-underscore -j $(IR_THREADS) --x-assign unique --x-initial unique \
 	    -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
-	    --top-module $(TOP)_tb -Itb --Mdir $(IR_GATE_DIR)/obj $(MACRO_MODELS) $(IR_GATE_DIR)/netlist.v \
-	    $(BENCH_FILES) $(IR_GATE_DIR)/probe.sv $(IR_GATE_DIR)/cells.v > $(IR_GATE_DIR)/build.log 2>&1 \
+	    --top-module $(TOP)_tb -I$(IR_BENCH_INCLUDE) --Mdir $(IR_GATE_DIR)/obj $(MACRO_MODELS) $(IR_GATE_DIR)/netlist.v \
+	    $(IR_BENCH_FILES) $(IR_GATE_DIR)/probe.sv $(IR_GATE_DIR)/cells.v > $(IR_GATE_DIR)/build.log 2>&1 \
 	    || { tail -20 $(IR_GATE_DIR)/build.log; exit 1; }
 
 $(IR_RUNS:%=$(IR_DIR)/%.vcd): $(IR_DIR)/%.vcd: $(IR_GATE_DIR)/obj/Voen_tb
@@ -105,7 +150,7 @@ ir-workload: $(IR_WORKLOADS:%=$(IR_DIR)/%.txt)
 
 $(IR_WORKLOADS:%=$(IR_DIR)/%.tsv): $(IR_DIR)/%.tsv: $(IR_DB) $(IR_SPEF) $(IR_LIMITS) $(IR_SCRIPTS) flow/ir_workload.tcl constraints/func.sdc
 	@mkdir -p $(IR_DIR)/$(*D)
-	$(call ir_power,ir_workload,$*.power,$(*D),FLOW_SDC=constraints/func.sdc IR_RUN=$(*F) IR_VCD=$(IR_DIR)/$(*F).vcd \
+	$(call ir_power,ir_workload,$(IR_DIR)/$*.power,$(*D),FLOW_SDC=constraints/func.sdc IR_RUN=$(*F) IR_VCD=$(IR_DIR)/$(*F).vcd \
 	    IR_SIM_LOG=$(IR_DIR)/$(*F).sim.log)
 	@grep "^ir:" $(IR_DIR)/$*.power.log > $(IR_DIR)/$*.power.txt
 
@@ -136,7 +181,22 @@ ir_expect_no_window = gives no FIGURE power_to_ns
 ir_damage_no_sim_log = rm $(ir_test_dir)/power.sim.log
 ir_expect_no_sim_log = couldn't open
 
-ir-test: $(IR_GRID_TESTS:%=$(IR_DIR)/test/%.passed) $(IR_POWER_TESTS:%=$(IR_DIR)/test/%.passed)
+# The BIST report at TT against a copy of the level's RTL: another table, another text, a constant missing, and
+# a report short of a set's drop; the timer's step on the RTL without that constant.
+IR_BIST_TESTS := bist_other_table bist_other_text bist_no_constant bist_no_drop
+ir_damage_bist_other_table = $(BIST_TABLE) write --rtl $(IR_BIST_RTL) --move-macro 0 -o $(ir_test_dir)/oen_mbist.sv
+ir_expect_bist_other_table = was made from MACRO_GROUP
+ir_damage_bist_other_text = echo "// end" >> $(ir_test_dir)/oen_mbist.sv
+ir_expect_bist_other_text = has sha256
+ir_damage_bist_no_constant = sed -i '/localparam.* MACRO_HALF =/d' $(ir_test_dir)/oen_mbist.sv
+ir_expect_bist_no_constant = gives no localparam MACRO_HALF
+ir_damage_bist_no_drop = sed -i '/^ir: bist walk .* VSS .* the limit of /d' $(ir_test_dir)/bist.txt
+ir_expect_bist_no_drop = gives no VSS drop of bist walk
+ir_damage_bist_timer_no_constant = $(ir_damage_bist_no_constant)
+ir_expect_bist_timer_no_constant = gives no localparam MACRO_HALF
+
+ir-test: $(IR_GRID_TESTS:%=$(IR_DIR)/test/%.passed) $(IR_POWER_TESTS:%=$(IR_DIR)/test/%.passed) \
+    $(IR_BIST_TESTS:%=$(IR_DIR)/test/%.passed) $(IR_DIR)/test/bist_timer_no_constant.passed
 
 # the step must fail, and with the message that the damage calls for
 ir_test_verdict = \
@@ -160,3 +220,16 @@ $(IR_POWER_TESTS:%=$(IR_DIR)/test/%.passed): $(IR_DIR)/test/%.passed: $(IR_DIR)/
 	@echo "ir: test $*"; $(call ir_test_verdict,$(ir_env) FLOW_LIBS="$(ir_libs_TT)" IR_CORNER=TT IR_DIR=$(ir_test_dir) \
 	    IR_LIMITS=$(ir_test_dir)/limits.toml FLOW_SDC=constraints/func.sdc IR_RUN=power IR_VCD=$(IR_DIR)/power.vcd \
 	    IR_SIM_LOG=$(ir_test_dir)/power.sim.log $(PNR) flow/ir_workload.tcl)
+
+$(IR_BIST_TESTS:%=$(IR_DIR)/test/%.passed): $(IR_DIR)/test/%.passed: $(IR_DIR)/TT/bist.txt $(IR_BIST_RTL) scripts/bist_table.py
+	@rm -rf $(ir_test_dir) && mkdir -p $(ir_test_dir)
+	@cp $(IR_DIR)/TT/bist.power.txt $(IR_DIR)/TT/bist.txt $(ir_test_dir) && cp $(IR_BIST_RTL) $(ir_test_dir)/oen_mbist.sv
+	@$(ir_damage_$*)
+	@echo "ir: test $*"; $(call ir_test_verdict,$(BIST_TABLE) check --rtl $(ir_test_dir)/oen_mbist.sv --report $(ir_test_dir))
+
+$(IR_DIR)/test/bist_timer_no_constant.passed: $(IR_DIR)/test/%.passed: $(IR_BIST_RTL) $(IR_BIST_INPUTS)
+	@rm -rf $(ir_test_dir) && mkdir -p $(ir_test_dir)
+	@cp $(IR_BIST_RTL) $(ir_test_dir)/oen_mbist.sv
+	@$(ir_damage_$*)
+	@echo "ir: test $*"; $(call ir_test_verdict,$(ir_env) FLOW_LIBS="$(ir_libs_TT)" IR_CORNER=TT IR_DIR=$(ir_test_dir) \
+	    FLOW_SDC=constraints/mbist.sdc IR_BIST_RTL=$(ir_test_dir)/oen_mbist.sv $(PNR) flow/ir_bist.tcl)
