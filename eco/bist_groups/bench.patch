@@ -7,7 +7,7 @@
 +  // BIST schedule, from what a stopped run leaves in the macros
 +  // Bit m is macro m: template store banks 0 and 1, string pool banks 0 to 3, egress banks 0 to 3. BIST_WALK gives
 +  // its walk, and BIST_HALF the half of the walk in which a 128-word macro works.
-+  localparam logic [9:0] BIST_WALK = 10'b11_0010_1010;
++  localparam logic [9:0] BIST_WALK = 10'b11_0011_0010;
 +  localparam logic [9:0] BIST_HALF = 10'b10_1000_0000;
 +  localparam int BIST_WALK_CYCLES = 2560;
 +  localparam logic [63:0] MARCH_ZEROS = {32{2'b01}};

@@ -8,7 +8,7 @@
    localparam int WALK_CYCLES = 10 * 256;
  
 +  // schedule, bit m for macro m: its walk, and the half of the walk in which a 128-word macro works
-+  localparam logic [MACROS-1:0] MACRO_WALK = 10'b11_0010_1010;
++  localparam logic [MACROS-1:0] MACRO_WALK = 10'b11_0011_0010;
 +  localparam logic [MACROS-1:0] MACRO_HALF = 10'b10_1000_0000;
 +
    // a read data bit of one macro model held at 0, for the run that must fail
