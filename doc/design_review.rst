@@ -11,6 +11,10 @@ were found in simulation while the RTL was written, against the latency limit.
 R22 to R24 come from a review of the changed packer, ingress, register port,
 egress, wrappers and BIST after RTL freeze, made by reading the specification
 and the RTL and working cases cycle by cycle through it, with no simulation.
+R25 to R28 come from a review of the release 1.1 plan (the BIST schedule as an
+ECO), made from the requirements, that plan and the signed-off design, with
+three read-only trials on a copy (the lock and design checks, one with a
+damaged copied RTL file, and an include-order test of the simulator).
 Each fault is fixed in ``doc/plan.rst`` or ``doc/interface.rst``, and no target
 was eased. The covering runs are those of the testbench, named as in
 ``doc/verification.rst``, or runs of the flow.
@@ -277,6 +281,59 @@ was eased. The covering runs are those of the testbench, named as in
        holds in all twelve, and the workload still gives 31.98 bytes a cycle
        and a worst latency of 12 cycles.
      - the continuing load assertion of ``make bench-checks``
+   * - R25
+     - ``make signoff`` of both levels one after the other: release 1.0's
+       took 3 h 56 min (sign-off 2 h 8 min at -j 6, own scripts 1 h 39 min),
+       and the ECO level adds at least as much before its own synthesis and
+       routing, 7 h 43 min in all. The new level also has no rows in the
+       record, so its first release run fails the record check.
+     - high
+     - The ECO starts as soon as release 1.0's routed database exists, and
+       the two levels' sign-off runs and own scripts run side by side
+       (``make signoff``, ``SIGNOFF_JOBS`` for each run). The peak memory of
+       one sign-off run is measured first. The ECO level's first whole run
+       is made with ``--record``.
+     - ``runs/029-eco-bist-groups.rst`` (first whole run of the ECO level,
+       its record rows and peak memory)
+   * - R26
+     - The drop script holds its own copy of release 1.0's groups (macros 0
+       to 3, 4 to 8, and 4, 5, 9). Run on the ECO's layout, it judges a set
+       of macros that no longer runs and never computes the new sets.
+     - high
+     - The drop scripts read the group and half tables from the RTL of the
+       level that they analyse (``scripts/bist_table.py``), and each report
+       records the table and the RTL file's digest, which ``make ir-bist``
+       checks against the level's RTL.
+     - ``make ir-bist`` on both levels at SS, TT and FF, and the table
+       self-tests of ``make ir-test`` (``runs/028-bist-drop.rst``)
+   * - R27
+     - The design description names files from the project's root, so a
+       copied description beside the patched sources still names the frozen
+       RTL, and a syntax error planted in the copied ``oen_mbist.sv`` did not
+       fail the design check. The netlist simulations' include path also
+       names ``sim/gate`` first, so the frozen BIST checks shadow the patched
+       ones.
+     - medium
+     - The ECO level has its own committed description
+       (``eco/bist_groups/design.json``) naming the patched copy under
+       ``build/eco/bist_groups/src``, and its netlist simulations take their
+       include folder from the level (``GATE_BENCH_DIR``).
+     - a damaged patched ``oen_mbist.sv`` fails the ECO level's design check
+       (``runs/029-eco-bist-groups.rst``); the patched BIST netlist run fails
+       on release 1.0's netlist and the frozen one on the ECO's
+   * - R28
+     - A third walk widens ``group`` to two bits, so the register is renamed
+       and one is added: the cone copy cannot match it by name, the frozen
+       placement and clock tree see a removed and an added flop, the scan
+       chains grow by one, and the run grows to about 387 TCK periods
+       against the 260 that the test document gives a tester. The only
+       two-walk table measured at SS had passed by 0.02 points.
+     - medium
+     - A third walk is not an ECO. The table is chosen first, by the drop of
+       each two-walk candidate at SS, TT and FF on release 1.0's layout, and
+       the ECO is made only if one meets 2.4% at SS on both rails.
+     - the candidates' drop on release 1.0's layout
+       (``runs/028-bist-drop.rst``, ``doc/test.rst``)
 
 The review after freeze traced the following and found that they hold: the
 compactor's beat sizes, masks, rotations, split and empty passes, its room

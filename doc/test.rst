@@ -393,10 +393,12 @@ layout of commit 806f9f8 (``make views``), with 2.4% allowed:
      - 1.03%
 
 TT is sign-off's corner and FF the corner of the most power. Group 1 peaks at
-template store bank 1 and group 2 (4 to 8) at egress bank 0. At SS, which the
-script works only on request, group 1 reached 2.41% on VDD and group 2 (4 to 8)
-2.58% on VSS on the layout of ``runs/022``; SS was not run on this layout. Those figures divide the macros' typical-only power by 0.63 V and
-overstate their current, and SS is not judged, but they leave little margin.
+template store bank 1 and group 2 (4 to 8) at egress bank 0. At SS, the
+specification's corner, the same layout misses the limit
+(``runs/028-bist-drop.rst``): group 1 reaches 2.42% on VDD and group 2 (4 to 8)
+2.57% on VSS, while group 2 (4, 5, 9) stays at 1.67% and 1.52%. Those figures
+divide the macros' typical-only power by 0.63 V and overstate their current,
+but the limit holds at SS as at TT and FF, so this schedule does not meet it.
 
 Run
 ---

@@ -51,7 +51,7 @@ or from the own scripts on its layout, as the last column says.
 | Egress throughput on the workload | goal 31.5 bytes a cycle | 31.98 | bench `workload`, runs/026 |
 | Static IR drop at 1.25 x the power case | 3% per rail (2.4% at the case's power) | sign-off 1.36% VDD, 1.72% VSS at 96.05 mW (TT); own 1.31%, 1.70% at 98.6 mW (TT), 1.09%, 1.42% at 108.0 mW (FF) | runs/026, make ir-workload |
 | IR on the throughput workload (own) | 2.4% | 1.31% VDD, 1.71% VSS at 97.2 mW (TT); 1.09%, 1.44% at 106.0 mW (FF) | make ir-workload |
-| BIST-mode IR of each group (own) | 2.4% | at TT: group 1 1.96% VDD, 1.23% VSS; group 2 1.36%, 2.09% (macros 4 to 8), 1.36%, 1.24% (4, 5, 9); at FF 1.73% at most | make ir-bist |
+| BIST-mode IR of each group (own), at SS, TT and FF | 2.4% | **missed at SS**: walk 1 (macros 0 to 3) 2.42% VDD, walk 2 low (4 to 8) 2.57% VSS; at TT walk 1 1.96% VDD, 1.23% VSS, walk 2 1.36%, 2.09% (4 to 8) and 1.36%, 1.24% (4, 5, 9); at FF 1.73% at most | make ir-bist, runs/028 |
 | SLVT share | at most 28% of cells | 3.72% (4,414 of 118,681 cells) | make vt-share |
 | Scan | 16 chains within 10 flops, lockups at clock changes | 16 chains of 1,058 to 1,061 flops ordered by clock leaf, 3 lockup latches, synchronizer pairs whole; shift at three clock phasings and one capture on the routed netlist at zero delay and with SDF at SS and FF, 17,529 strobes a run, 16,951 captured flops equal to the zero-delay netlist, no timing check violation | make scan-sim, runs/026 |
 | Memory BIST and TAP | all ten macros, through the TAP | IDCODE 10E4E001; March C- in two groups (clk cycles 4 to 2,563 and 2,564 to 5,123), no fail bit, at zero delay and with SDF at SS and FF; a stuck bit in each macro model shows exactly its fail bit | make bist-sim, runs/026 |
@@ -98,11 +98,14 @@ Open, and limits of what was shown:
   (`u_ingress.e_last_count` and others) on 20,000 random cycles rather than a
   proof. The own equivalence run of the placed netlist against the RTL
   (`make equiv`, in CI) is a full proof.
-- The own drop scripts agree with the command within 3% on each rail
-  (`runs/022-own-drop.rst`). At SS, which is not judged, BIST group 1 reached
-  2.41% on VDD and group 2 2.58% on VSS on the layout of that record, within
-  the 3% limit but over the 2.4% that the schedule keeps at TT and FF; a
-  regrouping that meets 2.4% there is given in it and not made.
+- The BIST schedule misses the drop limit at SS, the specification's corner,
+  on the release layout: walk 1 (macros 0 to 3) reaches 2.42% on VDD at
+  template store bank 1 and walk 2 in its low half (macros 4 to 8) 2.57% on
+  VSS at egress bank 0, against 2.4% (`make ir-bist`, `runs/028-bist-drop.rst`;
+  estimates, since the macros' views are typical only). TT and FF are within
+  it. The miss is listed in `signoff/pending`; the ECO of the BIST schedule
+  (level `oen_bist_groups`) is its fix. The own drop scripts agree with the
+  command within 3% on each rail (`runs/022-own-drop.rst`).
 - The record (`runs/signoff.csv`) was written for this layout by partial runs
   with `--record` (`runs/023-electrical-r24.rst`, `runs/024-release.rst`),
   not by one whole run; its wire length stays from the layout of
@@ -136,6 +139,6 @@ never committed.
 | `make image`, `make picture` | the placed units with a legend, and the routed block, for the documents |
 | `make signoff` | everything from a clean checkout to GDS, then the whole sign-off and the own checks; `SIGNOFF_FLAGS=--release` makes it the release run, `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` |
 
-Open items of the sign-off stand in [signoff/pending](signoff/pending), which is empty.
+Open items of the sign-off stand in [signoff/pending](signoff/pending).
 The flow's stages, their inputs and the stamps that decide when a stage runs again are in
 [flow/flow.mk](flow/flow.mk).
