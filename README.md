@@ -92,8 +92,9 @@ Open, and limits of what was shown:
 
 - The drc check runs its deck on a sample of windows. On the release layout
   three draws of 100 of the die's 496 windows passed (the release run, and
-  seeds 2 and 3); their overlap was not counted, so at least 196 windows
-  were never checked.
+  seeds 2 and 3). Together they covered 214 distinct windows (43.1%; 100, then
+  71 and 43 not drawn before, counted by `scripts/drc_windows.py` from the
+  windows that the command's reports keep), so 282 windows were never checked.
 - The sign-off's rtl check rests 67 of its 50,129 compare points
   (`u_ingress.e_last_count` and others) on 20,000 random cycles rather than a
   proof. The own equivalence run of the placed netlist against the RTL
