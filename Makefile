@@ -168,39 +168,41 @@ $(LAYOUT_DIR)/equiv/passed: $(LEVEL_REFERENCE)/ref.v $(FINAL_NETLIST)
 	$(call equiv_recipe,$(LAYOUT_DIR)/equiv,$(FINAL_NETLIST),$(SYNTH_DIR)/stages,$(LEVEL_REFERENCE))
 
 # The whole sign-off from the sources. Release 1.0 is built and signed off as level oen; the ECO starts on its
-# routed database as soon as that exists and is signed off as its own level. Each level's sign-off run and its own
-# scripts run side by side, so four streams share the machine: SIGNOFF_JOBS is each sign-off run's share.
-# Every step runs, and the target fails if any of them failed. SIGNOFF_LEVELS chooses one level while working.
-SIGNOFF_JOBS ?= 4
+# routed database as soon as that exists and is signed off as its own level. One sign-off run holds 15 to 25 GB,
+# so the two levels' runs follow each other on SIGNOFF_JOBS cores, while the own scripts of both levels run
+# beside them on the rest, OWN_JOBS steps at a time. Every step runs, and the target fails if any of them failed. SIGNOFF_LEVELS chooses
+# one level while working.
+SIGNOFF_JOBS ?= 8
+OWN_JOBS ?= 3
 SIGNOFF_LEVELS ?= $(TOP) $(ECO_LEVEL)
 OWN_CHECKS := vt-share scan-sim bist-sim reset-sim ir-bist ir-workload clocks floorplan-check equiv-routed
 SIGNOFF_LOG_DIR := $(BUILD)/signoff-logs
+signoff_step = echo "$(1) started at $$(date -u +%H:%M:%S)"; $(2) > $(SIGNOFF_LOG_DIR)/$(1).log 2>&1; \
+    echo $$? > $(SIGNOFF_LOG_DIR)/$(1).status; echo "$(1) ended at $$(date -u +%H:%M:%S), exit $$(cat $(SIGNOFF_LOG_DIR)/$(1).status)"
 
-.PHONY: signoff signoff-level signoff-command own-checks
-signoff: $(SYNTH_NETLIST) $(BUILD)/flow/final.def $(BUILD)/flow/final.gds
-	@mkdir -p $(SIGNOFF_LOG_DIR)
-	@for level in $(SIGNOFF_LEVELS); do \
-	    ( $(MAKE) --no-print-directory signoff-level LEVEL=$$level > $(SIGNOFF_LOG_DIR)/$$level.log 2>&1; \
-	      echo $$? > $(SIGNOFF_LOG_DIR)/$$level.status ) & \
-	done; wait
+.PHONY: signoff signoff-command own-checks
+signoff_layouts = $(BUILD)/flow/final.def $(BUILD)/flow/final.gds $(if $(filter $(ECO_LEVEL),$(SIGNOFF_LEVELS)),$(ECO_FLOW)/final.def $(ECO_FLOW)/final.gds)
+signoff: $(SYNTH_NETLIST)
+	$(MAKE) --no-print-directory $(signoff_layouts)
+	@rm -rf $(SIGNOFF_LOG_DIR) && mkdir -p $(SIGNOFF_LOG_DIR)
+	@( for level in $(SIGNOFF_LEVELS); do \
+	    $(call signoff_step,$$level.command,$(MAKE) --no-print-directory LEVEL=$$level signoff-command); \
+	done ) & \
+	( for level in $(SIGNOFF_LEVELS); do \
+	    $(call signoff_step,$$level.own,$(MAKE) --no-print-directory -k -j $(OWN_JOBS) LEVEL=$$level own-checks); \
+	done ) & \
+	wait
 	@status=0; for level in $(SIGNOFF_LEVELS); do \
-	    grep -h "^SIGNOFF\|^own check\|^level" $(SIGNOFF_LOG_DIR)/$$level.log; \
-	    test "$$(cat $(SIGNOFF_LOG_DIR)/$$level.status)" = 0 || { echo "level $$level failed, see $(SIGNOFF_LOG_DIR)/$$level.log"; status=1; }; \
+	    grep -h "^SIGNOFF" $(SIGNOFF_LOG_DIR)/$$level.command.log; grep -h "^own check" $(SIGNOFF_LOG_DIR)/$$level.own.log; \
+	    for step in command own; do \
+	        test "$$(cat $(SIGNOFF_LOG_DIR)/$$level.$$step.status)" = 0 || { echo "level $$level: $$step failed"; status=1; }; \
+	    done; \
 	done; exit $$status
-
-# one level: its layout, then the command and the own scripts side by side
-signoff-level: $(FINAL_DEF) $(FINAL_GDS)
-	@echo "level $(LEVEL): layout ready at $$(date -u +%H:%M:%S)"
-	@( $(MAKE) --no-print-directory signoff-command > $(SIGNOFF_LOG_DIR)/$(LEVEL).command.log 2>&1; \
-	   echo $$? > $(SIGNOFF_LOG_DIR)/$(LEVEL).command.status ) & \
-	$(MAKE) --no-print-directory own-checks; own=$$?; wait; \
-	grep -h "^SIGNOFF" $(SIGNOFF_LOG_DIR)/$(LEVEL).command.log; \
-	echo "level $(LEVEL): done at $$(date -u +%H:%M:%S)"; \
-	test "$$(cat $(SIGNOFF_LOG_DIR)/$(LEVEL).command.status)" = 0 -a $$own -eq 0
 
 signoff-command:
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/full
 
+# the level's own scripts; each runs to its end, and those that failed are named
 own-checks:
 	@status=0; for check in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check VT_DEF=$(FINAL_DEF) NETLIST=$(FINAL_NETLIST) || { echo "own check $$check failed"; status=1; }; \
