@@ -18,6 +18,7 @@ ifeq ($(LEVEL),$(TOP))
 LEVEL_SRC := .
 LEVEL_PATCHED :=
 LEVEL_REFERENCE := $(BUILD)/equiv/reference
+LEVEL_SYNTH_DIR := $(BUILD)/synth
 LAYOUT_DIR := $(BUILD)/flow
 GATE_DIR := $(BUILD)/gate
 SIGNOFF_DIR := $(BUILD)/signoff
@@ -26,6 +27,7 @@ else ifeq ($(LEVEL),$(ECO_LEVEL))
 LEVEL_SRC := $(ECO_SRC)
 LEVEL_PATCHED := $(ECO_DIR)/src.patched
 LEVEL_REFERENCE := $(ECO_DIR)/equiv/reference
+LEVEL_SYNTH_DIR := $(ECO_DIR)/synth
 LAYOUT_DIR := $(ECO_FLOW)
 GATE_DIR := $(ECO_DIR)/gate
 SIGNOFF_DIR := $(ECO_DIR)/signoff
@@ -160,12 +162,13 @@ views-excerpt: views
 	$(PYTHON) scripts/views_excerpt.py --self-test --timing $(VIEW_DIR)/timing --clocks $(LAYOUT_DIR)/reports/clocks.txt \
 	    --ir $(IR_DIR) --corners $(IR_CORNERS) --lef $(VIEW_DIR)/$(TOP).lef -o $(VIEWS_EXCERPT)
 
-# equivalence of the level's routed netlist to the level's RTL, by the project's own run
+# Equivalence of the level's routed netlist to the level's RTL, by the project's own run. The hints come from
+# the level's own synthesis: with release 1.0's, the ECO's netlist was left undecided after 15 minutes.
 .PHONY: equiv-routed
 equiv-routed: $(LAYOUT_DIR)/equiv/passed
 
-$(LAYOUT_DIR)/equiv/passed: $(LEVEL_REFERENCE)/ref.v $(FINAL_NETLIST)
-	$(call equiv_recipe,$(LAYOUT_DIR)/equiv,$(FINAL_NETLIST),$(SYNTH_DIR)/stages,$(LEVEL_REFERENCE))
+$(LAYOUT_DIR)/equiv/passed: $(LEVEL_REFERENCE)/ref.v $(FINAL_NETLIST) $(LEVEL_SYNTH_DIR)/$(TOP).v
+	$(call equiv_recipe,$(LAYOUT_DIR)/equiv,$(FINAL_NETLIST),$(LEVEL_SYNTH_DIR)/stages,$(LEVEL_REFERENCE))
 
 # The whole sign-off from the sources. Release 1.0 is built and signed off as level oen; the ECO starts on its
 # routed database as soon as that exists and is signed off as its own level. One sign-off run holds 15 to 25 GB,
