@@ -257,29 +257,75 @@ Groups
 ------
 
 One address and data generator serves all macros of a group, walking 256
-addresses. The groups are fixed in the controller:
+addresses, and the groups run one after the other. The groups and the half of
+the walk in which each 128-word macro works are fixed in the controller
+(``MACRO_GROUP`` and ``MACRO_HALF``). Since release 1.1:
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 22 42 24
+   :widths: 10 10 14 26 20 20
 
-   * - Group
-     - Cycles of the walk
-     - Macros working
-     - Estimated power (mW)
+   * - Index
+     - Group
+     - Half of the walk
+     - ``clk`` cycles after the start bit
+     - Test power (mW)
+     - Macro
+   * - 0
+     - 1
+     - both
+     - 4 to 2,563
+     - 6.1
+     - template store bank 0
+   * - 2, 3
+     - 1
+     - both
+     - 4 to 2,563
+     - 6.1 each
+     - string pool banks 0 and 1
+   * - 6
+     - 1
+     - lower
+     - 4 to 2,435
+     - 4.1
+     - egress bank 0
+   * - 7
+     - 1
+     - upper
+     - 132 to 2,563
+     - 4.1
+     - egress bank 1
    * - 1
-     - 0 to 2,560
-     - 0, 1, 2, 3
-     - 24.4
-   * - 2
-     - 2,560 to 5,120
-     - 4, 5, 6, 7, 8 at walk addresses 0 to 127, and 4, 5, 9 at walk
-       addresses 128 to 255
-     - 24.5 or 16.3
+     - 2
+     - both
+     - 2,564 to 5,123
+     - 6.1
+     - template store bank 1
+   * - 4, 5
+     - 2
+     - both
+     - 2,564 to 5,123
+     - 6.1 each
+     - string pool banks 2 and 3
+   * - 8
+     - 2
+     - lower
+     - 2,564 to 4,995
+     - 4.1
+     - egress bank 2
+   * - 9
+     - 2
+     - upper
+     - 2,692 to 5,123
+     - 4.1
+     - egress bank 3
 
-The 128-word macros take their words from the low seven address bits, so
-macros 6 to 8 are walked over all their words in the lower half of each walk
-and macro 9 in the upper half, in both directions. The two-port macros are
+The cycles are those of the first and last operation registered at the macro
+inputs, as ``make bist-sim`` sees them at the macro pins. The 128-word macros
+take their words from the low seven address bits, so each is walked over all
+its words in its half of every element, in both directions; in a down element
+the upper half comes first. At every cycle three 256-word macros and one
+egress bank work, 22.4 mW under the power model below. The two-port macros are
 written through the write port and read through the read port, never both in
 one cycle.
 
@@ -323,9 +369,17 @@ wrappers' multiplexers and their wires) is estimated at 0.1 mW a macro.
 In the system model of section 4 of the reference, each macro is a block with
 one test of the time and power above. The controller is on chip, so no test
 access mechanism is shared and each test keeps bandwidth one (section 5.1).
-The algorithm of section 5.2 sorts the tests by time times power, largest
-first, and gives each test in turn the earliest start at which the power of
-the tests running together stays within the limit:
+The static drop adds constraints of the kind that the model's constraint lists
+hold: macros that share the worst region of a rail are not tested together.
+On release 1.0's layout (``runs/028-bist-drop.rst``) the VSS drop peaks at
+egress bank 0, which shares the south-west corner with the other three egress
+banks, and the VDD drop at template store bank 1, beside template store bank
+0 and string pool bank 0. So no two egress tests run together, and test 1
+runs with neither test 0 nor test 2. The algorithm of section 5.2 gives each
+test in turn the earliest start at which the power of the tests running
+together stays within the limit and no constraint is broken. The egress tests
+come first, because their constraints leave each of them one start in a
+schedule of two walks, and the 256-word tests follow in index order:
 
 .. list-table::
    :header-rows: 1
@@ -335,70 +389,144 @@ the tests running together stays within the limit:
      - Start (cycle)
      - End (cycle)
      - Power running after it starts (mW)
-   * - 0, 1, 2, 3
+   * - 6, 7, 8, 9
+     - 0, 1,280, 2,560, 3,840
+     - 1,280 later
+     - 4.1
+   * - 0
      - 0
      - 2,560
-     - 6.1, 12.2, 18.3, 24.4 (test 4 would make it 30.5)
+     - 10.2
+   * - 1
+     - 2,560
+     - 5,120
+     - 10.2 (test 0 is running before 2,560)
+   * - 2, 3
+     - 0
+     - 2,560
+     - 16.3, 22.4
    * - 4, 5
      - 2,560
      - 5,120
-     - 6.1, 12.2
-   * - 6, 7, 8
-     - 2,560
-     - 3,840
-     - 16.3, 20.4, 24.5 (test 9 would make it 28.6)
-   * - 9
-     - 3,840
-     - 5,120
-     - 16.3
+     - 16.3, 22.4 (from cycle 0 either would make 28.5)
 
 No schedule can be shorter, because at most four of the six 256-word tests
-fit under the limit together. The controller runs this schedule with test 9
-sharing the walk of tests 6 to 8 instead of following them, so at every cycle
-the macros working are one of the two sets of the schedule and group 2 ends
-at the same cycle. Sign-off charges the same power to every macro of a type
-and cannot tell the groups apart, so ``make ir-bist`` computes the static
-drop of each group on the routed grid (see ``doc/integration.rst``).
+fit under the limit together, and with an egress test beside them only three.
+Release 1.0 ran the algorithm with the power limit alone: macros 0 to 3 in
+group 1, and macros 4 and 5 in group 2 with egress banks 0 to 2 in its lower
+half and bank 3 in its upper half. That schedule misses the drop limit at SS
+(group 1 2.42% on VDD, group 2 2.57% on VSS in its lower half, estimates on
+release 1.0's layout, ``runs/028-bist-drop.rst``), and release 1.1 changes it
+by an ECO on the routed database (``runs/029-eco-bist-groups.rst``).
 
-The script (``make ir-bist``) charges every macro its Liberty power, adds the
-write figure to each working macro and the BIST logic to the controller, and
-holds the data of the core idle with every clock running. It solves the grid as
-sign-off does, and on the functional power case it agrees with sign-off within
-3% on each rail (``runs/022-own-drop.rst``). The worst drop of each group on the
-layout of commit 806f9f8 (``make views``), with 2.4% allowed:
+The table was chosen from five two-walk candidates by the drop that ``make
+ir-candidates`` computed for every set (group and half) on release 1.0's
+layout. All five meet 2.4% at SS, TT and FF. At SS every candidate leaves
+0.03 points on VSS, where egress bank 0 working alone sets the drop, so VDD
+decides:
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 18 18 18 18
+   :widths: 14 22 20 14 14 16
 
-   * - Group
+   * - Candidate
+     - Group 1 (egress lower, upper)
+     - Group 2 (egress lower, upper)
+     - VDD at SS
+     - VSS at SS
+     - VDD, VSS at TT; FF
+   * - plan
+     - 0, 2, 4 (6, 7)
+     - 1, 3, 5 (8, 9)
+     - 2.08%
+     - 2.37%
+     - 1.69%, 1.93%; 1.40%, 1.60%
+   * - runs022
+     - 0, 3, 4 (6, 7)
+     - 1, 2, 5 (8, 9)
+     - 2.25%
+     - 2.37%
+     - 1.83%, 1.93%; 1.51%, 1.60%
+   * - split
+     - 0, 2, 4 (6, 9)
+     - 1, 3, 5 (8, 7)
+     - 2.08%
+     - 2.37%
+     - 1.69%, 1.93%; 1.40%, 1.60%
+   * - split022
+     - 0, 3, 4 (6, 9)
+     - 1, 2, 5 (8, 7)
+     - 2.25%
+     - 2.37%
+     - 1.83%, 1.93%; 1.51%, 1.60%
+   * - apart (taken)
+     - 0, 2, 3 (6, 7)
+     - 1, 4, 5 (8, 9)
+     - 2.04%
+     - 2.37%
+     - 1.66%, 1.93%; 1.37%, 1.60%
+
+``apart``, which is also what the constraints above give, has the most
+margin at SS on both rails. Its lead on VDD (0.04 points over ``plan``) is
+smaller than the scripts' agreement with sign-off, so the choice is the best
+of equals rather than a clear win.
+
+The script (``make ir-bist``) reads the table from the RTL that it analyses,
+charges every macro its Liberty power, adds the write figure to each working
+macro and the BIST logic to the controller, and holds the data of the core
+idle with every clock running. It solves the grid as sign-off does, and on the
+functional power case it agrees with sign-off within 3% on each rail
+(``runs/022-own-drop.rst``). The worst drop of each set on release 1.1's
+layout (``runs/029-eco-bist-groups.rst``), with 2.4% allowed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 12 12 12 12 12
+
+   * - Group, half (macros)
+     - VDD at SS
+     - VSS at SS
      - VDD at TT
      - VSS at TT
      - VDD at FF
      - VSS at FF
-   * - 1 (0 to 3)
-     - 1.96%
-     - 1.23%
-     - 1.63%
-     - 1.03%
-   * - 2 (4 to 8)
-     - 1.36%
-     - 2.09%
-     - 1.14%
-     - 1.73%
-   * - 2 (4, 5, 9)
-     - 1.36%
+   * - 1, lower (0, 2, 3, 6)
+     - 1.77%
+     - 2.37%
+     - 1.44%
+     - 1.93%
+     - 1.20%
+     - 1.60%
+   * - 1, upper (0, 2, 3, 7)
+     - 1.77%
+     - 1.82%
+     - 1.44%
+     - 1.49%
+     - 1.20%
      - 1.24%
-     - 1.14%
+   * - 2, lower (1, 4, 5, 8)
+     - 2.04%
+     - 1.92%
+     - 1.66%
+     - 1.56%
+     - 1.37%
+     - 1.30%
+   * - 2, upper (1, 4, 5, 9)
+     - 2.04%
+     - 1.52%
+     - 1.66%
+     - 1.24%
+     - 1.37%
      - 1.03%
 
-TT is sign-off's corner and FF the corner of the most power. Group 1 peaks at
-template store bank 1 and group 2 (4 to 8) at egress bank 0. At SS, the
-specification's corner, the same layout misses the limit
-(``runs/028-bist-drop.rst``): group 1 reaches 2.42% on VDD and group 2 (4 to 8)
-2.57% on VSS, while group 2 (4, 5, 9) stays at 1.67% and 1.52%. Those figures
-divide the macros' typical-only power by 0.63 V and overstate their current,
-but the limit holds at SS as at TT and FF, so this schedule does not meet it.
+Each set draws 84.1 mW at SS, 89.7 mW at TT and 97.6 mW at FF. The VDD drop
+peaks at template store bank 1 in group 2 and at string pool bank 0 in group
+1, the VSS drop at the egress bank that works. The tightest figure is egress
+bank 0 at SS, 0.03 points under the limit, which is that bank's own drop and
+the same under any table that works one egress bank at a time.
+
+The figures at SS divide the macros' typical-only power by 0.63 V, so they
+overstate the macros' current and are estimates on the high side.
 
 Run
 ---
