@@ -16,6 +16,31 @@ names another. Their short excerpt is ``doc/views_excerpt.txt``, which ``make
 views-excerpt`` writes. The sign-off state is in Known limits.
 
 
+Release 1.1
+===========
+
+Release 1.1 changes only the memory BIST schedule, by an ECO on release 1.0's
+routed database (``runs/029-eco-bist-groups.rst``, ``doc/test.rst``). For the
+chip nothing else changes: the ports, pins, pin order, outline, clock tree and
+scan chains are those of release 1.0, and the BIST run through the TAP keeps
+its instructions, registers and length (5,126 ``clk`` cycles from the start
+bit to done). The tester sees each macro tested in its new group, which
+matters only to a diagnosis that reads the fail bits against time.
+
+``make views LEVEL=oen_bist_groups`` writes the same views of the ECO's layout
+into ``build/eco/bist_groups/flow/views/``, with their excerpt in
+``doc/views_excerpt_bist_groups.txt`` and the drop of every BIST set at SS, TT
+and FF. The LEF abstract is byte-identical to release 1.0's. The Liberty views
+come from the whole layout extracted again, and their arcs differ from release
+1.0's by at most 2.41 ps (setup of ``s_axis_tdata[218]`` at SS, on 602 timing
+groups), and the area by 1.6 um2, so the chip takes release 1.1's views. The
+written constraints name the ECO layout's register clock pins as the port
+budgets' reference. The figures elsewhere on this page are release 1.0's; on
+the ECO's layout the views' timing reads the same worst slacks (+36.2 ps setup
+at SS, +14.8 ps hold at FF in every mode) and the clock report differs by at
+most 0.4 ps (``tck`` insertion).
+
+
 Hand-off views
 ==============
 
@@ -557,11 +582,14 @@ chip's budget.
 Known limits
 ============
 
-- Release 1.0 is this layout, signed off with SIGNOFF PASS and nothing
-  pending in a release run from a fresh clone of commit 28dc7f5
-  (``runs/026-release.rst``). The drc check of that run, and two more draws,
-  ran the deck on 100 of the die's 496 windows each, so at least 196 windows
-  were never checked.
+- Release 1.0 is this layout, signed off with SIGNOFF PASS in a release run
+  from a fresh clone of commit 28dc7f5 (``runs/026-release.rst``). Its BIST
+  schedule misses the drop limit at SS (``runs/028-bist-drop.rst``), which
+  release 1.1 fixes. The drc check of that run and two more draws, 100 of the
+  die's 496 windows each, covered 214 distinct windows.
+- Release 1.1's level passed a whole sign-off run
+  (``runs/029-eco-bist-groups.rst``), but its release run from a fresh clone
+  has not been made.
 - The continuing load assertion of review row R24 (``doc/design_review.rst``)
   failed in 7 of the 12 bench runs of ``make bench-checks`` until commit
   fc92b3e, and holds in all 12 since (``runs/023-electrical-r24.rst``).

@@ -8,7 +8,7 @@ byte stream of 32 bytes a cycle. The block is one flat level, `oen`, in the
 ASAP7 PDK at 1.0 GHz at the SS corner, with ten SRAM macros, full scan, memory
 BIST and an IEEE 1149.1 TAP.
 
-![routed layout](doc/oen_routed.png)
+![routed layout of release 1.1](doc/oen_bist_groups_routed.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports, formats and
 registers are in [doc/interface.rst](doc/interface.rst), scan, BIST and the TAP
@@ -19,15 +19,88 @@ for the test team in [doc/test.rst](doc/test.rst), the test plan in
 
 ## Status
 
-The design is **signed off**. Release 1.0 is the layout that the flow builds
-from commit 28dc7f5, made from a fresh clone with an empty build folder on a
-machine with no earlier build (`runs/026-release.rst`): `make signoff
-SIGNOFF_FLAGS=--release` gives **SIGNOFF PASS** with 30 checks passed and
-`signoff/pending` empty, and the project's own scripts all pass on the same
-layout. The RTL was frozen at commit bebfe40; two changes followed, for review
-rows R22 (commit 27de710) and R24 (commit fc92b3e). The outline is fixed at
-154.44 x 308.88 um (47,703 um2). The block is one flat level, so flat timing
-across a hierarchy does not apply.
+Release 1.1 is an ECO of the memory BIST schedule on release 1.0's routed
+database, signed off as its own level, `oen_bist_groups`: its first whole run
+gives **SIGNOFF PASS** with 30 checks passed (`runs/029-eco-bist-groups.rst`),
+its own scripts pass on its layout, and `signoff/pending` is empty. The release
+run of both levels from a fresh clone (`make signoff`, then the ECO level with
+`--release`) has **not been made**, so release 1.1 is not yet released.
+Release 1.0 (`oen`) was signed off from commit 28dc7f5 (`runs/026-release.rst`)
+but misses the BIST drop limit at SS, which release 1.1 fixes. The RTL was
+frozen at commit bebfe40; two changes followed, for review rows R22 (commit
+27de710) and R24 (commit fc92b3e), and the ECO's patch is in
+[eco/bist_groups](eco/bist_groups). The outline is fixed at 154.44 x 308.88 um
+(47,703 um2). The block is one flat level, so flat timing across a hierarchy
+does not apply.
+
+## Release 1.1
+
+The BIST controller walks the ten macros in two groups of 2,560 `clk` cycles.
+Release 1.0's groups (macros 0 to 3, then 4 to 9 with three egress banks
+together) reach 2.42% on VDD and 2.57% on VSS at SS against 2.4%
+(`runs/028-bist-drop.rst`). Release 1.1 changes only the controller's group and
+half tables (`MACRO_GROUP`, `MACRO_HALF` in `rtl/oen_mbist.sv`): group 1 takes
+template store bank 0, string pool banks 0 and 1 and egress banks 0 and 1 (one
+in each half of the walk), group 2 the other five the same way. The table is
+the one with the most margin at SS of five two-walk candidates computed on
+release 1.0's layout, and it follows the scheduling of the test document with
+the drop's constraints ([doc/test.rst](doc/test.rst), Groups). No register,
+port, pin, clock tree or scan chain changes, and the views seen by the chip
+keep their ports and timing arcs.
+
+The ECO is a script on release 1.0's routed database: `make eco-sources`
+applies the patches of `eco/bist_groups` to a copy of the sources, `make
+eco-synth` synthesizes the copy with release 1.0's settings, and `make
+eco-layout` finds the six issue registers whose logic changed, copies their
+cones in (22 cells), places them with every other cell fixed, routes the changed
+nets and writes the GDS and parasitics. Sign-off's frozen check counts 22 cells
+added, 0 removed, 0 resized, 0 moved and 199 nets rerouted. `make <target>
+LEVEL=oen_bist_groups` runs the views and own scripts on the ECO's layout.
+
+Figures of the ECO's layout, from the first whole run of its level
+(`runs/029-eco-bist-groups.rst`, scripts of commit 9c9490f with the patches of
+commit e8384ae) and the own scripts on that layout:
+
+| Target (the specification's) | Limit | Measured | Run |
+|---|---|---|---|
+| Core clock at SS, 5% OCV, every mode | slack >= 0 | setup WNS func +47.0 ps, capture +45.3 ps, mbist +47.0 ps, shift +828.2 ps; slack check 84 of 84 | runs/029 |
+| Hold at FF (and SS, TT) | slack >= 0 | +14.4 ps at FF in every mode; +22.3 ps at TT, +34.0 ps at SS | runs/029 |
+| Slew and load | Liberty's 320 ps, 23.04 fF | worst slew 300.1 ps at SS, at a new gate of the ECO; electrical check 25 of 25 | runs/029 |
+| Clock slew at TT | 60 ps | 31.8 ps, clocks check passed; own clk 308.2 to 335.3 ps, skew 27.1 ps | runs/029, make clocks |
+| Latency, header accepted to first byte sampled | 13 cycles | 12 | bench `workload`, runs/029 |
+| Egress throughput on the workload | goal 31.5 bytes a cycle | 31.98 | bench `workload`, runs/029 |
+| Static IR drop at 1.25 x the power case | 3% per rail (2.4% at the case's power) | sign-off 1.72% VSS (12.0 mV) at 96.06 mW (TT); own 1.62%, 2.08% (SS), 1.31%, 1.70% (TT), 1.09%, 1.42% (FF) | runs/029, make ir-workload |
+| IR on the throughput workload (own) | 2.4% | 1.62% VDD, 2.09% VSS (SS); 1.31%, 1.71% (TT); 1.09%, 1.44% (FF) | make ir-workload, runs/029 |
+| BIST-mode IR of each group and half (own), at SS, TT and FF | 2.4% | at SS 2.04% VDD (group 2), 2.37% VSS (group 1, lower half); at TT 1.66%, 1.93%; at FF 1.37%, 1.60% | make ir-bist, runs/029 |
+| Memory BIST and TAP | all ten macros, through the TAP | each macro in its new group and half, no fail bit, at zero delay and with SDF at SS and FF; a stuck bit in each macro model shows exactly its fail bit | make bist-sim, runs/029 |
+| Scan | 16 chains, shift and capture | the chains of release 1.0; shift at three phasings and one capture at zero delay and with SDF at SS and FF, 0 flops differ | make scan-sim, runs/029 |
+| Equivalence | the netlist equals the RTL | sign-off's equiv and rtl pass; own proof of the routed netlist against the patched RTL | runs/029, make equiv-routed |
+| Coverage | 90% of lines and branches | 100% of lines, 99.29% of branches | runs/029 |
+| Mutants | 26 of 30 and 14 of 20 caught | 30 of 30 and 20 of 20 | runs/029 |
+| Size | about 50,000 cells (estimate; 150,000 allowed at synthesis) | 105,584 cells after synthesis, 118,703 routed | runs/029 |
+
+Closed for release 1.1: the drop scripts read the schedule from the RTL that
+they analyse and judge SS as well as TT and FF; the candidates' figures and the
+choice; the patches, the ECO's synthesis and layout stages; the ECO level's
+sign-off configuration with its own design description (a damaged patched file
+fails its design check) and frozen table; its first whole run with `--record`;
+its netlist simulations, drop analyses, clock report, own equivalence proof and
+hand-off views ([doc/views_excerpt_bist_groups.txt](doc/views_excerpt_bist_groups.txt)).
+
+Open for release 1.1:
+
+- The release run: `make signoff` from a fresh clone with an empty build
+  folder, then `signoff run signoff/oen_bist_groups.toml --release`, has not
+  been made. One sign-off run holds up to 28.7 GB, so `make signoff` runs the
+  two levels' sign-offs one after the other (about 2 hours each at `-j 6`)
+  beside the own scripts; the whole has not been timed.
+- The VSS margin at SS is 0.03 points, at egress bank 0 working alone; no
+  two-walk table gives more on this layout, and the figure rests on the
+  macros' typical-only views.
+- The ECO's drc ran on one draw of 100 windows; further draws are listed in
+  `runs/029-eco-bist-groups.rst` where made.
+- Release 1.0's own `make ir-bist` fails at SS, so `make signoff` of both
+  levels reports that miss for level `oen`; it is a fact of release 1.0.
 
 ## Release 1.0
 
@@ -51,7 +124,7 @@ or from the own scripts on its layout, as the last column says.
 | Egress throughput on the workload | goal 31.5 bytes a cycle | 31.98 | bench `workload`, runs/026 |
 | Static IR drop at 1.25 x the power case | 3% per rail (2.4% at the case's power) | sign-off 1.36% VDD, 1.72% VSS at 96.05 mW (TT); own 1.31%, 1.70% at 98.6 mW (TT), 1.09%, 1.42% at 108.0 mW (FF) | runs/026, make ir-workload |
 | IR on the throughput workload (own) | 2.4% | 1.31% VDD, 1.71% VSS at 97.2 mW (TT); 1.09%, 1.44% at 106.0 mW (FF) | make ir-workload |
-| BIST-mode IR of each group (own), at SS, TT and FF | 2.4% | **missed at SS**: walk 1 (macros 0 to 3) 2.42% VDD, walk 2 low (4 to 8) 2.57% VSS; at TT walk 1 1.96% VDD, 1.23% VSS, walk 2 1.36%, 2.09% (4 to 8) and 1.36%, 1.24% (4, 5, 9); at FF 1.73% at most | make ir-bist, runs/028 |
+| BIST-mode IR of each group (own), at SS, TT and FF | 2.4% | **missed at SS** (fixed in release 1.1): walk 1 (macros 0 to 3) 2.42% VDD, walk 2 low (4 to 8) 2.57% VSS; at TT walk 1 1.96% VDD, 1.23% VSS, walk 2 1.36%, 2.09% (4 to 8) and 1.36%, 1.24% (4, 5, 9); at FF 1.73% at most | make ir-bist, runs/028 |
 | SLVT share | at most 28% of cells | 3.72% (4,414 of 118,681 cells) | make vt-share |
 | Scan | 16 chains within 10 flops, lockups at clock changes | 16 chains of 1,058 to 1,061 flops ordered by clock leaf, 3 lockup latches, synchronizer pairs whole; shift at three clock phasings and one capture on the routed netlist at zero delay and with SDF at SS and FF, 17,529 strobes a run, 16,951 captured flops equal to the zero-delay netlist, no timing check violation | make scan-sim, runs/026 |
 | Memory BIST and TAP | all ten macros, through the TAP | IDCODE 10E4E001; March C- in two groups (clk cycles 4 to 2,563 and 2,564 to 5,123), no fail bit, at zero delay and with SDF at SS and FF; a stuck bit in each macro model shows exactly its fail bit | make bist-sim, runs/026 |
@@ -104,8 +177,7 @@ Open, and limits of what was shown:
   template store bank 1 and walk 2 in its low half (macros 4 to 8) 2.57% on
   VSS at egress bank 0, against 2.4% (`make ir-bist`, `runs/028-bist-drop.rst`;
   estimates, since the macros' views are typical only). TT and FF are within
-  it. The miss is listed in `signoff/pending`; the ECO of the BIST schedule
-  (level `oen_bist_groups`) is its fix. The own drop scripts agree with the
+  it. Release 1.1 changes the schedule. The own drop scripts agree with the
   command within 3% on each rail (`runs/022-own-drop.rst`).
 - The record (`runs/signoff.csv`) was written for this layout by partial runs
   with `--record` (`runs/023-electrical-r24.rst`, `runs/024-release.rst`),
@@ -137,8 +209,11 @@ never committed.
 | `make sdf` | the routed design's SDF at SS and FF, for the netlist simulations |
 | `make clocks`, `make ir-bist`, `make ir-workload`, `make vt-share VT_DEF=build/flow/final.def` | own figures: clock insertion and skew, static drop of each BIST group and of the throughput workload, SLVT share |
 | `make views`, `make views-excerpt` | hand-off views (GDS, database, DEF, netlist with and without supplies, LEF, Liberty at SS and FF, SPEF, the SDC of each mode) with the timing reports of every mode and the clock and IR reports; their short excerpt in doc/views_excerpt.txt |
-| `make image`, `make picture` | the placed units with a legend, and the routed block, for the documents |
-| `make signoff` | everything from a clean checkout to GDS, then the whole sign-off and the own checks; `SIGNOFF_FLAGS=--release` makes it the release run, `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` |
+| `make image`, `make picture` | the placed cells in the colour of their units, and the routed block with the wires between units, for the documents |
+| `make eco-sources`, `make eco-synth`, `make eco-layout` | release 1.1's ECO: the patched copy of the sources, its synthesis, and the ECO's stages on release 1.0's routed database to the GDS |
+| `make <target> LEVEL=oen_bist_groups` | the views, netlist simulations, drop analyses, clock report and own equivalence (`make equiv-routed`) of the ECO's layout, and `make bench` or `make function` on its patched sources |
+| `make ir-candidates` | the drop of each set of the candidate BIST tables on release 1.0's layout |
+| `make signoff` | both levels from a clean checkout to GDS, then each level's whole sign-off (one after the other) and the own checks of both beside them; `SIGNOFF_LEVELS` chooses one level, `SIGNOFF_FLAGS=--release` makes it the release run, `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` |
 
 Open items of the sign-off stand in [signoff/pending](signoff/pending).
 The flow's stages, their inputs and the stamps that decide when a stage runs again are in
