@@ -471,7 +471,13 @@ Limits of the testbench
 - The order in which BIST runs its groups is not visible at the ports. The
   ``tap`` run sees only the whole run (ingress held, duration of at least one
   March C- pass over 256 words, pass bits), and a fail bit is never seen set,
-  because no fault can be put into a macro from the ports.
+  because no fault can be put into a macro from the ports. Release 1.1's
+  patched bench (``eco/bist_groups/bench.patch``) adds a check of the groups
+  from the ports: in each group it clears the start bit at walk address 192
+  of element 1 and reads back template words, strings and held egress beats,
+  which show which macros that group had written and, for an egress bank,
+  which half. It samples a few words of each macro and counts no operations;
+  the netlist simulation (``make bist-sim``) counts them at the macro pins.
 - Counters are never taken past 32 bits, so their wrap is not shown.
 - Scan shift is not exercised here. It is simulated through every chain on
   the routed netlist (``make scan-sim``) with one capture, which is compared
