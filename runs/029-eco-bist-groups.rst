@@ -178,7 +178,11 @@ What was not checked
 --------------------
 
 The VSS margin at SS is 0.03 points, at egress bank 0 working alone, and rests on the macros'
-typical-only views. The ECO's drc ran on one draw of 100 windows. The bench's schedule check reads
+typical-only views. The drc check passed on the sign-off run's draw and on two more
+(``--only drc --seed 2`` and ``--seed 3``, 1,366 s and 1,001 s, 166,739 and 161,688 stock markers);
+the three draws covered 214 distinct windows of 496 (``scripts/drc_windows.py``), the same ones
+as release 1.0's draws. By the extent of each window's clipped shapes, 9 of the 22 new gates lie in
+a drawn window; that estimate was not checked against the command's own window list. The bench's schedule check reads
 back a sample of words after a run stopped in each walk (templates and strings at two words,
 egress words 40 to 95), because the bench may not reach inside the design; only the netlist bench
 counts each macro's operations, and the mutant draw held no mutant of the group table. The bench

@@ -97,8 +97,10 @@ Open for release 1.1:
 - The VSS margin at SS is 0.03 points, at egress bank 0 working alone; no
   two-walk table gives more on this layout, and the figure rests on the
   macros' typical-only views.
-- The ECO's drc ran on one draw of 100 windows; further draws are listed in
-  `runs/029-eco-bist-groups.rst` where made.
+- The drc check samples windows: on the ECO's layout the sign-off run's draw
+  and seeds 2 and 3 passed and covered 214 distinct windows of 496, so 282
+  were never checked, and about 9 of the 22 new gates lie in a drawn window
+  (`runs/029-eco-bist-groups.rst`).
 - Release 1.0's own `make ir-bist` fails at SS, so `make signoff` of both
   levels reports that miss for level `oen`; it is a fact of release 1.0.
 
