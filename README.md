@@ -102,7 +102,9 @@ Open for release 1.1:
   were never checked, and about 9 of the 22 new gates lie in a drawn window
   (`runs/029-eco-bist-groups.rst`).
 - Release 1.0's own `make ir-bist` fails at SS, so `make signoff` of both
-  levels reports that miss for level `oen`; it is a fact of release 1.0.
+  levels reports that miss for level `oen`, and `make views` of release 1.0
+  stops there; it is a fact of release 1.0, whose committed excerpt
+  (`doc/views_excerpt.txt`) holds its TT and FF figures.
 
 ## Release 1.0
 
