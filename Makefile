@@ -17,6 +17,7 @@ LEVEL ?= $(TOP)
 ifeq ($(LEVEL),$(TOP))
 LEVEL_SRC := .
 LEVEL_PATCHED :=
+LEVEL_DESIGN := design.json
 LEVEL_REFERENCE := $(BUILD)/equiv/reference
 LEVEL_SYNTH_DIR := $(BUILD)/synth
 LAYOUT_DIR := $(BUILD)/flow
@@ -26,6 +27,7 @@ VIEWS_EXCERPT := doc/views_excerpt.txt
 else ifeq ($(LEVEL),$(ECO_LEVEL))
 LEVEL_SRC := $(ECO_SRC)
 LEVEL_PATCHED := $(ECO_DIR)/src.patched
+LEVEL_DESIGN := eco/$(ECO)/design.json
 LEVEL_REFERENCE := $(ECO_DIR)/equiv/reference
 LEVEL_SYNTH_DIR := $(ECO_DIR)/synth
 LAYOUT_DIR := $(ECO_FLOW)
@@ -111,6 +113,16 @@ bench-checks:
 
 bench-checks-self-test:
 	$(PYTHON) scripts/bench_checks.py --self-test --out $(BUILD)/bench_checks
+
+# one mutant for each bit of the BIST schedule table that acts, each against the level's TAP run; the self-test
+# takes the bench's stopped-run checks out and must see a mutant survive
+.PHONY: schedule-mutants schedule-mutants-self-test
+schedule_mutants = $(PYTHON) scripts/schedule_mutants.py --design $(LEVEL_DESIGN) --models $(call level_file,sim) \
+    --out $(BUILD)/schedule_mutants/$(LEVEL) --threads 4
+schedule-mutants: $(LEVEL_PATCHED)
+	$(schedule_mutants)
+schedule-mutants-self-test: $(LEVEL_PATCHED)
+	$(schedule_mutants) --self-test
 
 # stages
 synth: $(SYNTH_NETLIST)

@@ -420,6 +420,26 @@ and one with the body slot change of R22 in the RTL, neither of them
 committed.
 
 
+Mutants of the BIST schedule
+----------------------------
+
+The mutant draws of the sign-off runs held no change to the schedule table
+of ``rtl/oen_mbist.sv``. ``make schedule-mutants LEVEL=oen_bist_groups``
+(``scripts/schedule_mutants.py``) makes one mutant for each bit of the table
+that acts: each of the ten ``MACRO_GROUP`` bits, and the ``MACRO_HALF`` bits of
+the four egress banks (the 256-word macros work through the whole walk, so
+their ``MACRO_HALF`` bits act on nothing and give no mutant). It builds each
+mutant of the patched RTL with the ECO level's bench and runs ``tap``; the
+unchanged design must pass and every mutant must fail. In the run beside the
+release run of release 1.1 (``runs/031-release-1.1.rst``) the unchanged design
+passed and all 14 mutants failed: the template store and egress bank mutants
+on the stopped-run checks, which name the macro and word, and the string pool
+bank mutants (macros 2 to 5) as a message byte mismatch in the order that
+reads strings 40 and 230. ``make schedule-mutants-self-test`` takes the two
+stopped-run checks out of a copy of the bench and must see the first mutant
+(template store bank 0 in walk 2) survive, which it did. Level ``oen``'s bench
+has no stopped-run checks, so the target is not run for release 1.0.
+
 Findings of the assertions
 ==========================
 
@@ -478,6 +498,8 @@ Limits of the testbench
   which show which macros that group had written and, for an egress bank,
   which half. It samples a few words of each macro and counts no operations;
   the netlist simulation (``make bist-sim``) counts them at the macro pins.
+  Every single-bit change of the table fails this check (see Mutants of the
+  BIST schedule); changes of two or more bits at once were not tried.
 - Counters are never taken past 32 bits, so their wrap is not shown.
 - Scan shift is not exercised here. It is simulated through every chain on
   the routed netlist (``make scan-sim``) with one capture, which is compared

@@ -216,6 +216,7 @@ never committed.
 | `make image`, `make picture` | the placed cells in the colour of their units, and the routed block with the wires between units, for the documents |
 | `make eco-sources`, `make eco-synth`, `make eco-layout` | release 1.1's ECO: the patched copy of the sources, its synthesis, and the ECO's stages on release 1.0's routed database to the GDS |
 | `make <target> LEVEL=oen_bist_groups` | the views, netlist simulations, drop analyses, clock report and own equivalence (`make equiv-routed`) of the ECO's layout, and `make bench` or `make function` on its patched sources |
+| `make schedule-mutants LEVEL=oen_bist_groups` | one mutant for each acting bit of the BIST group and half tables, each built with the ECO's bench, whose `tap` run must fail; `make schedule-mutants-self-test LEVEL=oen_bist_groups` takes the bench's stopped-run checks out and must see a mutant survive |
 | `make ir-candidates` | the drop of each set of the candidate BIST tables on release 1.0's layout |
 | `make signoff` | both levels from a clean checkout to GDS, then each level's whole sign-off (one after the other) and the own checks of both beside them; `SIGNOFF_LEVELS` chooses one level, `SIGNOFF_FLAGS=--release` makes it the release run, `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` |
 
