@@ -288,13 +288,16 @@ was eased. The covering runs are those of the testbench, named as in
        routing, 7 h 43 min in all. The new level also has no rows in the
        record, so its first release run fails the record check.
      - high
-     - The ECO starts as soon as release 1.0's routed database exists, and
-       the two levels' sign-off runs and own scripts run side by side
-       (``make signoff``, ``SIGNOFF_JOBS`` for each run). The peak memory of
-       one sign-off run is measured first. The ECO level's first whole run
-       is made with ``--record``.
+     - The ECO starts as soon as release 1.0's routed database exists. The
+       peak memory of one sign-off run was measured first (28.7 GB), so the
+       two levels' sign-off runs follow each other on ``SIGNOFF_JOBS``
+       cores, and the own scripts of both levels run beside them (``make
+       signoff``, ``OWN_JOBS``). The ECO level's first whole run is made with
+       ``--record``.
      - ``runs/029-eco-bist-groups.rst`` (first whole run of the ECO level,
-       its record rows and peak memory)
+       its record rows and peak memory); ``runs/031-release-1.1.rst`` (the
+       release run of both levels: 3 h 7 min, record check 21 of 21 at the
+       ECO level)
    * - R26
      - The drop script holds its own copy of release 1.0's groups (macros 0
        to 3, 4 to 8, and 4, 5, 9). Run on the ECO's layout, it judges a set

@@ -587,9 +587,9 @@ Known limits
   schedule misses the drop limit at SS (``runs/028-bist-drop.rst``), which
   release 1.1 fixes. The drc check of that run and two more draws, 100 of the
   die's 496 windows each, covered 214 distinct windows.
-- Release 1.1's level passed a whole sign-off run
-  (``runs/029-eco-bist-groups.rst``), but its release run from a fresh clone
-  has not been made.
+- Release 1.1 was released from a fresh clone of commit cfefc5b with
+  SIGNOFF PASS at both levels (``runs/031-release-1.1.rst``). Its drc draws
+  are listed in that record; windows that no draw covered were never checked.
 - The continuing load assertion of review row R24 (``doc/design_review.rst``)
   failed in 7 of the 12 bench runs of ``make bench-checks`` until commit
   fc92b3e, and holds in all 12 since (``runs/023-electrical-r24.rst``).

@@ -20,11 +20,13 @@ for the test team in [doc/test.rst](doc/test.rst), the test plan in
 ## Status
 
 Release 1.1 is an ECO of the memory BIST schedule on release 1.0's routed
-database, signed off as its own level, `oen_bist_groups`: its first whole run
-gives **SIGNOFF PASS** with 30 checks passed (`runs/029-eco-bist-groups.rst`),
-its own scripts pass on its layout, and `signoff/pending` is empty. The release
-run of both levels from a fresh clone (`make signoff`, then the ECO level with
-`--release`) has **not been made**, so release 1.1 is not yet released.
+database, signed off as its own level, `oen_bist_groups`. It was released from
+commit cfefc5b: `make signoff SIGNOFF_FLAGS=--release` from a fresh clone with
+an empty build folder gave **SIGNOFF PASS** at both levels, `oen` (30 checks
+passed) and `oen_bist_groups` (31 checks passed), with `signoff/pending` empty,
+in 3 hours 7 minutes (`runs/031-release-1.1.rst`). The own scripts pass on the
+ECO's layout; on release 1.0's layout all pass but `make ir-bist`, which fails
+at SS by the miss that release 1.1 fixes.
 Release 1.0 (`oen`) was signed off from commit 28dc7f5 (`runs/026-release.rst`)
 but misses the BIST drop limit at SS, which release 1.1 fixes. The RTL was
 frozen at commit bebfe40; two changes followed, for review rows R22 (commit
@@ -34,6 +36,12 @@ frozen at commit bebfe40; two changes followed, for review rows R22 (commit
 does not apply.
 
 ## Release 1.1
+
+Released from commit cfefc5b (`runs/031-release-1.1.rst`): **SIGNOFF PASS
+oen_bist_groups** (31 checks passed; not applicable: antenna, levels, faults)
+and **SIGNOFF PASS oen** (30 checks passed) with the release bars,
+`signoff/pending` empty; the own scripts pass on the ECO's layout, and on
+release 1.0's layout all but `make ir-bist` at SS (the miss fixed here).
 
 The BIST controller walks the ten macros in two groups of 2,560 `clk` cycles.
 Release 1.0's groups (macros 0 to 3, then 4 to 9 with three egress banks
@@ -57,27 +65,28 @@ nets and writes the GDS and parasitics. Sign-off's frozen check counts 22 cells
 added, 0 removed, 0 resized, 0 moved and 199 nets rerouted. `make <target>
 LEVEL=oen_bist_groups` runs the views and own scripts on the ECO's layout.
 
-Figures of the ECO's layout, from the first whole run of its level
-(`runs/029-eco-bist-groups.rst`, scripts of commit 9c9490f with the patches of
-commit e8384ae) and the own scripts on that layout:
+Figures of the ECO's layout, from the release run (`runs/031-release-1.1.rst`,
+commit cfefc5b) and the own scripts in it; every figure equals that of the
+level's first whole run (`runs/029-eco-bist-groups.rst`, scripts of commit
+9c9490f with the patches of commit e8384ae):
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, every mode | slack >= 0 | setup WNS func +47.0 ps, capture +45.3 ps, mbist +47.0 ps, shift +828.2 ps; slack check 84 of 84 | runs/029 |
-| Hold at FF (and SS, TT) | slack >= 0 | +14.4 ps at FF in every mode; +22.3 ps at TT, +34.0 ps at SS | runs/029 |
-| Slew and load | Liberty's 320 ps, 23.04 fF | worst slew 300.1 ps at SS, at a new gate of the ECO; electrical check 25 of 25 | runs/029 |
-| Clock slew at TT | 60 ps | 31.8 ps, clocks check passed; own clk 308.2 to 335.3 ps, skew 27.1 ps | runs/029, make clocks |
-| Latency, header accepted to first byte sampled | 13 cycles | 12 | bench `workload`, runs/029 |
-| Egress throughput on the workload | goal 31.5 bytes a cycle | 31.98 | bench `workload`, runs/029 |
-| Static IR drop at 1.25 x the power case | 3% per rail (2.4% at the case's power) | sign-off 1.72% VSS (12.0 mV) at 96.06 mW (TT); own 1.62%, 2.08% (SS), 1.31%, 1.70% (TT), 1.09%, 1.42% (FF) | runs/029, make ir-workload |
-| IR on the throughput workload (own) | 2.4% | 1.62% VDD, 2.09% VSS (SS); 1.31%, 1.71% (TT); 1.09%, 1.44% (FF) | make ir-workload, runs/029 |
-| BIST-mode IR of each group and half (own), at SS, TT and FF | 2.4% | at SS 2.04% VDD (group 2), 2.37% VSS (group 1, lower half); at TT 1.66%, 1.93%; at FF 1.37%, 1.60% | make ir-bist, runs/029 |
-| Memory BIST and TAP | all ten macros, through the TAP | each macro in its new group and half, no fail bit, at zero delay and with SDF at SS and FF; a stuck bit in each macro model shows exactly its fail bit | make bist-sim, runs/029 |
-| Scan | 16 chains, shift and capture | the chains of release 1.0; shift at three phasings and one capture at zero delay and with SDF at SS and FF, 0 flops differ | make scan-sim, runs/029 |
-| Equivalence | the netlist equals the RTL | sign-off's equiv and rtl pass; own proof of the routed netlist against the patched RTL | runs/029, make equiv-routed |
-| Coverage | 90% of lines and branches | 100% of lines, 99.29% of branches | runs/029 |
-| Mutants | 26 of 30 and 14 of 20 caught | 30 of 30 and 20 of 20 | runs/029 |
-| Size | about 50,000 cells (estimate; 150,000 allowed at synthesis) | 105,584 cells after synthesis, 118,703 routed | runs/029 |
+| Core clock at SS, 5% OCV, every mode | slack >= 0 | setup WNS func +47.0 ps, capture +45.3 ps, mbist +47.0 ps, shift +828.2 ps; slack check 84 of 84 | runs/031 |
+| Hold at FF (and SS, TT) | slack >= 0 | +14.4 ps at FF in every mode; +22.3 ps at TT, +34.0 ps at SS | runs/031 |
+| Slew and load | Liberty's 320 ps, 23.04 fF | worst slew 300.1 ps at SS, at a new gate of the ECO; electrical check 25 of 25 | runs/031 |
+| Clock slew at TT | 60 ps | 31.8 ps, clocks check passed; own clk 308.2 to 335.3 ps, skew 27.1 ps | runs/031, make clocks |
+| Latency, header accepted to first byte sampled | 13 cycles | 12 | bench `workload`, runs/031 |
+| Egress throughput on the workload | goal 31.5 bytes a cycle | 31.98 | bench `workload`, runs/031 |
+| Static IR drop at 1.25 x the power case | 3% per rail (2.4% at the case's power) | sign-off 1.72% VSS (12.0 mV) at 96.06 mW (TT); own 1.62%, 2.08% (SS), 1.31%, 1.70% (TT), 1.09%, 1.42% (FF) | runs/031, make ir-workload |
+| IR on the throughput workload (own) | 2.4% | 1.62% VDD, 2.09% VSS (SS); 1.31%, 1.71% (TT); 1.09%, 1.44% (FF) | make ir-workload, runs/031 |
+| BIST-mode IR of each group and half (own), at SS, TT and FF | 2.4% | at SS 2.04% VDD (group 2), 2.37% VSS (group 1, lower half); at TT 1.66%, 1.93%; at FF 1.37%, 1.60% | make ir-bist, runs/031 |
+| Memory BIST and TAP | all ten macros, through the TAP | each macro in its new group and half, no fail bit, at zero delay and with SDF at SS and FF; a stuck bit in each macro model shows exactly its fail bit | make bist-sim, runs/031 |
+| Scan | 16 chains, shift and capture | the chains of release 1.0; shift at three phasings and one capture at zero delay and with SDF at SS and FF, 0 flops differ | make scan-sim, runs/031 |
+| Equivalence | the netlist equals the RTL | sign-off's equiv and rtl pass; own proof of the routed netlist against the patched RTL | runs/031, make equiv-routed |
+| Coverage | 90% of lines and branches | 100% of lines, 99.29% of branches | runs/031 |
+| Mutants | 26 of 30 and 14 of 20 caught | 30 of 30 and 20 of 20 | runs/031 |
+| Size | about 50,000 cells (estimate; 150,000 allowed at synthesis) | 105,584 cells after synthesis, 118,703 routed | runs/031 |
 
 Closed for release 1.1: the drop scripts read the schedule from the RTL that
 they analyse and judge SS as well as TT and FF; the candidates' figures and the
@@ -85,26 +94,28 @@ choice; the patches, the ECO's synthesis and layout stages; the ECO level's
 sign-off configuration with its own design description (a damaged patched file
 fails its design check) and frozen table; its first whole run with `--record`;
 its netlist simulations, drop analyses, clock report, own equivalence proof and
-hand-off views ([doc/views_excerpt_bist_groups.txt](doc/views_excerpt_bist_groups.txt)).
+hand-off views ([doc/views_excerpt_bist_groups.txt](doc/views_excerpt_bist_groups.txt),
+written again byte for byte in the release clone); the release run of both
+levels (`runs/031-release-1.1.rst`); a mutant of each acting bit of the BIST
+group and half tables fails the ECO bench's `tap` run, 14 of 14 (`make
+schedule-mutants LEVEL=oen_bist_groups`, `doc/verification.rst`).
 
 Open for release 1.1:
 
-- The release run: `make signoff` from a fresh clone with an empty build
-  folder, then `signoff run signoff/oen_bist_groups.toml --release`, has not
-  been made. One sign-off run holds up to 28.7 GB, so `make signoff` runs the
-  two levels' sign-offs one after the other (about 2 hours each at `-j 6`)
-  beside the own scripts; the whole has not been timed.
 - The VSS margin at SS is 0.03 points, at egress bank 0 working alone; no
   two-walk table gives more on this layout, and the figure rests on the
   macros' typical-only views.
-- The drc check samples windows: on the ECO's layout the sign-off run's draw
-  and seeds 2 and 3 passed and covered 214 distinct windows of 496, so 282
-  were never checked, and about 9 of the 22 new gates lie in a drawn window
-  (`runs/029-eco-bist-groups.rst`).
+- The drc check samples windows: on the ECO's layout the release run's draw
+  and seeds 2 to 8 passed and covered 313 distinct windows of 496, so 183
+  were never checked; later draws add fewer and fewer new windows
+  (`runs/031-release-1.1.rst`). About 9 of the 22 new gates lay in the first
+  three draws' windows (`runs/029-eco-bist-groups.rst`); that count was not
+  made again for the eight draws.
 - Release 1.0's own `make ir-bist` fails at SS, so `make signoff` of both
-  levels reports that miss for level `oen`, and `make views` of release 1.0
-  stops there; it is a fact of release 1.0, whose committed excerpt
-  (`doc/views_excerpt.txt`) holds its TT and FF figures.
+  levels reports that miss for level `oen` and exits with status 2 (it did in
+  the release run), and `make views` of release 1.0 stops there; it is a fact
+  of release 1.0, whose committed excerpt (`doc/views_excerpt.txt`) holds its
+  TT and FF figures.
 
 ## Release 1.0
 
