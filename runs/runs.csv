@@ -45,3 +45,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
 029-eco-bist-groups,2026-12-21,e8384ae,routed,0.0453,0,0.0144,0,0,47703,118703,ECO of the BIST schedule on release 1.0's routed database (22 cells added 0 moved 199 nets rerouted): signoff --record -j 6 SIGNOFF PASS oen_bist_groups with 30 checks in 2 h 1 min (peak 28.7 GB); own scripts pass; BIST drop within 2.4% at SS TT FF
 030-ci,2026-12-21,debabb5,placement,,,,0,,,,make ci from a fresh clone passes in 7 min 57 s with the ECO's make rules and scripts in place; mutants and coverage of release 1.0's level
 031-release-1.1,2026-12-21,cfefc5b,routed,0.0453,0,0.0144,0,0,47703,118703,release 1.1 from a fresh clone (make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=6 OWN_JOBS=2): SIGNOFF PASS oen (30 checks) and oen_bist_groups (31 checks) with nothing pending in 3 h 7 min; peak 27.5 GB for one sign-off run; own scripts pass on the ECO layout and on release 1.0 all but ir-bist at SS; schedule mutants 14 of 14 killed
+032-ci,2026-12-22,7fd414f,placement,,,,0,,,,make ci from a fresh clone with an empty HOME passes in 6 min 59 s after the release 1.1 records; mutants 30 of 30 and 20 of 20
