@@ -4,15 +4,9 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 SIGNOFF_FLAGS ?=
 
-# the ECO on release 1.0's routed database, with its own sign-off level
-ECO := bist_groups
-ECO_LEVEL := $(TOP)_$(ECO)
-ECO_DIR := $(BUILD)/eco/$(ECO)
-ECO_SRC := $(ECO_DIR)/src
-ECO_FLOW := $(ECO_DIR)/flow
-
-# The level that the sign-off targets, the views and the own checks judge: release 1.0's layout from the
-# sources, or the ECO's layout from the patched copy.
+# The levels are the sign-off configurations in signoff/, each with its layout folders below. The block has one
+# level, built from the sources by the flow.
+LEVELS := $(filter-out %.limits %.sources,$(basename $(notdir $(wildcard signoff/*.toml))))
 LEVEL ?= $(TOP)
 ifeq ($(LEVEL),$(TOP))
 LEVEL_SRC := .
@@ -24,18 +18,8 @@ LAYOUT_DIR := $(BUILD)/flow
 GATE_DIR := $(BUILD)/gate
 SIGNOFF_DIR := $(BUILD)/signoff
 VIEWS_EXCERPT := doc/views_excerpt.txt
-else ifeq ($(LEVEL),$(ECO_LEVEL))
-LEVEL_SRC := $(ECO_SRC)
-LEVEL_PATCHED := $(ECO_DIR)/src.patched
-LEVEL_DESIGN := eco/$(ECO)/design.json
-LEVEL_REFERENCE := $(ECO_DIR)/equiv/reference
-LEVEL_SYNTH_DIR := $(ECO_DIR)/synth
-LAYOUT_DIR := $(ECO_FLOW)
-GATE_DIR := $(ECO_DIR)/gate
-SIGNOFF_DIR := $(ECO_DIR)/signoff
-VIEWS_EXCERPT := doc/views_excerpt_$(ECO).txt
 else
-$(error LEVEL is $(TOP) or $(ECO_LEVEL), not $(LEVEL))
+$(error LEVEL is one of $(LEVELS), not $(LEVEL))
 endif
 CONFIG := signoff/$(LEVEL).toml
 # a source file of the level, from the project's root
@@ -86,7 +70,6 @@ SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 
 include tools/tools.mk
-include eco/eco.mk
 -include flow/flow.mk
 -include sim/gate.mk
 -include flow/ir.mk
@@ -147,14 +130,18 @@ VT_DEF ?= $(PLACED_DEF)
 vt-share: $(VT_DEF)
 	$(PYTHON) scripts/vt_share.py --self-test --def $(VT_DEF)
 
-# the bench checks and the flow to placement run side by side; each must pass
+# Every level of signoff/ is checked: its bench, mutants and coverage beside its flow to placement, equivalence,
+# early sign-off and floorplan check. Each must pass.
 ci:
 	$(MAKE) design-files
 	@mkdir -p $(BUILD)
-	@$(MAKE) ci-flow > $(BUILD)/ci-flow.log 2>&1 & flow=$$!; \
-	$(MAKE) function; bench=$$?; \
-	wait $$flow; placed=$$?; cat $(BUILD)/ci-flow.log; \
-	test $$bench -eq 0 -a $$placed -eq 0
+	@status=0; for level in $(LEVELS); do \
+	    echo "ci: level $$level"; \
+	    $(MAKE) LEVEL=$$level ci-flow > $(BUILD)/ci-flow-$$level.log 2>&1 & flow=$$!; \
+	    $(MAKE) LEVEL=$$level function; bench=$$?; \
+	    wait $$flow; placed=$$?; cat $(BUILD)/ci-flow-$$level.log; \
+	    test $$bench -eq 0 -a $$placed -eq 0 || { echo "ci: level $$level failed"; status=1; }; \
+	done; exit $$status
 
 .PHONY: ci-flow
 ci-flow:
@@ -174,29 +161,28 @@ views-excerpt: views
 	$(PYTHON) scripts/views_excerpt.py --self-test --timing $(VIEW_DIR)/timing --clocks $(LAYOUT_DIR)/reports/clocks.txt \
 	    --ir $(IR_DIR) --corners $(IR_CORNERS) --lef $(VIEW_DIR)/$(TOP).lef -o $(VIEWS_EXCERPT)
 
-# Equivalence of the level's routed netlist to the level's RTL, by the project's own run. The hints come from
-# the level's own synthesis: with release 1.0's, the ECO's netlist was left undecided after 15 minutes.
+# Equivalence of the level's routed netlist to the level's RTL, by the project's own run, with the hints of the
+# level's own synthesis.
 .PHONY: equiv-routed
 equiv-routed: $(LAYOUT_DIR)/equiv/passed
 
 $(LAYOUT_DIR)/equiv/passed: $(LEVEL_REFERENCE)/ref.v $(FINAL_NETLIST) $(LEVEL_SYNTH_DIR)/$(TOP).v
 	$(call equiv_recipe,$(LAYOUT_DIR)/equiv,$(FINAL_NETLIST),$(LEVEL_SYNTH_DIR)/stages,$(LEVEL_REFERENCE))
 
-# The whole sign-off from the sources. Release 1.0 is built and signed off as level oen; the ECO starts on its
-# routed database as soon as that exists and is signed off as its own level. One sign-off run holds 15 to 25 GB,
-# so the two levels' runs follow each other on SIGNOFF_JOBS cores, while the own scripts of both levels run
-# beside them on the rest, OWN_JOBS steps at a time. Every step runs, and the target fails if any of them failed. SIGNOFF_LEVELS chooses
-# one level while working.
+# The whole sign-off from the sources: every level is built to its GDS and signed off, while the level's own
+# scripts run beside the command, OWN_JOBS steps at a time. One sign-off run holds 15 to 25 GB, so levels follow
+# each other. Every step runs, and the target fails if any of them failed. SIGNOFF_LEVELS chooses one level
+# while working.
 SIGNOFF_JOBS ?= 8
 OWN_JOBS ?= 3
-SIGNOFF_LEVELS ?= $(TOP) $(ECO_LEVEL)
+SIGNOFF_LEVELS ?= $(LEVELS)
 OWN_CHECKS := vt-share scan-sim bist-sim reset-sim ir-bist ir-workload clocks floorplan-check equiv-routed
 SIGNOFF_LOG_DIR := $(BUILD)/signoff-logs
 signoff_step = echo "$(1) started at $$(date -u +%H:%M:%S)"; $(2) > $(SIGNOFF_LOG_DIR)/$(1).log 2>&1; \
     echo $$? > $(SIGNOFF_LOG_DIR)/$(1).status; echo "$(1) ended at $$(date -u +%H:%M:%S), exit $$(cat $(SIGNOFF_LOG_DIR)/$(1).status)"
 
 .PHONY: signoff signoff-command own-checks
-signoff_layouts = $(BUILD)/flow/final.def $(BUILD)/flow/final.gds $(if $(filter $(ECO_LEVEL),$(SIGNOFF_LEVELS)),$(ECO_FLOW)/final.def $(ECO_FLOW)/final.gds)
+signoff_layouts = $(BUILD)/flow/final.def $(BUILD)/flow/final.gds
 signoff: $(SYNTH_NETLIST)
 	$(MAKE) --no-print-directory $(signoff_layouts)
 	@rm -rf $(SIGNOFF_LOG_DIR) && mkdir -p $(SIGNOFF_LOG_DIR)

@@ -18,22 +18,3 @@ oen,setup_slack_ns,0.045086
 oen,synth_cells,105692
 oen,timed_endpoints,137104
 oen,wire_length_um,1.07273e+06
-oen_bist_groups,bench_cycles,1731
-oen_bist_groups,bench_egress_bytes_per_cycle,31.98
-oen_bist_groups,bench_first_byte_latency_cycles,12
-oen_bist_groups,bench_power_from_ns,407
-oen_bist_groups,bench_power_to_ns,2407
-oen_bist_groups,cell_area_um2,16820.3
-oen_bist_groups,core_area_um2,45720.5
-oen_bist_groups,die_area_um2,47703.4
-oen_bist_groups,die_aspect,2
-oen_bist_groups,excepted_endpoints,1298
-oen_bist_groups,exceptions,23
-oen_bist_groups,hold_slack_ns,0.014422
-oen_bist_groups,max_delays_ns,11
-oen_bist_groups,period_ns,1
-oen_bist_groups,power_mw,96.0552
-oen_bist_groups,setup_slack_ns,0.045298
-oen_bist_groups,synth_cells,105584
-oen_bist_groups,timed_endpoints,137104
-oen_bist_groups,wire_length_um,1.08294e+06
