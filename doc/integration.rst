@@ -196,8 +196,9 @@ its pin inside the block.
 Clocks
 ======
 
-``clk``, ``cfg_clk`` and ``tck`` are mutually asynchronous, and the chip needs
-no phase or frequency relation between them. All crossings between them are
+``clk``, ``cfg_clk`` and ``tck`` are mutually asynchronous. The chip needs no
+phase relation between them, and in operation ``clk`` must run at least twice as
+fast as ``cfg_clk``. All crossings between them are
 synchronized inside the block, and the chip drives each port from the clock
 that ``doc/interface.rst`` gives for it. In scan shift the tester drives
 ``clk`` and ``cfg_clk`` from one waveform, because the chains pass between the

@@ -259,7 +259,8 @@ Records
 Byte k of a beat is ``tdata[8k+7:8k]``, qualified by ``tkeep[k]``, and byte 0
 comes first in stream order. A record is the run of beats up to and including
 the beat with ``s_axis_tlast``. Framing is by ``s_axis_tlast`` alone. The first
-beat of a record is its header.
+beat of a record is its header. Header fields are read from ``tdata`` whatever
+``s_axis_tkeep`` holds.
 
 Header beat
 -----------
@@ -357,8 +358,8 @@ A record longer than nine beats is a FRAME drop, and the beats past the room of
 the body buffer are not stored. A record is released for encoding only after
 its last beat has passed all checks.
 
-Templates and pool entries hold undefined values after power-up and after a
-BIST run. The host must commit each template and load each string before an
+Templates and pool entries hold undefined values after power-up. After a BIST
+run they hold what ``doc/test.rst`` gives in its Run section. The host must commit each template and load each string before an
 order uses it.
 
 
@@ -450,9 +451,9 @@ beat of an order record to the edge at which the MAC samples the first byte of
 its message (``m_axis_tvalid`` and ``m_axis_tready`` high on the beat that
 holds that byte). It is at most 13 for each order record that gives a message
 and whose beats the host presents back to back, when ``m_axis_tready`` was high
-in the cycle before the header was accepted and has stayed high at every edge
-since. A record accepted while ``m_axis_tready`` was low in the cycle before
-its header is exempt. After a MAC pause the ingress accepts no header until the
+at the edge before the one that accepts the header, and at every edge since. A
+record is exempt when ``m_axis_tready`` was low at the edge before the one that
+accepts its header. After a MAC pause the ingress accepts no header until the
 backlog lets a new record meet the limit, so every record accepted after the
 pause is held to it.
 
@@ -603,6 +604,9 @@ core-domain registers clear with ``rst_n`` and TPL_DATA with ``cfg_rst_n``.
 Counters are 32 bits wide and wrap. The core is idle when no record is in
 flight, partly received ones included, and the egress is empty. The egress
 level counts the beats held in the buffer, the output register and the skid.
+A read returns the counts of one ``clk`` cycle between the rise of ``cfg_req``
+and ``cfg_ack``, and every event of a record is counted before STATUS can next
+read the core idle.
 
 TPL_COMMIT ends only after both template-store macros have been written, and
 the staged words keep their values. TPL_FETCH ends after TPL_RDATA holds the
@@ -620,7 +624,8 @@ register.
 
 A BIST run needs ``clk`` running and the core out of reset, and it must start
 while the core is idle. While it runs, ``s_axis_tready`` is low and no message
-is produced. Afterwards the templates and pool entries are undefined.
+is produced. What the templates and pool entries hold afterwards is given in
+the Run section of ``doc/test.rst``.
 
 
 Resets
@@ -644,8 +649,8 @@ accepts a transfer while the logic behind it is in reset.
      - ``s_axis_tready`` and ``m_axis_tvalid`` low. Core-domain register
        accesses end with ``cfg_err``.
    * - ``cfg_rst_n``
-     - TPL_DATA clears, and an open access is abandoned without an answer.
-       Traffic, counters and templates are not affected.
+     - TPL_DATA clears, and an open access is abandoned, and can still be
+       answered at edge 3 or earlier after the fall. Traffic, counters and templates are not affected.
      - ``cfg_ack`` low
    * - ``trst_n``
      - The TAP goes to Test-Logic-Reset with IDCODE selected. The start bit

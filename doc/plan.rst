@@ -299,7 +299,7 @@ edge at which the MAC samples the first byte of the message. The table gives
 the edges measured in simulation of the RTL for a record with nothing ahead of
 it, after an idle gap that ended with a flush, so that P = 0. The body beats
 arrive back to back, and the last beat of a nine-beat record is accepted at
-edge 8.
+edge 8. The design meets these figures.
 
 .. list-table::
    :header-rows: 1
@@ -426,7 +426,8 @@ free, so one-beat records with strings follow one another at the pace at which
 the aligner frees a set.
 
 The table gives the rates measured in simulation of the RTL, with
-``m_axis_tready`` high, over 200 to 300 back-to-back records of each kind.
+``m_axis_tready`` high, over 200 to 300 back-to-back records of each kind. The
+design meets these figures, the rates within 1%.
 
 .. list-table::
    :header-rows: 1

@@ -57,7 +57,8 @@ change on the falling edge of ``tck``. Test-Logic-Reset, whether reached
 through ``trst_n`` or through five rising edges with ``tms`` high, selects
 IDCODE and clears the start bit. The TAP flops are not in the scan chains, and
 the block has no boundary-scan register, so EXTEST and SAMPLE/PRELOAD are
-absent.
+absent. The TAP keeps its state while ``tck`` is stopped low, in any state.
+``tck`` is stopped only while low.
 
 Instruction register
 --------------------
@@ -191,8 +192,8 @@ Memory BIST
 The BIST controller (``u_mbist``) runs March C- on every macro, one operation
 a cycle on ``clk``. Each macro is reached through the BIST port of its
 wrapper, which the controller owns from the start of a run until the last read
-has been compared. ``s_axis_tready`` is low from the cycle after the
-controller takes the macros until the cycle after it releases them.
+has been compared. ``s_axis_tready`` is sampled low at edges 5 to 5,127, in
+the edges of the Run table below.
 
 .. list-table::
    :header-rows: 1
@@ -571,8 +572,9 @@ and set again. The fail bits are not cleared by the core reset, so that a
 status capture that meets the reset sees stable bits, and they read as 0
 because done is low.
 
-A run overwrites every macro, so the templates and the string pool must be
-loaded again afterwards. A run must start while the core is idle, with
+A completed run leaves data word 0 in every word of every macro, and a stopped
+run leaves them undefined. The templates and the string pool must therefore be
+loaded again after any run. A run must start while the core is idle, with
 ``test_mode`` and ``scan_en`` low and ``clk`` at its functional period.
 
 Tester sequence
