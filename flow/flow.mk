@@ -198,8 +198,7 @@ $(FLOW_DIR)/check_test/%.passed: $(FLOW_DIR)/5_place.odb $(SDC_FILES) $(wildcard
 # the place stage stands only with every mode's checks passed and each check seen to fail
 place: place-report place-check-test
 
-# picture of the placed block for the documents, drawn with the layout viewer's Python; an ECO's layout has no
-# placed DEF of its own, so its picture is drawn from the routed DEF
+# picture of the placed block for the documents, drawn with the layout viewer's Python
 image: doc/$(LEVEL)_placed.png
 
 doc/$(LEVEL)_placed.png: $(if $(filter $(TOP),$(LEVEL)),$(PLACED_DEF),$(FINAL_DEF)) scripts/draw_placement.py \

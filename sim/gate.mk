@@ -4,7 +4,7 @@ NETLIST ?= $(FINAL_NETLIST)
 # the chain order of the routed design, which the step after the clock tree sets
 GATE_CHAINS ?= $(BUILD)/flow/scan_order.json
 
-# the level's own netlist bench: the ECO's includes come from its patched copy, never from the frozen folder
+# the level's own netlist bench
 GATE_CELLS := $(GATE_DIR)/cells.v
 GATE_BENCH_DIR := $(call level_file,sim/gate)
 GATE_BENCH := $(GATE_BENCH_DIR)/gate_tb.sv
