@@ -29,7 +29,7 @@ $(LINT_STAMP): $(BUILD)/lint/inputs.stamp
 	    || { cat $(BUILD)/lint/verilator.log; exit 1; }
 	touch $@
 
-# synthesis: $(1) the output folder, $(2) the sources; release 1.0 and the ECO's patched copy take the same settings
+# synthesis: $(1) the output folder, $(2) the sources
 define synth_rule
 $(1)/inputs.stamp: FORCE
 	@mkdir -p $(1)
