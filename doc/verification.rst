@@ -424,12 +424,12 @@ Mutants of the BIST schedule
 ----------------------------
 
 The mutant draws of the sign-off runs held no change to the schedule table
-of ``rtl/oen_mbist.sv``. ``make schedule-mutants LEVEL=oen_bist_groups``
+of ``rtl/oen_mbist.sv``. ``make schedule-mutants``
 (``scripts/schedule_mutants.py``) makes one mutant for each bit of the table
 that acts: each of the ten ``MACRO_GROUP`` bits, and the ``MACRO_HALF`` bits of
 the four egress banks (the 256-word macros work through the whole walk, so
 their ``MACRO_HALF`` bits act on nothing and give no mutant). It builds each
-mutant of the patched RTL with the ECO level's bench and runs ``tap``; the
+mutant of the RTL with the bench and runs ``tap``; the
 unchanged design must pass and every mutant must fail. In the run beside the
 release run of release 1.1 (``runs/031-release-1.1.rst``) the unchanged design
 passed and all 14 mutants failed: the template store and egress bank mutants
@@ -437,8 +437,7 @@ on the stopped-run checks, which name the macro and word, and the string pool
 bank mutants (macros 2 to 5) as a message byte mismatch in the order that
 reads strings 40 and 230. ``make schedule-mutants-self-test`` takes the two
 stopped-run checks out of a copy of the bench and must see the first mutant
-(template store bank 0 in walk 2) survive, which it did. Level ``oen``'s bench
-has no stopped-run checks, so the target is not run for release 1.0.
+(template store bank 0 in walk 2) survive, which it did.
 
 Findings of the assertions
 ==========================
@@ -491,9 +490,8 @@ Limits of the testbench
 - The order in which BIST runs its groups is not visible at the ports. The
   ``tap`` run sees only the whole run (ingress held, duration of at least one
   March C- pass over 256 words, pass bits), and a fail bit is never seen set,
-  because no fault can be put into a macro from the ports. Release 1.1's
-  patched bench (``eco/bist_groups/bench.patch``) adds a check of the groups
-  from the ports: in each group it clears the start bit at walk address 192
+  because no fault can be put into a macro from the ports. The ``tap`` run
+  checks the groups from the ports instead: in each group it clears the start bit at walk address 192
   of element 1 and reads back template words, strings and held egress beats,
   which show which macros that group had written and, for an egress bank,
   which half. It samples a few words of each macro and counts no operations;
