@@ -117,7 +117,8 @@ module oen_ingress
   logic [QUEUE_BITS:0]         retire;
   logic [QUEUE_BITS-1:0]       template_pointer;
   logic [QUEUE_BITS-1:0]       check_pointer;
-  logic [QUEUE_BITS-1:0]       string_pointer;
+  logic [QUEUE_BITS:0]         string_pointer;
+  logic [QUEUE_BITS-1:0]       string_entry;
 
   logic [QUEUE_DEPTH-1:0]      e_load;
   logic [QUEUE_DEPTH-1:0][7:0] e_id;
@@ -490,12 +491,16 @@ module oen_ingress
   logic                        ready_pending;
   logic [QUEUE_BITS-1:0]       ready_index;
 
-  assign string_here = e_valid[string_pointer];
+  // The pool pointer counts laps like alloc and stops there. With eight
+  // entries queued and every one of them done, its low bits name the oldest
+  // entry again, which is still valid until it retires.
+  assign string_entry = string_pointer[QUEUE_BITS-1:0];
+  assign string_here = string_pointer != alloc;
 
   always_comb begin
     string_need = '0;
     for (int k = 0; k < STRINGS; k++) begin
-      string_need[k] = e_mask[string_pointer][k] & (e_string_length[string_pointer][k] != 6'd0);
+      string_need[k] = e_mask[string_entry][k] & (e_string_length[string_entry][k] != 6'd0);
     end
   end
 
@@ -511,14 +516,14 @@ module oen_ingress
     end
   end
 
-  assign string_read = string_here & entry_order[string_pointer] & entry_uses_set[string_pointer]
+  assign string_read = string_here & entry_order[string_entry] & entry_uses_set[string_entry]
                      & (string_active | ~set_busy[set_turn]);
   assign string_last = string_read & ((string_active ? string_left : string_need) == string_pick);
-  assign string_write = string_here & e_load[string_pointer] & entry_released[string_pointer] & load_busy;
+  assign string_write = string_here & e_load[string_entry] & entry_released[string_entry] & load_busy;
   assign string_skip = string_here & ~string_read & ~string_write
-                     & ((entry_order[string_pointer] & ~entry_uses_set[string_pointer])
-                        | (~entry_order[string_pointer] & ~e_load[string_pointer])
-                        | (e_load[string_pointer] & entry_dropped[string_pointer]));
+                     & ((entry_order[string_entry] & ~entry_uses_set[string_entry])
+                        | (~entry_order[string_entry] & ~e_load[string_entry])
+                        | (e_load[string_entry] & entry_dropped[string_entry]));
 
   // the operation is registered before it reaches the pool macros, which
   // stand at the far edge; its read data is captured two edges later
@@ -540,7 +545,7 @@ module oen_ingress
 
   always_ff @(posedge clk) begin
     if (string_read || string_write) begin
-      pool_index <= string_write ? e_id[string_pointer] : e_string_index[string_pointer][string_slot];
+      pool_index <= string_write ? e_id[string_entry] : e_string_index[string_entry][string_slot];
     end
     if (string_write) begin
       pool_data <= load_data;
@@ -587,7 +592,7 @@ module oen_ingress
     capture_set <= capture_next_set;
     capture_slot <= capture_next_slot;
     if (string_last) begin
-      ready_next_index <= string_pointer;
+      ready_next_index <= string_entry;
     end
     ready_index <= ready_next_index;
   end
@@ -598,7 +603,7 @@ module oen_ingress
       load_busy <= 1'b0;
     end else if (in_valid && in_load_data) begin
       load_busy <= 1'b1;
-    end else if (string_write || (string_skip && e_load[string_pointer])) begin
+    end else if (string_write || (string_skip && e_load[string_entry])) begin
       load_busy <= 1'b0;
     end
   end
@@ -706,7 +711,7 @@ module oen_ingress
   assign retire_index = retire[QUEUE_BITS-1:0];
   assign retire_head = e_valid[retire_index]
                      & (e_released[retire_index] | e_dropped[retire_index])
-                     & (retire_index != string_pointer) & (retire_index != aligner_pointer)
+                     & (retire != string_pointer) & (retire_index != aligner_pointer)
                      & ~(compactor_busy & (compactor_index == retire_index));
 
   always_ff @(posedge clk) begin
@@ -1001,7 +1006,7 @@ module oen_ingress
       reads_pending <= '0;
       sets_in_flight <= '0;
     end else begin
-      reads_pending <= reads_now - 6'(string_read | string_write) - 6'(string_skip & e_load[string_pointer]);
+      reads_pending <= reads_now - 6'(string_read | string_write) - 6'(string_skip & e_load[string_entry]);
       sets_in_flight <= sets_now - 3'(set_free[0]) - 3'(set_free[1]);
     end
   end
