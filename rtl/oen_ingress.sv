@@ -597,13 +597,15 @@ module oen_ingress
     ready_index <= ready_next_index;
   end
 
-  // load data waits in one register for its turn
+  // Load data waits in one register for its turn. A dropped load frees the
+  // register only if its data beat came. A header alone never filled it, and
+  // the register may already hold the data of the load behind.
   always_ff @(posedge clk) begin
     if (rst) begin
       load_busy <= 1'b0;
     end else if (in_valid && in_load_data) begin
       load_busy <= 1'b1;
-    end else if (string_write || (string_skip && e_load[string_entry])) begin
+    end else if (string_write || (string_skip && e_load[string_entry] && e_beats[string_entry] != 4'd1)) begin
       load_busy <= 1'b0;
     end
   end
