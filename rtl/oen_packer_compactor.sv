@@ -472,10 +472,17 @@ module oen_packer_compactor
     assign body[e] = beat;
   end
 
-  // beats before the low one set up are no longer needed
+  // Beats before the low one set up are no longer needed. A pass may wait
+  // for a beat that has not arrived, or for one that an early tlast never
+  // brings, so the hold goes no further than the beats of the record that
+  // have arrived.
+  logic [BODY_BITS:0] done_beats;
+
+  assign done_beats = ((BODY_BITS + 1)'(setup_low_beat) < body_arrived) ? (BODY_BITS + 1)'(setup_low_beat) : body_arrived;
+
   always_comb begin
     if (state == PASS) begin
-      body_hold = body_base + (BODY_BITS + 1)'(setup_low_beat);
+      body_hold = body_base + done_beats;
     end else if (state == TAIL) begin
       body_hold = record_ended ? body_base + (BODY_BITS + 1)'(record_stored) : body_write;
     end else begin
