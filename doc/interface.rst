@@ -681,12 +681,23 @@ Where requests meet
    * - Template commit and a record that uses that template
      - The record gets the whole old template or the whole new one, never a
        mix. It gets the old one if its template read comes before the write
-       cycle of the commit, and the new one otherwise. A commit takes the
-       template-store port first, and a header read that meets it waits one
-       cycle. Seen from the ports, a record whose header is accepted before
-       ``cfg_req`` of the commit rises gets the old template, one whose header
-       is accepted after ``cfg_ack`` rises gets the new one, and for a record
-       accepted between the two the order is free.
+       cycle of the commit, and the new one otherwise. A header read takes the
+       template-store port first, and the commit writes in the first cycle
+       without one, so a commit never delays a record. After a cycle in which
+       the commit has waited, ``s_axis_tready`` is low in the next cycle if
+       that cycle would take a header. Seen from the ports, a record whose
+       header is accepted before ``cfg_req`` of the commit rises gets the old
+       template, unless its template read is still waiting for room in the
+       offset engine when the commit writes, as it can behind records held by
+       a MAC pause. One whose header is accepted after ``cfg_ack`` rises gets
+       the new one, and for a record accepted between the two the order is
+       free.
+   * - Template fetch and a record's template read
+     - They share the template-store port like a commit and a record. The
+       header read goes first and the fetch reads in the first cycle without
+       one, with ``s_axis_tready`` low in the next cycle if that cycle would
+       take a header after the fetch has waited. The fetch never delays a
+       record and returns the template as last committed.
    * - Template fetch and template commit
      - They use the one template-store port in register-port order, since the
        register port handles one access at a time.

@@ -311,7 +311,7 @@ edge 8. The design meets these figures.
    * - header accepted into the input register
      - 0
      - 0
-   * - template address taken by the macros
+   * - template address taken by the macros, ahead of any register access
      - 1
      - 1
    * - width codes registered
@@ -524,9 +524,20 @@ otherwise it performs the access and answers done. A register-port reset
 returns both ends of the handshake to idle.
 
 A template commit writes the four staged words into both template-store macros
-in one cycle. It takes the template-store port ahead of a header read, which
-then waits one cycle, and the wait of a commit is therefore bounded. A
-template fetch uses the same port, in register-port order.
+in one cycle, and a template fetch reads both macros in one cycle. Header reads
+take the template-store port first, so a register access never moves a
+template read and the latency table holds at every offset of a commit or
+fetch. The access takes the first cycle in which no header read takes the
+port. After a cycle in which it has waited, the ingress keeps
+``s_axis_tready`` low in the next cycle if that cycle would take a header.
+Body beats are never held back, and latency counts from the accepted header,
+so the withheld cycle costs no record its limit. The access therefore waits
+only for the template reads of records already accepted. That is two cycles at
+most behind back-to-back one-beat records, and eight at most behind reads held
+back for room in the offset engine, one for each queue entry. The core copies
+the staged words when it first sees the request, before it asks for the port,
+so the clock ratio that keeps a commit whole (Kimball-OEN integration notes,
+Clocks) is not changed by the wait.
 
 .. list-table::
    :header-rows: 1

@@ -66,6 +66,7 @@ module oen
   logic [BODY_BITS:0]                body_free;
   logic                              template_valid;
   logic                              template_accept;
+  logic                              template_wait;
   logic [7:0]                        template_number;
   logic [QUEUE_BITS-1:0]             template_index;
   logic [FIELDS-1:0]                 template_bitmap;
@@ -196,6 +197,7 @@ module oen
     .body_free             (body_free),
     .template_valid        (template_valid),
     .template_accept       (template_accept),
+    .template_wait         (template_wait),
     .template_number       (template_number),
     .template_index        (template_index),
     .template_bitmap       (template_bitmap),
@@ -257,6 +259,7 @@ module oen
     .test_mode          (test_mode),
     .read_valid         (template_valid),
     .read_accept        (template_accept),
+    .access_wait        (template_wait),
     .read_number        (template_number),
     .read_index         (template_index),
     .read_bitmap        (template_bitmap),

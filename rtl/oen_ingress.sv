@@ -20,6 +20,7 @@ module oen_ingress
   // template reads
   output logic                              template_valid,
   input  logic                              template_accept,
+  input  logic                              template_wait,
   output logic [7:0]                        template_number,
   output logic [QUEUE_BITS-1:0]             template_index,
   output logic [FIELDS-1:0]                 template_bitmap,
@@ -1150,10 +1151,11 @@ module oen_ingress
   assign load_next_now = expect_header & (s_axis_tdata[0] == KIND_LOAD);
   assign load_next_idle = ~expect_header & beat_load & (beat_count == 4'd1);
 
-  assign ok_idle = room_header_keep & (~latency_rule | rule_idle);
+  // a register access that waited for the template port gets the next cycle
+  assign ok_idle = room_header_keep & ~template_wait & (~latency_rule | rule_idle);
   assign ok_body = room_body_take & (load_room | ~load_next_now);
-  assign ok_end = room_header_keep & (~latency_rule | rule_end);
-  assign ok_short = room_header_take & (~latency_rule | rule_short);
+  assign ok_end = room_header_keep & ~template_wait & (~latency_rule | rule_end);
+  assign ok_short = room_header_take & ~template_wait & (~latency_rule | rule_short);
 
   always_comb begin
     if (accept) begin

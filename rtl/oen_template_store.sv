@@ -8,6 +8,7 @@ module oen_template_store
   // header reads
   input  logic                        read_valid,
   output logic                        read_accept,
+  output logic                        access_wait,
   input  logic [7:0]                  read_number,
   input  logic [QUEUE_BITS-1:0]       read_index,
   input  logic [FIELDS-1:0]           read_bitmap,
@@ -43,7 +44,10 @@ module oen_template_store
 
   localparam int ENTRY_BITS = QUEUE_BITS + 8 + FIELDS + 8;
 
-  // port arbitration: a commit or fetch goes first, a header read waits
+  // port arbitration: a header read goes first, and a commit or fetch takes
+  // a cycle without one
+  logic                        commit_wanted;
+  logic                        fetch_wanted;
   logic                        commit;
   logic                        fetch;
   logic                        header_read;
@@ -63,15 +67,21 @@ module oen_template_store
   logic                        slot_tail;
   logic [1:0]                  slot_count;
 
-  assign commit = tpl_wr_req & ~tpl_wr_done;
-  assign fetch = tpl_rd_req & ~tpl_rd_done & ~fetch_pending & ~commit;
+  assign commit_wanted = tpl_wr_req & ~tpl_wr_done;
+  assign fetch_wanted = tpl_rd_req & ~tpl_rd_done & ~fetch_pending;
   assign slot_count = 2'(slot_valid[0]) + 2'(slot_valid[1]);
-  assign header_read = read_valid & ~commit & ~fetch & (slot_count + 2'(read_pending) < 2'd2);
+  assign header_read = read_valid & (slot_count + 2'(read_pending) < 2'd2);
   assign read_accept = header_read;
+  assign commit = commit_wanted & ~header_read;
+  assign fetch = fetch_wanted & ~commit_wanted & ~header_read;
+
+  // The ingress takes no header in the cycle after an access has waited, so
+  // that back-to-back headers cannot hold the port from it for long.
+  assign access_wait = (commit_wanted | fetch_wanted) & header_read;
 
   assign port_ce = commit | fetch | header_read;
   assign port_we = commit;
-  assign port_addr = commit ? tpl_wr_addr : (fetch ? tpl_rd_addr : read_number);
+  assign port_addr = header_read ? read_number : (commit ? tpl_wr_addr : tpl_rd_addr);
 
   for (genvar m = 0; m < 2; m++) begin : g_bank
     oen_sram_sp_256x64 u_ram (
