@@ -270,8 +270,13 @@ further record has been released by then, the beat holding those bytes leaves
 with ``m_axis_tlast`` and P returns to 0. The next message then starts in byte
 0 of a new beat, and its place in the window is worked out again in the cycle
 after it is taken. The last step of a message waits while the next order is
-still arriving and the window already holds two whole beats, so that the burst
-goes on without a flush and the egress is not starved. The burst goes on only
+still arriving and two whole beats are ahead of the MAC, so that the burst
+goes on without a flush and the egress is not starved. The two beats are two
+in the window, or, once the message has placed 32 bytes, one in the window and
+one in the egress behind its output register. The second case lets a beat left
+in the egress by a MAC pause drain. A flush there would add a partial beat to
+every message, keep the egress one beat fuller and so delay each admission by
+a cycle for as long as the stream goes on. The burst goes on only
 once the next message's place has been worked out for the lane and beat where
 the current one ends; a next message that is ready one cycle before its place
 is known makes the last step wait that one cycle, so that a message taken at
@@ -379,8 +384,8 @@ meet the latency limit. The work ahead is bounded in five ways.
        orders not yet sent
      - 14
    * - cycles until the aligner is free for the new record
-     - the steps of each ended order, after the time at which it can be
-       placed
+     - the steps of each ended order, at least three, after the time at which
+       it can be placed, and three for each other ended record
      - 12
    * - cycles until the compactor is free for the new record
      - a start cycle and the passes of each ended order, after its layout can
@@ -392,6 +397,14 @@ meet the latency limit. The work ahead is bounded in five ways.
    * - string sets held by earlier orders
      - sets taken or about to be taken
      - 1
+
+The aligner spends at least three cycles on each record in a run of queued
+ones, because the place of the next message is worked out two cycles after
+that message becomes the head. A message of one or two steps therefore holds
+its last step, or flushes and has the next place worked out again, and a record
+that gives no message is skipped with the same wait. Records accepted during a
+MAC pause form such a run, so the aligner bound charges each ended record at
+least three cycles.
 
 The ingress keeps each bound from the state two edges before it takes the
 header, for timing, and the limits allow for those two edges. With

@@ -381,6 +381,7 @@ module oen
     .pk_keep             (pk_keep),
     .pk_last             (pk_last),
     .pk_ready            (pk_ready),
+    .egress_queued       (egress_level > 9'd1),
     .aligner_pointer     (aligner_pointer),
     .compactor_busy      (compactor_busy),
     .compactor_index     (compactor_index),

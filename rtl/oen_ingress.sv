@@ -879,19 +879,30 @@ module oen_ingress
     return (reads != 6'd0 && reads + 6'd4 > offsets) ? reads + 6'd4 : offsets;
   endfunction
 
+  // The aligner spends at least three cycles on each record behind which
+  // another waits, since the next message's place is known only two cycles
+  // after that message becomes the head. A shorter message holds its final
+  // step or flushes and has the next place worked out again, and a record
+  // that gives no message is skipped with the same wait.
+  function automatic logic [5:0] aligner_cycles(input logic [5:0] steps);
+    return (steps < 6'd3) ? 6'd3 : steps;
+  endfunction
+
   logic [5:0]                  end_steps;
 
   assign end_ready = ready_after(beat_total, reads_now);
-  assign end_steps = ((~in_header & e_sized[beat_index]) ? 6'((e_field_end[beat_index] + 9'd31) >> 5)
-                                                         : (in_header ? 6'd1 : 6'(beat_total)))
-                   + 6'(in_header ? h_string_steps : open_string_steps);
+  assign end_steps = ending_order
+                   ? aligner_cycles(((~in_header & e_sized[beat_index]) ? 6'((e_field_end[beat_index] + 9'd31) >> 5)
+                                                                       : (in_header ? 6'd1 : 6'(beat_total)))
+                                    + 6'(in_header ? h_string_steps : open_string_steps))
+                   : 6'd3;
 
   always_comb begin
     logic [5:0] decayed;
     logic [6:0] total;
     decayed = (finish_bound == 6'd0) ? 6'd0 : finish_bound - 6'd1;
-    total = 7'((decayed > end_ready) ? decayed : end_ready) + 7'(end_steps);
-    if (ending_order) begin
+    total = 7'((ending_order && end_ready > decayed) ? end_ready : decayed) + 7'(end_steps);
+    if (ending) begin
       finish_next = (total > 7'd63) ? 6'd63 : 6'(total);
     end else begin
       finish_next = decayed;
@@ -1024,10 +1035,11 @@ module oen_ingress
   logic [5:0]                  open_steps_seen;
   logic [5:0]                  open_ready_seen;
 
+  // a record that gives no message is not waited for
   always_ff @(posedge clk) begin
     open_beats_seen <= open_beats;
-    open_steps_seen <= open_steps;
-    open_ready_seen <= open_ready;
+    open_steps_seen <= aligner_cycles(open_steps);
+    open_ready_seen <= ((in_valid & in_header) ? h_order : open_order) ? open_ready : 6'd0;
   end
 
   assign adm_reads = reads_pending + (allocate ? 6'(STRINGS) : 6'd0);
@@ -1041,7 +1053,7 @@ module oen_ingress
     logic [6:0] total;
     decayed = (finish_bound == 6'd0) ? 6'd0 : finish_bound - 6'd1;
     total = 7'((decayed > adm_ready) ? decayed : adm_ready) + (in_header ? 7'd3 : 7'(open_steps_seen));
-    if (ending_order) begin
+    if (ending) begin
       adm_finish = (total > 7'd63) ? 6'd63 : 6'(total);
     end else begin
       adm_finish = decayed;
@@ -1099,9 +1111,12 @@ module oen_ingress
                    & (compact_next <= 6'(ADMIT_COMPACT)) & (adm_reads <= 6'(ADMIT_READS))
                    & (adm_sets <= 3'd1);
 
+  // the open record costs the aligner at least three cycles, checked
+  // beside its steps to keep the minimum off this path
   assign rule_end = (7'(beats_now) + 7'(open_beats) <= 7'(ADMIT_BEATS))
                   & (7'(adm_finish) + 7'(open_steps) <= 7'(ADMIT_STEPS))
                   & (7'(open_ready) + 7'(open_steps) <= 7'(ADMIT_STEPS))
+                  & (adm_finish <= 6'(ADMIT_STEPS - 3)) & (open_ready <= 6'(ADMIT_STEPS - 3))
                   & (7'(compact_next) + 7'(open_passes) + 7'd1 <= 7'(ADMIT_COMPACT))
                   & (7'(open_wait) + 7'(open_passes) + 7'd1 <= 7'(ADMIT_COMPACT))
                   & (sample_chain + 10'(open_beats) <= 10'(ADMIT_SAMPLE))

@@ -56,6 +56,7 @@ module oen_packer
   output logic [31:0]                       pk_keep,
   output logic                              pk_last,
   input  logic                              pk_ready,
+  input  logic                              egress_queued,
 
   // progress
   output logic [QUEUE_BITS-1:0]             aligner_pointer,
@@ -171,6 +172,7 @@ module oen_packer
     .pk_keep             (pk_keep),
     .pk_last             (pk_last),
     .pk_ready            (pk_ready),
+    .egress_queued       (egress_queued),
     .pointer             (aligner_pointer),
     .done_valid          (done_valid),
     .done_index          (done_index),

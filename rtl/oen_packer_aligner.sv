@@ -45,6 +45,7 @@ module oen_packer_aligner
   output logic [31:0]                       pk_keep,
   output logic                              pk_last,
   input  logic                              pk_ready,
+  input  logic                              egress_queued,
 
   // progress, for the record queue and the admission rule
   output logic [QUEUE_BITS-1:0]             pointer,
@@ -222,8 +223,13 @@ module oen_packer_aligner
   end
 
   // The final step of a message waits while the next order is still being
-  // received and the window holds two whole beats, so that the burst can go
-  // on without a flush and the egress does not starve meanwhile.
+  // received and two whole beats are ahead of the MAC, so that the burst can
+  // go on without a flush and the egress does not starve meanwhile. Two
+  // beats in the window will do, and so will one beat in the window and one
+  // in the egress behind its output once the message has placed 32 bytes,
+  // which keeps the beat of its first byte out of the wait. The second case
+  // lets a beat left in the egress by a MAC pause drain, where a flush would
+  // add a partial beat to each message and keep it there.
   logic step_wanted;
   logic final_wanted;
   logic hold_final;
@@ -232,7 +238,8 @@ module oen_packer_aligner
   assign final_wanted = step_wanted & ~(slot_pending & ~(do_slot_wanted & step_slot == cur_slots - 4'd1))
                       & ((cur_left & ~place_wanted) == '0);
   assign hold_final = final_wanted & ~next_continues & entry_valid[head] & entry_order[head]
-                    & ~entry_dropped[head] & ((fill >= 7'd64) | cont_ready);
+                    & ~entry_dropped[head]
+                    & ((fill >= 7'd64) | ((fill >= 7'd32) & egress_queued & (step_placed >= 9'd32)) | cont_ready);
   assign do_slot = do_slot_wanted & ~hold_final;
   assign place = place_wanted & {STRINGS{~hold_final}};
   assign step = do_slot | (|place);
