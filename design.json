@@ -51,7 +51,13 @@
       "+test=registers",
       "+test=reset_core",
       "+test=reset_cfg",
-      "+test=tap"
+      "+test=tap",
+      "+test=lapping",
+      "+test=load_drop",
+      "+test=register_meet",
+      "+test=pause_latency",
+      "+test=pause_rate",
+      "+test=body_slots"
     ]
   },
   "spec": "doc/plan.rst",

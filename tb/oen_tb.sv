@@ -121,6 +121,12 @@ module oen_tb;
       "reset_core": run_reset_core();
       "reset_cfg": run_reset_cfg();
       "tap": run_tap();
+      "lapping": run_lapping();
+      "load_drop": run_load_drop();
+      "register_meet": run_register_meet();
+      "pause_latency": run_pause_latency();
+      "pause_rate": run_pause_rate();
+      "body_slots": run_body_slots();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();

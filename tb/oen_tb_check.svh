@@ -267,6 +267,9 @@
   int latency_max = 0;
   int latency_checked = 0;
   int latency_exempt = 0;
+  int latency_last = -1;
+  bit latency_held = 1;
+  string latency_note = "";
   int old_taken = 0;
   int new_taken = 0;
   bit pointer_seen [32];
@@ -296,15 +299,16 @@
     match_second = current.alternative;
     received.delete();
     latency = int'(at_edge - current.header_edge);
-    subject = current.continuous && last_ready_low_edge < current.header_edge - 1;
+    latency_last = latency;
+    subject = latency_held && current.continuous && last_ready_low_edge < current.header_edge - 1;
     if (subject) begin
       latency_checked++;
       if (latency > latency_max) latency_max = latency;
       if (latency > LATENCY_LIMIT) begin
         foreach (history[i]) $display("  %s", history[i]);
         $display("record %0d had %0d messages ahead at its header", current.serial, current.ahead);
-        fail($sformatf("record %0d: first byte sampled %0d edges after its header (limit %0d), header at edge %0d, m_axis_tready last low at edge %0d",
-                       current.serial, latency, LATENCY_LIMIT, current.header_edge, last_ready_low_edge));
+        fail($sformatf("record %0d: first byte sampled %0d edges after its header (limit %0d), header at edge %0d, m_axis_tready last low at edge %0d%s",
+                       current.serial, latency, LATENCY_LIMIT, current.header_edge, last_ready_low_edge, latency_note));
       end
     end else begin
       latency_exempt++;

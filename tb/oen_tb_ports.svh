@@ -35,6 +35,13 @@
 
   longint watchdog_edges = 400000;
 
+  // stall check
+  // only edges with m_axis_tready high count, so that a MAC pause is not taken for a hang
+  int stall_limit = 0;
+  int stall_edges = 0;
+  longint beats_sent = 0;
+  longint beats_moved = 0;
+
   // outputs are judged only once the first reset has acted on every domain
   bit ports_live = 0;
   bit shadow = 0;
@@ -152,7 +159,21 @@
     held_data = m_axis_tdata;
     held_keep = m_axis_tkeep;
     held_last = m_axis_tlast;
-    if (m_axis_tvalid && m_axis_tready) take_beat(m_axis_tdata, m_axis_tkeep, m_axis_tlast, at_edge);
+    if (m_axis_tvalid && m_axis_tready) begin
+      beats_sent++;
+      take_beat(m_axis_tdata, m_axis_tkeep, m_axis_tlast, at_edge);
+    end
+  endfunction
+
+  function automatic void stall_step();
+    bit pending = send_queue.size() > 0 || sending != null || expected.size() > 0 || offset != 0;
+    if (beats_accepted + beats_sent != beats_moved || !pending) stall_edges = 0;
+    else if (m_axis_tready) stall_edges++;
+    beats_moved = beats_accepted + beats_sent;
+    if (stall_limit > 0 && stall_edges > stall_limit) begin
+      fail($sformatf("hang: no beat moved on either stream in %0d edges with m_axis_tready high, %0d records still to send, %0d messages expected, s_axis_tready %0d",
+                     stall_edges, send_queue.size() + (sending != null), expected.size(), s_axis_tready));
+    end
   endfunction
 
   function automatic void reset_step();
@@ -184,6 +205,7 @@
     reset_step();
     egress_step();
     ingress_step();
+    stall_step();
   end
 
   // stream helpers

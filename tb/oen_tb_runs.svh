@@ -1435,3 +1435,318 @@
     drain();
     check_counters();
   endtask
+
+  // pool pointer against a full record queue
+  // Latency is left to the pause runs here, because the random MAC pauses would
+  // report a late first byte before a lost or wrong string.
+  function automatic Record lapping_record(input int n, input int first, input int entries, input int templates,
+                                           input int load_percent, input int bare_percent);
+    logic [63:0] references = '0;
+    int number = random_below(templates);
+    int roll = random_below(100);
+    bit bare = roll >= load_percent && roll < load_percent + bare_percent;
+    if (n % 6 == 5) return header_only(8'h80, 8'(random_below(256)));
+    if (roll < load_percent) return load_record(first + random_below(entries), random_beat());
+    for (int k = 0; k < 4; k++) begin
+      references[16 * k +: 8] = 8'(first + (load_percent == 0 ? k : random_below(entries)));
+      references[16 * k + 8 +: 8] = bare ? 8'd0 : 8'(1 + random_below(32));
+    end
+    return order_record(number, number == 0 ? '0 : 32'(random64()), bare && chance(50) ? 4'h0 : 4'hF, references);
+  endfunction
+
+  task automatic lapping_pauses(input int count, input int shortest, input int longest);
+    repeat (count) begin
+      repeat (50 + random_below(150)) @(negedge clk);
+      pause_request = shortest + random_below(longest - shortest + 1);
+      wait (pause_request == 0);
+      while (pause_left > 0) @(negedge clk);
+    end
+  endtask
+
+  task automatic run_lapping();
+    int part = 0;
+    void'($value$plusargs("part=%d", part));
+    start_run();
+    write_template(0, '0);
+    write_template(1, uniform_code(1, 32));
+    load_strings(3, 8);
+    drain();
+    latency_held = 1'b0;
+    stall_limit = 200;
+
+    // header-only orders on entries 3 to 6 and KIND records, m_axis_tready at 30%,
+    // then with orders that read no string among them
+    if (part == 0 || part == 1) begin
+      ready_percent = 30;
+      for (int n = 0; n < 800; n++) send(lapping_record(n, 3, 4, 1, 0, 0));
+      for (int n = 0; n < 800; n++) send(lapping_record(n, 3, 4, 1, 0, 40));
+      wait_sent(40000);
+      drain();
+      $display("part 1: %0d messages", messages_seen);
+    end
+
+    // the same with string loads, through MAC pauses of 100 to 400 cycles
+    if (part == 0 || part == 2) begin
+      ready_percent = 100;
+      for (int n = 0; n < 1500; n++) send(lapping_record(n, 3, 4, 1, 30, 20));
+      lapping_pauses(8, 100, 400);
+      wait_sent(40000);
+      drain();
+      $display("part 2: %0d messages", messages_seen);
+    end
+
+    // one- and two-beat orders on entries 3 to 10, loads and KIND records, the MAC mostly paused
+    if (part == 0 || part == 3) begin
+      ready_percent = 10;
+      for (int n = 0; n < 600; n++) send(lapping_record(n, 3, 8, 2, 30, 20));
+      lapping_pauses(6, 40, 200);
+      wait_sent(40000);
+      drain();
+      $display("part 3: %0d messages", messages_seen);
+    end
+    stall_limit = 0;
+    check_counters();
+  endtask
+
+  // A string load cut to its header, a good load behind it and an order. The
+  // first case has the edges of the fault report (bad load header at edge 0,
+  // good load at 2 and 3, order at 7 and 8), and the others move the good load
+  // and the order by a few edges.
+  task automatic load_drop_case(input int load_gap, input int order_gap, input logic [3:0] mask, input logic [63:0] references);
+    Record leading = order_record(1, FULL_KEEP, 4'h0, '0);
+    Record cut = header_only(KIND_LOAD, 8'd20);
+    Record good = load_record(11, random_beat());
+    Record trailing = order_record(1, FULL_KEEP, mask, references);
+    int wanted = messages_seen + 2;
+    longint start;
+    cut.gap[0] = 2;
+    good.gap[0] = load_gap;
+    trailing.gap[0] = order_gap;
+    send(leading);
+    send(cut);
+    send(good);
+    send(trailing);
+    wait_sent();
+    if (cut.header_edge - leading.header_edge != 4 || good.header_edge - cut.header_edge != longint'(1 + load_gap)
+        || trailing.header_edge - good.header_edge != longint'(2 + order_gap)) begin
+      fail($sformatf("stimulus: headers at edges %0d, %0d, %0d, %0d, not back to back with the planned gaps",
+                     leading.header_edge, cut.header_edge, good.header_edge, trailing.header_edge));
+    end
+    start = cycle;
+    while (messages_seen < wanted) begin
+      @(negedge clk);
+      if (cycle - start > 200) begin
+        fail($sformatf("no message in 200 cycles for the order at edge %0d after a FRAME-dropped one-beat load at edge 0 and a good load at edge %0d, s_axis_tready %0d",
+                       trailing.header_edge - cut.header_edge, good.header_edge - cut.header_edge, s_axis_tready));
+      end
+    end
+    drain();
+  endtask
+
+  task automatic run_load_drop();
+    start_run();
+    write_template(1, uniform_code(1, 32));
+    send(load_record(11, random_beat()));
+    send(load_record(12, random_beat()));
+    send(load_record(20, random_beat()));
+    drain();
+    load_drop_case(1, 3, 4'h1, strings4(12, 9, 0, 0, 0, 0, 0, 0));
+    for (int load_gap = 0; load_gap <= 4; load_gap++) begin
+      for (int order_gap = 0; order_gap <= 5; order_gap++) begin
+        load_drop_case(load_gap, order_gap, 4'h7, strings4(12, 9, 11, 32, 20, 32, 0, 0));
+      end
+    end
+    require(count_drop[CAUSE_FRAME] == 31, "not every cut load was dropped for FRAME");
+    check_counters();
+  endtask
+
+  // A commit or fetch meets the template read of the plan's slowest order: six
+  // body beats with a one-byte field each and an 8-byte field in the seventh.
+  // The header is placed at every clk edge from 4 before to 16 after the first
+  // edge that samples cfg_req, on an idle encoder with P = 0.
+  task automatic run_register_meet();
+    logic [127:0] slowest = '0;
+    logic [31:0] bitmap = '0;
+    logic [7:0] accesses [2] = '{REG_TPL_COMMIT, REG_TPL_FETCH};
+    start_run();
+    for (int beat = 0; beat < 6; beat++) begin
+      slowest[20 * beat +: 20] = {4'd7, 4'd8, 4'd8, 4'd8, 4'd1};
+      bitmap[5 * beat] = 1'b1;
+    end
+    slowest[4 * 30 +: 4] = 4'd8;
+    bitmap[30] = 1'b1;
+    write_template(3, slowest);
+    write_template(9, uniform_code(2, 16));
+    send(order_record(3, bitmap, 4'h0, '0));
+    drain();
+    require(latency_last == LATENCY_LIMIT, $sformatf("stimulus: the slowest order alone has latency %0d, not %0d", latency_last, LATENCY_LIMIT));
+
+    foreach (accesses[a]) begin
+      for (int lead = -4; lead <= 16; lead++) begin
+        Record r = order_record(3, bitmap, 4'h0, '0);
+        longint sampled = -1;
+        drain();
+        @(negedge cfg_clk);
+        // cfg_req rises at the next falling cfg_clk edge, 5 ns on, and the edge after that samples it
+        ingress_hold_until = int'(cycle) + 5 + lead;
+        send(r);
+        latency_note = $sformatf(", header at edge %0d from the first edge that samples cfg_req of a %s",
+                                 lead, a == 0 ? "TPL_COMMIT" : "TPL_FETCH");
+        fork
+          reg_write(accesses[a], 32'd9);
+          begin
+            wait (cfg_req);
+            sampled = cycle + 1;
+          end
+        join
+        drain();
+        if (r.header_edge - sampled != longint'(lead)) fail($sformatf("stimulus: header %0d edges after cfg_req, not %0d", r.header_edge - sampled, lead));
+        $display("header at edge %0d from the first edge that samples cfg_req of a %s: first byte after %0d edges",
+                 lead, a == 0 ? "TPL_COMMIT" : "TPL_FETCH", latency_last);
+      end
+    end
+    latency_note = "";
+    reg_write(REG_TPL_FETCH, 32'd3);
+    for (int w = 0; w < 4; w++) reg_check(REG_TPL_RDATA + 8'(w));
+  endtask
+
+  // back-to-back two-beat orders with the input topped up for a number of cycles
+  task automatic steady_orders(input int cycles);
+    repeat (cycles) begin
+      @(negedge clk);
+      while (send_queue.size() < 3) send(order_record(1, FULL_KEEP, 4'h0, '0));
+    end
+  endtask
+
+  // two-beat orders of 32 one-byte fields through MAC pauses of 5 to 60 cycles, twice
+  task automatic run_pause_latency();
+    start_run();
+    write_template(1, uniform_code(1, 32));
+    steady_orders(200);
+    for (int round = 0; round < 2; round++) begin
+      for (int length = 5; length <= 60; length++) begin
+        int checked_before;
+        steady_orders(40 + random_below(30));
+        latency_note = $sformatf(", after a MAC pause of %0d cycles", length);
+        pause_request = length;
+        wait (pause_request == 0);
+        while (pause_left > 0) steady_orders(1);
+        checked_before = latency_checked;
+        steady_orders(60);
+        require(latency_checked > checked_before, $sformatf("no record held to the latency limit after a MAC pause of %0d cycles", length));
+      end
+    end
+    latency_note = "";
+    drain();
+  endtask
+
+  // the throughput workload with one cycle of m_axis_tready low after 1,200 cycles
+  task automatic run_pause_rate();
+    real rate_before;
+    real rate_after;
+    int bursts_before;
+    int bursts_after;
+    start_run();
+    write_template(0, uniform_code(8, 32));
+    load_strings(0, 4);
+    drain();
+    for (int n = 0; n < 260; n++) send(order_record(0, FULL_KEEP, 4'hF, strings4(0, 32, 1, 32, 2, 32, 3, 32)));
+    repeat (200) @(negedge clk);
+    measuring = 1'b1;
+    bursts_before = bursts_seen;
+    repeat (1000) @(negedge clk);
+    measuring = 1'b0;
+    rate_before = real'(measure_bytes) / real'(measure_last_edge - measure_first_edge + 1);
+    bursts_before = bursts_seen - bursts_before;
+    pause_request = 1;
+    wait (pause_request == 0);
+    while (pause_left > 0) @(negedge clk);
+    @(negedge clk);
+    measure_bytes = 0;
+    measuring = 1'b1;
+    bursts_after = bursts_seen;
+    repeat (1500) @(negedge clk);
+    measuring = 1'b0;
+    rate_after = real'(measure_bytes) / real'(measure_last_edge - measure_first_edge + 1);
+    bursts_after = bursts_seen - bursts_after;
+    require(send_queue.size() > 0, "stimulus: the workload ended inside the window after the pause");
+    $display("throughput workload: %0.2f bytes a cycle in 1,000 cycles before a one-cycle MAC pause (%0d bursts), %0.2f in 1,500 cycles after it (%0d bursts)",
+             rate_before, bursts_before, rate_after, bursts_after);
+    require(rate_before >= 31.5, $sformatf("throughput workload at %0.2f bytes a cycle before the MAC pause (at least 31.5)", rate_before));
+    require(rate_after >= 31.5, $sformatf("throughput workload at %0.2f bytes a cycle in the 1,500 cycles after a one-cycle MAC pause (at least 31.5)", rate_after));
+    drain();
+  endtask
+
+  // Body beats of six-beat orders with idle cycles between them, orders whose
+  // tlast comes early, and commits that change the body size of a template
+  // while an order on it is still arriving.
+  task automatic body_slot_order(input int number, input logic [31:0] bitmap, input int first_gap, input int second_gap);
+    Record r = order_record(number, bitmap & defined_fields(template_code[number]), 4'h1, strings4(7, 1 + random_below(32), 0, 0, 0, 0, 0, 0));
+    if (r.gap.size() > 2) r.gap[2] = first_gap;
+    if (r.gap.size() > 3) r.gap[3] = second_gap;
+    send(r);
+  endtask
+
+  task automatic run_body_slots();
+    logic [127:0] sizes [2];
+    start_run();
+    write_template(4, uniform_code(8, 20));
+    send(load_record(7, random_beat()));
+    body_slot_order(4, 32'h0008_d0d8, 4, 5);
+    drain();
+
+    // idle cycles after body beats 1 and 2, every pair from 0 to 6
+    for (int first_gap = 0; first_gap <= 6; first_gap++) begin
+      for (int second_gap = 0; second_gap <= 6; second_gap++) begin
+        body_slot_order(4, 32'h0008_d0d8, first_gap, second_gap);
+        body_slot_order(4, 32'(random64()), second_gap, first_gap);
+      end
+    end
+    drain();
+
+    // tlast one to four beats early, each followed by a whole order
+    for (int n = 0; n < 40; n++) begin
+      Record r = order_record(4, 32'(random64()) & 32'hF_FFFF, 4'h0, '0);
+      repeat (1 + random_below(4)) begin
+        void'(r.data.pop_back());
+        void'(r.keep.pop_back());
+        void'(r.gap.pop_back());
+      end
+      foreach (r.gap[j]) if (j > 0) r.gap[j] = random_below(6);
+      send(r);
+      body_slot_order(4, 32'(random64()), random_below(6), random_below(6));
+    end
+    drain();
+
+    // commits that change the body of template 5 between five and three beats
+    sizes[0] = uniform_code(8, 20);
+    sizes[1] = uniform_code(8, 12);
+    write_template(5, sizes[0]);
+    for (int n = 0; n < 24; n++) begin
+      Record r = order_record(5, 32'(random64()) & defined_fields(template_code[5]), 4'h0, '0);
+      foreach (r.gap[j]) if (j > 0) r.gap[j] = random_below(8);
+      for (int w = 0; w < 4; w++) reg_write(REG_TPL_DATA + 8'(w), sizes[(n + 1) % 2][32 * w +: 32]);
+      send(r);
+      while (r.header_edge == 0) @(negedge clk);
+      reg_write(REG_TPL_COMMIT, 32'd5);
+      body_slot_order(5, 32'(random64()), random_below(6), random_below(6));
+      body_slot_order(4, 32'(random64()), random_below(6), random_below(6));
+    end
+    drain();
+
+    // random gaps inside records, with early tlast mixed in
+    inner_gap_percent = 40;
+    for (int n = 0; n < 200; n++) begin
+      Record r = order_record(chance(50) ? 4 : 5, 32'(random64()), 4'h0, '0);
+      r.data[0][47:16] = r.data[0][47:16] & defined_fields(template_code[int'(r.data[0][15:8])]);
+      if (chance(15) && r.data.size() > 2) begin
+        void'(r.data.pop_back());
+        void'(r.keep.pop_back());
+        void'(r.gap.pop_back());
+      end
+      send(r);
+    end
+    drain();
+    inner_gap_percent = 0;
+    check_counters();
+  endtask
