@@ -8,8 +8,9 @@ The encoder is verified at its top ports by a self-checking testbench
 ``doc/interface.rst`` and treat the design as a black box. The testbench drives
 the two streams, the register port and the TAP, predicts every message byte,
 every drop and every register value, and checks the latency of each order
-record. It runs in Verilator (``--binary --timing``) in twelve runs, which
-together take well under the 40 s that the sign-off bench check allows.
+record. It runs in Verilator (``--binary --timing``) in eighteen runs, which
+the sign-off bench check allows 40 s together. On the RTL of release 1.1 the
+first twelve runs took 17 s together.
 
 Assertions on the internal state of the packer are bound into its modules
 from a file of their own (``tb/oen_checks.sv``). The sign-off bench check
@@ -148,6 +149,10 @@ and ``m_axis_tvalid`` low from edge 3 while ``rst_n`` is low and at the first
 two edges after it rises, and it forgets the expected messages after edge 2,
 since a burst in flight is cut. Every pool entry is then treated as unknown and
 written again before use. Each run has a watchdog of 400,000 ``clk`` edges.
+A run with the stall check on (``lapping``) also fails once records or
+messages are pending and no beat has moved on either stream in 200 edges with
+``m_axis_tready`` high. Edges with ``m_axis_tready`` low are not counted, so
+that a MAC pause is not taken for a hang.
 
 The TAP driver changes ``tms`` and ``tdi`` on the falling edge of ``tck`` and
 samples ``tdo`` on the rising edge. The testbench follows the TAP state from
@@ -337,6 +342,62 @@ at 5.0 ns and ``tck`` at 20 ns, offset so that no two clock edges meet.
        carry the widths and strings that the template store and the pool
        fold from the staged words and the last load.
      - R10, R14
+   * - lapping
+     - Header-only orders on a template that defines no field, each with
+       four strings of 1 to 32 bytes from pool entries 3 to 6, and a one-beat
+       record of kind 8'h80 as every sixth record, back to back with
+       ``m_axis_tready`` high in 30% of the cycles, first alone and then with
+       orders that read no string among them. Then the same with string loads
+       through MAC pauses of 100 to 400 cycles, and last one- and two-beat
+       orders on entries 3 to 10 with loads and KIND records while
+       ``m_axis_tready`` is high in 10% of the cycles. Every message must be
+       byte-exact, with each string as loaded before its order, and the
+       stall check is on. Latency is not checked. ``+part=1`` to ``+part=3``
+       runs one part alone.
+     -
+   * - load_drop
+     - A two-beat order, a string load header for entry 20 with
+       ``s_axis_tlast`` (a FRAME drop) at edge 0, 4 edges after the order's
+       header, a string load of entry 11 at edges 2 and 3, and a two-beat
+       order that reads entry 12 at edges 7 and 8. Then 30 more cases with
+       the load 1 to 5 edges after the cut one and the order 2 to 7 edges
+       after the load, the order reading entries 12, 11 and 20. The headers
+       must be taken at the planned edges, and each order's message must
+       leave within 200 cycles, byte-exact and within the latency limit.
+     -
+   * - register_meet
+     - The plan's slowest record, an eight-beat order with one present
+       one-byte field in each of body beats 1 to 6 and a present 8-byte field
+       in body beat 7, on an idle encoder after a flush, first alone. Then a
+       TPL_COMMIT of another template, and then a TPL_FETCH, with the header
+       taken at every ``clk`` edge from 4 before to 16 after the first edge
+       that samples ``cfg_req``. Every record is held to the latency limit.
+       ``+part=1`` runs the commits alone and ``+part=2`` the fetches.
+     -
+   * - pause_latency
+     - Back-to-back two-beat orders of 32 one-byte fields through MAC pauses
+       of 5 to 60 cycles, each length twice, 40 to 70 cycles apart. Every
+       record taken with ``m_axis_tready`` high since the edge before its
+       header is held to the latency limit, and at least one such record must
+       come within 60 cycles after each pause.
+     -
+   * - pause_rate
+     - The throughput workload with ``m_axis_tready`` low for one cycle after
+       1,200 cycles. The egress must send at least 31.5 bytes a cycle over
+       the 1,000 cycles before the pause and over the 1,500 cycles after it,
+       while the workload still runs.
+     -
+   * - body_slots
+     - Six-beat orders on a template of twenty 8-byte fields after a string
+       load. The first has bitmap 32'h0008D0D8, which leaves body beat 3
+       without a present byte, and 4 idle cycles after body beat 1 and 5
+       after body beat 2. Then every pair of 0 to 6 idle cycles there, orders
+       whose ``s_axis_tlast`` comes one to four beats early, 24 commits that
+       switch a template between five and three body beats while an order on
+       it arrives, and 200 orders with idle cycles inside and early
+       ``s_axis_tlast`` mixed in. Byte-exact, and with ``tb/oen_checks.sv``
+       compiled in the body slot assertion must not fire.
+     -
 
 
 Figures
@@ -383,7 +444,7 @@ One run, from the project root::
         -Mdir build/tb/obj rtl/oen_pkg.sv rtl/*.sv sim/*.v tb/oen_tb.sv
     build/tb/obj/Voen_tb +test=latency +period_ns=1.0
 
-The sign-off bench check builds and runs the same twelve runs
+The sign-off bench check builds and runs the same eighteen runs
 (``signoff run signoff/oen.toml --only bench``).
 
 The assertions on the packer join a run when ``tb/oen_checks.sv`` is compiled
@@ -401,20 +462,22 @@ but it then exits with 0, so its log must be read for ``CHECK FAIL``.
 Coverage and mutants
 ====================
 
-The sign-off command measures the coverage of the twelve runs together and
+The sign-off command measures the coverage of the runs together and
 draws mutants of the RTL (``make function``, which CI runs). On the frozen RTL
 the runs reach 100% of the lines and 99.29% of the branches, against 90%. The
 five branches not reached are the saturation of three of the ingress
 admission counts, which the queue depth keeps below their limit, and a body of
 more than eight beats, which needs width codes that the register port
-refuses. These figures were measured before the ``test_mode`` part of ``tap``
-and the last part of ``pause`` were added, and not again since.
+refuses. These figures were measured before the ``test_mode`` part of ``tap``,
+the last part of ``pause`` and the last six runs were added, and not again
+since.
 
 The mutants check catches 30 of 30 mutants over all modules and 20 of 20 in
 control logic, against 26 and 14. The inverted observation flop of egress
 bank 3 (``observe_data[25]``), which survived before, is caught by ``tap``.
 The check needs every run to pass with no mutant on, so it cannot run on the
-frozen RTL while ``pause`` fails. Both figures come from two runs of the check
+frozen RTL while ``pause`` fails, nor on the RTL of release 1.1, on which five
+of the last six runs fail. Both figures come from two runs of the check
 with the same draw, one with the last part of ``pause`` left out of the bench
 and one with the body slot change of R22 in the RTL, neither of them
 committed.
@@ -443,8 +506,8 @@ has no stopped-run checks, so the target is not run for release 1.0.
 Findings of the assertions
 ==========================
 
-``make bench-checks`` builds the bench with ``tb/oen_checks.sv`` and runs the
-twelve runs, and fails when a run fails or an assertion fires.
+``make bench-checks`` builds the bench with ``tb/oen_checks.sv`` and runs
+every run of the bench, and fails when a run fails or an assertion fires.
 ``make bench-checks-self-test`` takes the body slot enable of R22 back in a
 copy of the RTL and must see the body slot assertion fire in ``pause``.
 
@@ -483,6 +546,11 @@ The continuing load assertion failed on the RTL before commit fc92b3e
 With commit fc92b3e the burst goes on only once the next message's place is
 worked out for where the current one ends, and the assertion holds in all
 twelve runs of ``make bench-checks`` (``runs/023-electrical-r24.rst``).
+
+On the RTL of release 1.1 the body slot assertion fires 26 times in
+``body_slots``, first at clk edge 479 (slot 7 loaded at hold 0 and write 15),
+while the run passes without the checks, every message byte-exact. It does not
+fire in the first twelve runs.
 
 
 Limits of the testbench
