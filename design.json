@@ -51,13 +51,7 @@
       "+test=registers",
       "+test=reset_core",
       "+test=reset_cfg",
-      "+test=tap",
-      "+test=lapping",
-      "+test=load_drop",
-      "+test=register_meet",
-      "+test=pause_latency",
-      "+test=pause_rate",
-      "+test=body_slots"
+      "+test=tap"
     ]
   },
   "spec": "doc/plan.rst",

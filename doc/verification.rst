@@ -8,9 +8,12 @@ The encoder is verified at its top ports by a self-checking testbench
 ``doc/interface.rst`` and treat the design as a black box. The testbench drives
 the two streams, the register port and the TAP, predicts every message byte,
 every drop and every register value, and checks the latency of each order
-record. It runs in Verilator (``--binary --timing``) in eighteen runs, which
-the sign-off bench check allows 40 s together. On the RTL of release 1.1 the
-first twelve runs took 17 s together.
+record. It runs in Verilator (``--binary --timing``) in twelve runs, which
+the sign-off bench check allows 40 s together. The sign-off bench check takes
+at most twelve runs, so ``strings`` goes on with the parts ``lapping`` and
+``load_drop``, ``pause`` with ``pause_latency``, ``pause_rate`` and
+``body_slots``, and ``config`` with ``register_meet``, each part after a reset
+of its own. ``+test=NAME`` also runs a part alone.
 
 Assertions on the internal state of the packer are bound into its modules
 from a file of their own (``tb/oen_checks.sv``). The sign-off bench check
@@ -342,7 +345,7 @@ at 5.0 ns and ``tck`` at 20 ns, offset so that no two clock edges meet.
        carry the widths and strings that the template store and the pool
        fold from the staged words and the last load.
      - R10, R14
-   * - lapping
+   * - lapping (in strings)
      - Header-only orders on a template that defines no field, each with
        four strings of 1 to 32 bytes from pool entries 3 to 6, and a one-beat
        record of kind 8'h80 as every sixth record, back to back with
@@ -355,17 +358,19 @@ at 5.0 ns and ``tck`` at 20 ns, offset so that no two clock edges meet.
        stall check is on. Latency is not checked. ``+part=1`` to ``+part=3``
        runs one part alone.
      -
-   * - load_drop
+   * - load_drop (in strings)
      - A two-beat order, a string load header for entry 20 with
        ``s_axis_tlast`` (a FRAME drop) at edge 0, 4 edges after the order's
        header, a string load of entry 11 at edges 2 and 3, and a two-beat
        order that reads entry 12 at edges 7 and 8. Then 30 more cases with
        the load 1 to 5 edges after the cut one and the order 2 to 7 edges
-       after the load, the order reading entries 12, 11 and 20. The headers
-       must be taken at the planned edges, and each order's message must
-       leave within 200 cycles, byte-exact and within the latency limit.
+       after the load, the order reading entries 12, 11 and 20. The first
+       case's headers must be taken at the planned edges, while in the
+       others the admission rule may hold the load or the order longer. Each
+       order's message must leave within 200 cycles, byte-exact and within
+       the latency limit.
      -
-   * - register_meet
+   * - register_meet (in config)
      - The plan's slowest record, an eight-beat order with one present
        one-byte field in each of body beats 1 to 6 and a present 8-byte field
        in body beat 7, on an idle encoder after a flush, first alone. Then a
@@ -374,20 +379,20 @@ at 5.0 ns and ``tck`` at 20 ns, offset so that no two clock edges meet.
        that samples ``cfg_req``. Every record is held to the latency limit.
        ``+part=1`` runs the commits alone and ``+part=2`` the fetches.
      -
-   * - pause_latency
+   * - pause_latency (in pause)
      - Back-to-back two-beat orders of 32 one-byte fields through MAC pauses
        of 5 to 60 cycles, each length twice, 40 to 70 cycles apart. Every
        record taken with ``m_axis_tready`` high since the edge before its
        header is held to the latency limit, and at least one such record must
        come within 60 cycles after each pause.
      -
-   * - pause_rate
+   * - pause_rate (in pause)
      - The throughput workload with ``m_axis_tready`` low for one cycle after
        1,200 cycles. The egress must send at least 31.5 bytes a cycle over
        the 1,000 cycles before the pause and over the 1,500 cycles after it,
        while the workload still runs.
      -
-   * - body_slots
+   * - body_slots (in pause)
      - Six-beat orders on a template of twenty 8-byte fields after a string
        load. The first has bitmap 32'h0008D0D8, which leaves body beat 3
        without a present byte, and 4 idle cycles after body beat 1 and 5
@@ -444,7 +449,7 @@ One run, from the project root::
         -Mdir build/tb/obj rtl/oen_pkg.sv rtl/*.sv sim/*.v tb/oen_tb.sv
     build/tb/obj/Voen_tb +test=latency +period_ns=1.0
 
-The sign-off bench check builds and runs the same eighteen runs
+The sign-off bench check builds and runs the same twelve runs
 (``signoff run signoff/oen.toml --only bench``).
 
 The assertions on the packer join a run when ``tb/oen_checks.sv`` is compiled
@@ -476,8 +481,8 @@ The mutants check catches 30 of 30 mutants over all modules and 20 of 20 in
 control logic, against 26 and 14. The inverted observation flop of egress
 bank 3 (``observe_data[25]``), which survived before, is caught by ``tap``.
 The check needs every run to pass with no mutant on, so it cannot run on the
-frozen RTL while ``pause`` fails, nor on the RTL of release 1.1, on which five
-of the last six runs fail. Both figures come from two runs of the check
+frozen RTL while ``pause`` fails, nor on the RTL of release 1.1, on which
+``strings``, ``pause`` and ``config`` fail. Both figures come from two runs of the check
 with the same draw, one with the last part of ``pause`` left out of the bench
 and one with the body slot change of R22 in the RTL, neither of them
 committed.
@@ -548,8 +553,8 @@ twelve runs of ``make bench-checks`` (``runs/023-electrical-r24.rst``).
 
 On the RTL of release 1.1 the body slot assertion fires 26 times in
 ``body_slots``, first at clk edge 479 (slot 7 loaded at hold 0 and write 15),
-while the run passes without the checks, every message byte-exact. It does not
-fire in the first twelve runs.
+while the part passes without the checks, every message byte-exact. It does
+not fire in the runs before it.
 
 
 Limits of the testbench

@@ -113,9 +113,21 @@ module oen_tb;
       "latency": run_latency();
       "power": run_power();
       "random": run_random();
-      "strings": run_strings();
-      "pause": run_pause();
-      "config": run_config();
+      "strings": begin
+        run_strings();
+        run_lapping();
+        run_load_drop();
+      end
+      "pause": begin
+        run_pause();
+        run_pause_latency();
+        run_pause_rate();
+        run_body_slots();
+      end
+      "config": begin
+        run_config();
+        run_register_meet();
+      end
       "malformed": run_malformed();
       "registers": run_registers();
       "reset_core": run_reset_core();

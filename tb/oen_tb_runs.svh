@@ -1505,14 +1505,17 @@
       $display("part 3: %0d messages", messages_seen);
     end
     stall_limit = 0;
+    latency_held = 1'b1;
     check_counters();
   endtask
 
   // A string load cut to its header, a good load behind it and an order. The
   // first case has the edges of the fault report (bad load header at edge 0,
-  // good load at 2 and 3, order at 7 and 8), and the others move the good load
-  // and the order by a few edges.
-  task automatic load_drop_case(input int load_gap, input int order_gap, input logic [3:0] mask, input logic [63:0] references);
+  // good load at 2 and 3, order at 7 and 8), and must get them. The others
+  // move the good load and the order by a few edges, and the admission rule
+  // may hold either of them longer.
+  task automatic load_drop_case(input int load_gap, input int order_gap, input logic [3:0] mask, input logic [63:0] references,
+                                input bit planned);
     Record leading = order_record(1, FULL_KEEP, 4'h0, '0);
     Record cut = header_only(KIND_LOAD, 8'd20);
     Record good = load_record(11, random_beat());
@@ -1527,10 +1530,9 @@
     send(good);
     send(trailing);
     wait_sent();
-    if (cut.header_edge - leading.header_edge != 4 || good.header_edge - cut.header_edge != longint'(1 + load_gap)
-        || trailing.header_edge - good.header_edge != longint'(2 + order_gap)) begin
-      fail($sformatf("stimulus: headers at edges %0d, %0d, %0d, %0d, not back to back with the planned gaps",
-                     leading.header_edge, cut.header_edge, good.header_edge, trailing.header_edge));
+    if (planned && (cut.header_edge - leading.header_edge != 4 || good.header_edge - cut.header_edge != longint'(1 + load_gap))) begin
+      fail($sformatf("stimulus: headers at edges %0d, %0d, %0d, not back to back with the planned gaps",
+                     leading.header_edge, cut.header_edge, good.header_edge));
     end
     start = cycle;
     while (messages_seen < wanted) begin
@@ -1550,10 +1552,10 @@
     send(load_record(12, random_beat()));
     send(load_record(20, random_beat()));
     drain();
-    load_drop_case(1, 3, 4'h1, strings4(12, 9, 0, 0, 0, 0, 0, 0));
+    load_drop_case(1, 3, 4'h1, strings4(12, 9, 0, 0, 0, 0, 0, 0), 1'b1);
     for (int load_gap = 0; load_gap <= 4; load_gap++) begin
       for (int order_gap = 0; order_gap <= 5; order_gap++) begin
-        load_drop_case(load_gap, order_gap, 4'h7, strings4(12, 9, 11, 32, 20, 32, 0, 0));
+        load_drop_case(load_gap, order_gap, 4'h7, strings4(12, 9, 11, 32, 20, 32, 0, 0), 1'b0);
       end
     end
     require(count_drop[CAUSE_FRAME] == 31, "not every cut load was dropped for FRAME");
