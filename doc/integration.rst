@@ -474,17 +474,20 @@ Power grid, bumps and keep-outs
 
 The block has one supply pair, VDD and VSS, with a mesh of its own on M8
 (horizontal) and M9 (vertical) over M5 to M7 straps and the M1 and M2 rails
-(``flow/pdn.tcl``). The mesh straps are 1.6 um wide, a VDD and VSS pair every
-50 / 7 = 7.143 um, so that straps of both rails lie under every bump. The M9
-straps are the supply pins of the abstract, 21 of VDD from x = 6.777 um and
-20 of VSS from x = 10.348 um, each running the height of the core.
+(``flow/pdn.tcl``). The mesh straps are 2.0 um wide, the widest that M8 and M9
+allow, with a VDD and VSS pair every 6.0 um, which leaves the 1.0 um spacing
+that wide metal needs. The M9 straps are the supply pins of the abstract, 25 of
+VDD from x = 6.72 um and 24 of VSS from x = 9.72 um, each running the height
+of the core.
 
-The chip's bumps must land on the block's bump grid, because the drop was
-computed with each rail fed only at the M9 straps under each bump pad. Each
-rail has its bumps on a 50 um square lattice, VSS offset from VDD by 25 um in
-x and y, and the whole pattern is centred on the die. The pads are 16 um
-wide, and the feed points of ``signoff/oen.sources.toml`` are the three M9
-straps under each pad, each at the pad centre and 6 um above and below it.
+The chip's bumps must land on the block's bump sites, because the drop was
+computed with each rail fed only at the M9 straps under its own bumps. The
+bumps form one array with 50 um between neighbours of either rail, VDD and VSS
+alternating as on a checkerboard, 9 sites a rail. The array is centred on the
+die in x and starts 12.5 um from its south edge, so that VSS sites lie within
+45 um of each egress bank. The pads are taken as round and 25 um wide, and the
+feed points of ``signoff/oen.sources.toml`` lie every 2.5 um along each M9
+strap of the pad's rail inside the pad, 252 a rail.
 
 .. list-table::
    :header-rows: 1
@@ -495,13 +498,21 @@ straps under each pad, each at the pad centre and 6 um above and below it.
      - Pad centres, x (um)
      - Pad centres, y (um)
    * - VDD
-     - 18
-     - 14.72, 64.72, 114.72
-     - 16.94 to 266.94 in steps of 50
+     - 6
+     - 27.22, 127.22
+     - 12.5, 112.5, 212.5
+   * - VDD
+     - 3
+     - 77.22
+     - 62.5, 162.5, 262.5
    * - VSS
-     - 18
-     - 39.72, 89.72, 139.72
-     - 41.94 to 291.94 in steps of 50
+     - 6
+     - 27.22, 127.22
+     - 62.5, 162.5, 262.5
+   * - VSS
+     - 3
+     - 77.22
+     - 12.5, 112.5, 212.5
 
 The abstract blocks every layer from M1 to M9 over the whole die, so the chip
 routes no wire and places no cell over the block, and reaches the pins at the

@@ -806,14 +806,17 @@ There is one supply pair, VDD and VSS.
 - M7 carries sparse straps only where the stack needs them.
 - M8 and M9 carry nothing but a power mesh.
 
-Bumps lie over the whole block on a 50 um pitch for each rail, with VDD and VSS
-offset by 25 um, and each rail is fed at the M9 straps under the pad of each
-bump. The drop scales with the current, and sign-off therefore holds the power
+The bumps over the block form one array with 50 um between neighbours of
+either rail, VDD and VSS alternating as on a checkerboard, so each rail has 9
+of the 18 sites over the die and is fed only at the M9 straps under its own
+pads. The drop scales with the current, and sign-off therefore holds the power
 case itself to 3 / 1.25 = 2.4%. The power case moves about a third of the bytes
 a cycle of the throughput workload (see Rate). The run records therefore also
-give the drop on the throughput workload, as a figure of the project. The pitch
-and width of the mesh start as estimates and are sized from the first IR run,
-because the expected 2 to 3 W/mm2 leaves the limit tight.
+give the drop on the throughput workload, as a figure of the project. With
+sites of one rail 70 um apart, most of the drop is spreading in the M8 and M9
+mesh, so its straps are as wide and as dense as the rules allow. The array is
+placed so that the egress banks, whose drop is the highest, have sites of both
+rails near them.
 
 Synthesis maps to LVT and RVT only. SLVT cells enter only through timing
 repair, and a project script counts their share.

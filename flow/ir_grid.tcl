@@ -62,7 +62,7 @@ foreach needed {corner supply resistances powers} {
 puts "ir: corner $corner, supply $supply V, [llength $cases] cases, [expr {[llength $powers] / 2}] cells with power"
 puts "ir: resistance in ohm a square or a cut: $resistances"
 
-# feed points: the bump points of each rail on the top layer, each a square of the mesh width
+# feed points: the bump points of each rail on the top layer, each a square of the M9 strap width
 set channel [open $::env(IR_SOURCES)]
 set sources_text [read $channel]
 close $channel
@@ -80,7 +80,7 @@ foreach net {VDD VSS} {
         if {$layer != "M9"} {
             error "ir: source of $net on $layer, not on the mesh's top layer M9"
         }
-        puts $channel "$x, $y, $mesh_width, $volts"
+        puts $channel "$x, $y, $m9_width, $volts"
         incr count
     }
     close $channel

@@ -15,19 +15,17 @@ set core_y0 [expr {[$core yMin] / double($dbu)}]
 source $flow/supplies.tcl
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# bumps: each rail on its own square lattice, VSS shifted half a pitch in x and y, the whole pattern centred on the die
-set half_pitch [expr {$bump_pitch / 2.0}]
-set columns [expr {int(floor(($die_width - $bump_pad) / $half_pitch)) + 1}]
-set rows [expr {int(floor(($die_height - $bump_pad) / $half_pitch)) + 1}]
-set bump_x0 [expr {($die_width - $half_pitch * ($columns - 1)) / 2.0}]
-set bump_y0 [expr {($die_height - $half_pitch * ($rows - 1)) / 2.0}]
+# bump array: neighbours of either rail one pitch apart, the rails alternating as on a checkerboard
+set columns [expr {int(floor(($die_width - $bump_pad / 2.0 - $bump_x0) / $bump_pitch)) + 1}]
+set rows [expr {int(floor(($die_height - $bump_pad / 2.0 - $bump_y0) / $bump_pitch)) + 1}]
 
-# an odd number of strap pairs in each bump pitch puts straps of the right rail under every bump of either rail
-set mesh_pitch [expr {$bump_pitch / $mesh_pairs_per_bump}]
-set mesh_spacing [expr {$mesh_pitch / 2.0 - $mesh_width}]
-set m9_first [expr {$bump_x0 - $mesh_pitch * floor(($bump_x0 - $core_x0 - $mesh_width) / $mesh_pitch)}]
-set m9_offset [expr {$m9_first - $core_x0}]
-set m8_offset [expr {$bump_y0 - $mesh_pitch * floor(($bump_y0 - $core_y0 - $mesh_width) / $mesh_pitch) - $core_y0}]
+# the straps of both rails straddle each bump column and row alike
+proc first_strap {site pitch width origin} {
+    set centre [expr {$site - $pitch / 4.0}]
+    return [expr {$centre - $pitch * floor(($centre - $origin - $width) / $pitch) - $origin}]
+}
+set m8_offset [first_strap $bump_y0 $m8_pitch $m8_width $core_y0]
+set m9_offset [first_strap $bump_x0 $m9_pitch $m9_width $core_x0]
 
 # standard cells and the mesh
 define_pdn_grid -name core -voltage_domains CORE -pins M9
@@ -36,8 +34,8 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing [expr {$m5_pitch / 2.0 - 0.12}] -pitch $m5_pitch -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing [expr {$m6_pitch / 2.0 - 0.288}] -pitch $m6_pitch -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing [expr {$m7_pitch / 2.0 - 0.544}] -pitch $m7_pitch -offset 2.7
-add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $m8_offset -starts_with POWER
-add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $m9_offset -starts_with POWER
+add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing [expr {$m8_pitch / 2.0 - $m8_width}] -pitch $m8_pitch -offset $m8_offset -starts_with POWER
+add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {$m9_pitch / 2.0 - $m9_width}] -pitch $m9_pitch -offset $m9_offset -starts_with POWER
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -58,35 +56,39 @@ pdngen
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
-# feed points for the drop analysis, along each strap of the bump's rail under its pad
+# feed points for the drop analysis, along each M9 strap of the bump's rail inside its round pad
 set points [dict create VDD {} VSS {}]
-set half_pad [expr {$bump_pad / 2.0}]
+set reach [expr {$bump_pad / 2.0 - $m9_width / 2.0}]
+set other [expr {$bump_first == "VDD" ? "VSS" : "VDD"}]
 for {set column 0} {$column < $columns} {incr column} {
     for {set row 0} {$row < $rows} {incr row} {
-        if {$column % 2 != $row % 2} {
-            continue
-        }
-        set net [expr {$column % 2 == 0 ? "VDD" : "VSS"}]
-        set x [expr {$bump_x0 + $half_pitch * $column}]
-        set y [expr {$bump_y0 + $half_pitch * $row}]
+        set net [expr {($column + $row) % 2 == 0 ? $bump_first : $other}]
+        set x [expr {$bump_x0 + $bump_pitch * $column}]
+        set y [expr {$bump_y0 + $bump_pitch * $row}]
         foreach swire [[$block findNet $net] getSWires] {
             foreach box [$swire getWires] {
                 if {[$box getTechLayer] == "NULL" || [[$box getTechLayer] getName] != "M9"} {
                     continue
                 }
                 set centre [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-                if {abs($centre - $x) > $half_pad} {
+                set across [expr {$centre - $x}]
+                if {abs($across) > $reach} {
                     continue
                 }
-                foreach step {-6 0 6} {
-                    dict lappend points $net [format {["M9", %.3f, %.3f]} $centre [expr {$y + $step}]]
+                set along [expr {sqrt($reach * $reach - $across * $across)}]
+                set steps [expr {int(floor($along / $feed_step))}]
+                for {set step -$steps} {$step <= $steps} {incr step} {
+                    set point [expr {$y + $feed_step * $step}]
+                    if {$point * $dbu >= [$box yMin] && $point * $dbu <= [$box yMax]} {
+                        dict lappend points $net [format {["M9", %.3f, %.3f]} $centre $point]
+                    }
                 }
             }
         }
     }
 }
 set sources [open $::env(FLOW_DIR)/power_sources.toml w]
-puts $sources "# generated by flow/pdn.tcl from the die size: bumps on a $bump_pitch um pitch for each rail"
+puts $sources "# generated by flow/pdn.tcl: one bump array of $bump_pitch um pitch from ($bump_x0, $bump_y0) um, round pads of $bump_pad um"
 puts $sources {[power]}
 foreach net {VDD VSS} {
     puts $sources "sources.$net = \[\n    [join [dict get $points $net] ",\n    "]\n\]"

@@ -29,14 +29,27 @@ set power_layers {M8 M9}
 set west_pin_layers {M4 M6}
 set north_pin_layers {M5 M7}
 
-# power grid; strap pitches hold a drop of 1.8% at 3.6 W/mm2 with the feed points under the bumps
+# power grid; M8 and M9 carry power only, so their straps are at the 2.0 um width limit of both layers
+# with the 1.0 um spacing of wide metal
 set m5_pitch 2.7
 set m6_pitch 5.4
 set m7_pitch 5.4
+set m8_width 2.0
+set m8_pitch 6.0
+set m9_width 2.0
+set m9_pitch 6.0
+
+# The chip's bumps are one array, 50 um between neighbours of either rail, VDD and VSS alternating as on a
+# checkerboard with VDD at the south-west site. A pad is taken as round and 25 um wide, about half the
+# pitch as is usual for micro-bumps, and feeds the M9 straps of its rail every 2.5 um inside it. The array
+# is centred in x and starts half a pad from the south edge, which brings VSS sites within 45 um of the
+# egress banks, where the drop is highest.
 set bump_pitch 50.0
-set bump_pad 16.0
-set mesh_width 1.6
-set mesh_pairs_per_bump 7
+set bump_pad 25.0
+set bump_first VDD
+set bump_x0 27.22
+set bump_y0 12.5
+set feed_step 2.5
 
 # placement; the platform keeps its smallest sizes out of repair, and Q-output flops would need an inverter to take a scan flop
 set place_density 0.60
