@@ -527,12 +527,14 @@ routed wires between units and to the ports on M4 to M7.
 Power and IR drop
 =================
 
-The power of each case is the total of the static drop analysis at TT, the
-sign-off's power corner, and at FF, where the block's power is highest, with
-the activity named in the table and each macro's Liberty power plus the
-limits' figure. The drop is static, fed at the bumps, on the routed wires,
-against the specification's 3% at 1.25 times the power case, which is 2.4% at
-the case's own power.
+The power of each case is the total of the static drop analysis at SS, the
+specification's corner, at TT, the sign-off's power corner, and at FF, where
+the block's power is highest, with the activity named in the table and each
+macro's Liberty power plus the limits' figure. The drop is static, fed at the
+bump array's feed points, on the routed wires, against the specification's 3%
+at 1.25 times the power case, which is 2.4% at the case's own power. The
+figures are those of ``make ir-workload`` and ``make ir-bist`` on the layout
+of commit bef6343.
 
 .. list-table::
    :header-rows: 1
@@ -540,40 +542,46 @@ the case's own power.
 
    * - Mode
      - Case
-     - Power TT / FF (mW)
-     - VDD drop TT / FF
-     - VSS drop TT / FF
+     - Power SS / TT / FF (mW)
+     - VDD drop SS / TT / FF
+     - VSS drop SS / TT / FF
      - Made by
    * - func
      - power case (bench ``power`` run on the routed netlist, 430 to
        2,430 ns)
-     - 98.6 / 108.0
-     - 1.31% / 1.09%
-     - 1.70% / 1.42%
+     - 92.5 / 98.7 / 108.0
+     - 1.84% / 1.50% / 1.25%
+     - 2.15% / 1.76% / 1.49%
      - ``make ir-workload``
    * - func
      - throughput workload (bench ``workload``, 198 to 1,731 ns)
-     - 97.2 / 106.0
-     - 1.31% / 1.09%
-     - 1.71% / 1.44%
+     - 91.2 / 97.0 / 106.0
+     - 1.83% / 1.49% / 1.24%
+     - 2.17% / 1.79% / 1.51%
      - ``make ir-workload``
    * - mbist
-     - group 1, macros 0 to 3
-     - 91.7 / 99.6
-     - 1.96% / 1.63%
-     - 1.23% / 1.03%
+     - group 1, lower half, macros 0, 2, 3 and 6
+     - 83.9 / 89.5 / 97.3
+     - 1.64% / 1.34% / 1.15%
+     - 2.36% / 1.92% / 1.60%
      - ``make ir-bist``
    * - mbist
-     - group 2, macros 4 to 8
-     - 91.8 / 99.7
-     - 1.36% / 1.14%
-     - 2.09% / 1.73%
+     - group 1, upper half, macros 0, 2, 3 and 7
+     - 83.9 / 89.5 / 97.3
+     - 1.75% / 1.44% / 1.21%
+     - 1.62% / 1.33% / 1.11%
      - ``make ir-bist``
    * - mbist
-     - group 2, macros 4, 5 and 9
-     - 83.6 / 91.5
-     - 1.36% / 1.14%
-     - 1.24% / 1.03%
+     - group 2, lower half, macros 1, 4, 5 and 8
+     - 83.9 / 89.5 / 97.3
+     - 2.14% / 1.74% / 1.45%
+     - 1.89% / 1.54% / 1.28%
+     - ``make ir-bist``
+   * - mbist
+     - group 2, upper half, macros 1, 4, 5 and 9
+     - 83.9 / 89.5 / 97.3
+     - 2.14% / 1.74% / 1.45%
+     - 1.67% / 1.37% / 1.14%
      - ``make ir-bist``
    * - shift, capture
      - not measured

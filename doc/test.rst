@@ -477,8 +477,8 @@ charges every macro its Liberty power, adds the write figure to each working
 macro and the BIST logic to the controller, and holds the data of the core
 idle with every clock running. It solves the grid as sign-off does, and on the
 functional power case it agrees with sign-off within 3% on each rail
-(``runs/022-own-drop.rst``). The worst drop of each set on release 1.1's
-layout (``runs/029-eco-bist-groups.rst``), with 2.4% allowed:
+(``runs/022-own-drop.rst``). The worst drop of each set on the layout of
+commit bef6343, whose grid is fed at one 50 um bump array, with 2.4% allowed:
 
 .. list-table::
    :header-rows: 1
@@ -492,39 +492,39 @@ layout (``runs/029-eco-bist-groups.rst``), with 2.4% allowed:
      - VDD at FF
      - VSS at FF
    * - 1, lower (0, 2, 3, 6)
-     - 1.77%
-     - 2.37%
-     - 1.44%
-     - 1.93%
-     - 1.20%
+     - 1.64%
+     - 2.36%
+     - 1.34%
+     - 1.92%
+     - 1.15%
      - 1.60%
    * - 1, upper (0, 2, 3, 7)
-     - 1.77%
-     - 1.82%
+     - 1.75%
+     - 1.62%
      - 1.44%
-     - 1.49%
-     - 1.20%
-     - 1.24%
+     - 1.33%
+     - 1.21%
+     - 1.11%
    * - 2, lower (1, 4, 5, 8)
-     - 2.04%
-     - 1.92%
-     - 1.66%
-     - 1.56%
-     - 1.37%
-     - 1.30%
+     - 2.14%
+     - 1.89%
+     - 1.74%
+     - 1.54%
+     - 1.45%
+     - 1.28%
    * - 2, upper (1, 4, 5, 9)
-     - 2.04%
-     - 1.52%
-     - 1.66%
-     - 1.24%
+     - 2.14%
+     - 1.67%
+     - 1.74%
      - 1.37%
-     - 1.03%
+     - 1.45%
+     - 1.14%
 
-Each set draws 84.1 mW at SS, 89.7 mW at TT and 97.6 mW at FF. The VDD drop
-peaks at template store bank 1 in group 2 and at string pool bank 0 in group
-1, the VSS drop at the egress bank that works. The tightest figure is egress
-bank 0 at SS, 0.03 points under the limit, which is that bank's own drop and
-the same under any table that works one egress bank at a time.
+Each set draws 83.9 mW at SS, 89.5 mW at TT and 97.3 mW at FF. The VDD drop
+peaks at template store bank 1 in group 2, and in group 1 at template store
+bank 0 or egress bank 1 at SS and TT. The VSS drop peaks at the egress bank
+that works. The tightest figure is egress bank 0 at SS, 0.04 points under the
+limit, where the nearest VSS bumps are 44 and 54 um away.
 
 The figures at SS divide the macros' typical-only power by 0.63 V, so they
 overstate the macros' current and are estimates on the high side.

@@ -35,6 +35,15 @@ frozen at commit bebfe40; two changes followed, for review rows R22 (commit
 (47,703 um2). The block is one flat level, so flat timing across a hierarchy
 does not apply.
 
+The next layout feeds its power grid at one 50 um bump array, 9 sites a rail,
+as the chip places them (integration notes, Power grid, bumps and keep-outs).
+The drop figures of both releases below rest on a bump of each rail every 50
+um, twice the sites a rail. On the layout of commit bef6343, `make ir-workload`
+and `make ir-bist` give at most 2.14% VDD and 2.36% VSS at SS, 1.74% and 1.92%
+at TT and 1.45% and 1.60% at FF (BIST group 1, lower half, on VSS), within 2.4%
+in every case; the power case reads 1.84% VDD and 2.15% VSS at SS. Sign-off was
+not run on that layout.
+
 ## Release 1.1
 
 Released from commit cfefc5b (`runs/031-release-1.1.rst`): **SIGNOFF PASS
