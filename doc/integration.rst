@@ -474,17 +474,20 @@ Power grid, bumps and keep-outs
 
 The block has one supply pair, VDD and VSS, with a mesh of its own on M8
 (horizontal) and M9 (vertical) over M5 to M7 straps and the M1 and M2 rails
-(``flow/pdn.tcl``). The mesh straps are 1.6 um wide, a VDD and VSS pair every
-50 / 7 = 7.143 um, so that straps of both rails lie under every bump. The M9
-straps are the supply pins of the abstract, 21 of VDD from x = 6.777 um and
-20 of VSS from x = 10.348 um, each running the height of the core.
+(``flow/pdn.tcl``). The mesh straps are 2.0 um wide, the widest that M8 and M9
+allow, with a VDD and VSS pair every 6.0 um, which leaves the 1.0 um spacing
+that wide metal needs. The M9 straps are the supply pins of the abstract, 25 of
+VDD from x = 6.72 um and 24 of VSS from x = 9.72 um, each running the height
+of the core.
 
-The chip's bumps must land on the block's bump grid, because the drop was
-computed with each rail fed only at the M9 straps under each bump pad. Each
-rail has its bumps on a 50 um square lattice, VSS offset from VDD by 25 um in
-x and y, and the whole pattern is centred on the die. The pads are 16 um
-wide, and the feed points of ``signoff/oen.sources.toml`` are the three M9
-straps under each pad, each at the pad centre and 6 um above and below it.
+The chip's bumps must land on the block's bump sites, because the drop was
+computed with each rail fed only at the M9 straps under its own bumps. The
+bumps form one array with 50 um between neighbours of either rail, VDD and VSS
+alternating as on a checkerboard, 9 sites a rail. The array is centred on the
+die in x and starts 12.5 um from its south edge, so that VSS sites lie within
+45 um of each egress bank. The pads are taken as round and 25 um wide, and the
+feed points of ``signoff/oen.sources.toml`` lie every 2.5 um along each M9
+strap of the pad's rail inside the pad, 252 a rail.
 
 .. list-table::
    :header-rows: 1
@@ -495,13 +498,21 @@ straps under each pad, each at the pad centre and 6 um above and below it.
      - Pad centres, x (um)
      - Pad centres, y (um)
    * - VDD
-     - 18
-     - 14.72, 64.72, 114.72
-     - 16.94 to 266.94 in steps of 50
+     - 6
+     - 27.22, 127.22
+     - 12.5, 112.5, 212.5
+   * - VDD
+     - 3
+     - 77.22
+     - 62.5, 162.5, 262.5
    * - VSS
-     - 18
-     - 39.72, 89.72, 139.72
-     - 41.94 to 291.94 in steps of 50
+     - 6
+     - 27.22, 127.22
+     - 62.5, 162.5, 262.5
+   * - VSS
+     - 3
+     - 77.22
+     - 12.5, 112.5, 212.5
 
 The abstract blocks every layer from M1 to M9 over the whole die, so the chip
 routes no wire and places no cell over the block, and reaches the pins at the
@@ -516,12 +527,14 @@ routed wires between units and to the ports on M4 to M7.
 Power and IR drop
 =================
 
-The power of each case is the total of the static drop analysis at TT, the
-sign-off's power corner, and at FF, where the block's power is highest, with
-the activity named in the table and each macro's Liberty power plus the
-limits' figure. The drop is static, fed at the bumps, on the routed wires,
-against the specification's 3% at 1.25 times the power case, which is 2.4% at
-the case's own power.
+The power of each case is the total of the static drop analysis at SS, the
+specification's corner, at TT, the sign-off's power corner, and at FF, where
+the block's power is highest, with the activity named in the table and each
+macro's Liberty power plus the limits' figure. The drop is static, fed at the
+bump array's feed points, on the routed wires, against the specification's 3%
+at 1.25 times the power case, which is 2.4% at the case's own power. The
+figures are those of ``make ir-workload`` and ``make ir-bist`` on the layout
+of commit bef6343.
 
 .. list-table::
    :header-rows: 1
@@ -529,40 +542,46 @@ the case's own power.
 
    * - Mode
      - Case
-     - Power TT / FF (mW)
-     - VDD drop TT / FF
-     - VSS drop TT / FF
+     - Power SS / TT / FF (mW)
+     - VDD drop SS / TT / FF
+     - VSS drop SS / TT / FF
      - Made by
    * - func
      - power case (bench ``power`` run on the routed netlist, 430 to
        2,430 ns)
-     - 98.6 / 108.0
-     - 1.31% / 1.09%
-     - 1.70% / 1.42%
+     - 92.5 / 98.7 / 108.0
+     - 1.84% / 1.50% / 1.25%
+     - 2.15% / 1.76% / 1.49%
      - ``make ir-workload``
    * - func
      - throughput workload (bench ``workload``, 198 to 1,731 ns)
-     - 97.2 / 106.0
-     - 1.31% / 1.09%
-     - 1.71% / 1.44%
+     - 91.2 / 97.0 / 106.0
+     - 1.83% / 1.49% / 1.24%
+     - 2.17% / 1.79% / 1.51%
      - ``make ir-workload``
    * - mbist
-     - group 1, macros 0 to 3
-     - 91.7 / 99.6
-     - 1.96% / 1.63%
-     - 1.23% / 1.03%
+     - group 1, lower half, macros 0, 2, 3 and 6
+     - 83.9 / 89.5 / 97.3
+     - 1.64% / 1.34% / 1.15%
+     - 2.36% / 1.92% / 1.60%
      - ``make ir-bist``
    * - mbist
-     - group 2, macros 4 to 8
-     - 91.8 / 99.7
-     - 1.36% / 1.14%
-     - 2.09% / 1.73%
+     - group 1, upper half, macros 0, 2, 3 and 7
+     - 83.9 / 89.5 / 97.3
+     - 1.75% / 1.44% / 1.21%
+     - 1.62% / 1.33% / 1.11%
      - ``make ir-bist``
    * - mbist
-     - group 2, macros 4, 5 and 9
-     - 83.6 / 91.5
-     - 1.36% / 1.14%
-     - 1.24% / 1.03%
+     - group 2, lower half, macros 1, 4, 5 and 8
+     - 83.9 / 89.5 / 97.3
+     - 2.14% / 1.74% / 1.45%
+     - 1.89% / 1.54% / 1.28%
+     - ``make ir-bist``
+   * - mbist
+     - group 2, upper half, macros 1, 4, 5 and 9
+     - 83.9 / 89.5 / 97.3
+     - 2.14% / 1.74% / 1.45%
+     - 1.67% / 1.37% / 1.14%
      - ``make ir-bist``
    * - shift, capture
      - not measured
