@@ -15,6 +15,8 @@ R25 to R28 come from a review of the release 1.1 plan (the BIST schedule as an
 ECO), made from the requirements, that plan and the signed-off design, with
 three read-only trials on a copy (the lock and design checks, one with a
 damaged copied RTL file, and an include-order test of the simulator).
+R29 to R36 are faults of release 1.1 seen in simulation at its ports, in its
+power grid and in its CI, and release 1.2 fixes them.
 Each fault is fixed in ``doc/plan.rst`` or ``doc/interface.rst``, and no target
 was eased. The covering runs are those of the testbench, named as in
 ``doc/verification.rst``, or runs of the flow.
@@ -337,6 +339,79 @@ was eased. The covering runs are those of the testbench, named as in
        the ECO is made only if one meets 2.4% at SS on both rails.
      - the candidates' drop on release 1.0's layout
        (``runs/028-bist-drop.rst``, ``doc/test.rst``)
+   * - R29
+     - With all eight queue entries valid, the pool-operation pointer passes
+       every entry and wraps onto the oldest, which has not yet retired, and
+       reads its strings a second time. The ingress and the aligner then
+       disagree on which string set is busy and no header is admitted, or a
+       message carries another entry's string.
+     - high
+     - The pointer has one bit more than the queue index and stops at the
+       allocation pointer, and retirement compares all its bits. The other
+       queue pointers were traced by hand and cannot act on an entry twice,
+       and a monitor of them in the twelve runs (not committed) saw none pass
+       the allocation pointer.
+     - ``strings`` (part ``lapping``), which hangs on release 1.1
+   * - R30
+     - A string load cut to its header by ``s_axis_tlast`` is dropped in the
+       cycle in which the next load's data enters the load register, and the
+       skip of the dropped load clears that register. The next load is never
+       written and the encoder hangs.
+     - high
+     - The skip of a dropped load frees the register only if the load's own
+       data beat filled it.
+     - ``strings`` (part ``load_drop``)
+   * - R31
+     - A template commit or fetch took the template-store port ahead of a
+       header read, so the plan's slowest record reached its first byte 14
+       cycles after its header.
+     - medium
+     - Header reads take the port first. A waiting access gets the next
+       cycle without one, and the ingress holds ``s_axis_tready`` low for
+       one header cycle after an access has waited, so it is never starved.
+     - ``config`` (part ``register_meet``)
+   * - R32
+     - After a MAC pause of 5 to 60 cycles, records accepted a few cycles
+       later reached latency 14 to 16, because the admission's aligner bound
+       left out the cycles the aligner spends on a held final step and on a
+       place worked out again after a flush.
+     - medium
+     - The bound charges each ended record at least three cycles.
+     - ``pause`` (part ``pause_latency``)
+   * - R33
+     - One cycle of MAC pause left a beat in the egress, after which every
+       message of the throughput workload flushed and the rate stayed at
+       30.4 bytes a cycle.
+     - medium
+     - The final step also waits with one whole beat in the window and one in
+       the egress, once the message has placed 32 bytes, so the extra beat
+       drains.
+     - ``pause`` (part ``pause_rate``)
+   * - R34
+     - The body slot assertion fired on a correct buffer when a pass waited
+       for a body beat that had not arrived (gaps inside a record, early
+       ``s_axis_tlast``), since the pass's hold ran ahead of the write slot.
+     - low
+     - The hold stops at the record's arrived beats. The assertion is
+       unchanged.
+     - ``pause`` (part ``body_slots``) in ``make bench-checks``
+   * - R35
+     - The drop was computed with each rail fed at its own 50 um lattice, VSS
+       offset by (25, 25) um, so neighbouring bumps stood 35.4 um apart and
+       each rail had twice the bumps of a 50 um array.
+     - high
+     - One array, 50 um between neighbours of either rail, with the M8 and M9
+       mesh at the width limit of both layers and the array placed so that
+       the egress banks have sites of both rails near them.
+     - ``make ir-workload``, ``make ir-bist`` and sign-off's ir check
+       (``runs/033-release-1.2.rst``)
+   * - R36
+     - CI checked only release 1.0's level while the delivered BIST schedule
+       lived in patches applied outside CI.
+     - medium
+     - The schedule is in the sources, and ``make ci`` runs every level of
+       ``signoff/``.
+     - ``make ci``
 
 The review after freeze traced the following and found that they hold: the
 compactor's beat sizes, masks, rotations, split and empty passes, its room
