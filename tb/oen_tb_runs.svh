@@ -1510,7 +1510,7 @@
   endtask
 
   // A string load cut to its header, a good load behind it and an order. The
-  // first case has the edges of the fault report (bad load header at edge 0,
+  // first case has the edges of review row R30 (bad load header at edge 0,
   // good load at 2 and 3, order at 7 and 8), and must get them. The others
   // move the good load and the order by a few edges, and the admission rule
   // may hold either of them longer.
