@@ -9,36 +9,35 @@ leave the north edge. The ports and their behaviour are specified in
 ``doc/interface.rst``, and the clocks, floorplan and budgets in
 ``doc/plan.rst``. This page gives what the chip needs beyond them.
 
-The figures on this page come from the routed layout that the flow builds
-from commit 806f9f8, through the reports of ``make views``, ``make clocks``,
+The figures on this page come from the layout that the flow builds from the
+release 1.2 sources, through the reports of ``make views``, ``make clocks``,
 ``make ir-bist`` and ``make ir-workload`` on that layout, unless a sentence
 names another. Their short excerpt is ``doc/views_excerpt.txt``, which ``make
 views-excerpt`` writes. The sign-off state is in Known limits.
 
 
-Release 1.1
+Release 1.2
 ===========
 
-Release 1.1 changes only the memory BIST schedule, by an ECO on release 1.0's
-routed database (``runs/029-eco-bist-groups.rst``, ``doc/test.rst``). For the
-chip nothing else changes: the ports, pins, pin order, outline, clock tree and
-scan chains are those of release 1.0, and the BIST run through the TAP keeps
-its instructions, registers and length (5,126 ``clk`` cycles from the start
-bit to done). The tester sees each macro tested in its new group, which
-matters only to a diagnosis that reads the fail bits against time.
+Release 1.2 is laid out from its sources by the flow, with no ECO. Release
+1.1's ECO level and its views no longer exist. For the chip the ports, pin
+order, outline and scan chain count are those of the earlier releases, and the
+BIST run through the TAP keeps its instructions, registers and length (5,126
+``clk`` cycles from the start bit to done, ``doc/test.rst``). Every pin keeps
+its edge and layer, and every group keeps the span given in Pins. On the north
+edge some M7 pins lie on other tracks. The pin script takes the tracks that
+the supply wires leave free and the power grid has changed, which is the likely
+cause, not traced further. Of the pins whose
+release 1.0 positions are in that release's excerpt of the views, ``cfg_we``,
+``cfg_err``, ``rst_n`` and ``scan_out[0]`` moved along the edge by 0.256,
+0.064, 0.064 and 0.320 um, and the others are where they were. The remaining
+bus pins were not compared. The power bumps are one 50 um array (see Power
+grid, bumps and keep-outs).
 
-``make views LEVEL=oen_bist_groups`` writes the same views of the ECO's layout
-into ``build/eco/bist_groups/flow/views/``, with their excerpt in
-``doc/views_excerpt_bist_groups.txt`` and the drop of every BIST set at SS, TT
-and FF. The LEF abstract is byte-identical to release 1.0's. The Liberty views
-come from the whole layout extracted again, and their arcs differ from release
-1.0's by at most 2.41 ps (setup of ``s_axis_tdata[218]`` at SS, on 602 timing
-groups), and the area by 1.6 um2, so the chip takes release 1.1's views. The
-written constraints name the ECO layout's register clock pins as the port
-budgets' reference. The figures elsewhere on this page are release 1.0's; on
-the ECO's layout the views' timing reads the same worst slacks (+36.2 ps setup
-at SS, +14.8 ps hold at FF in every mode) and the clock report differs by at
-most 0.4 ps (``tck`` insertion).
+The RTL changes that the ports show are those of ``doc/interface.rst`` (Where
+requests meet). A template commit or fetch now waits for the header reads of
+the template store, and ``s_axis_tready`` may be low for one header cycle after
+such an access has waited.
 
 
 Hand-off views
@@ -93,8 +92,9 @@ committed. The routed design's own files are hard links to those of the flow.
        one corner a session, each with its summary, the mean clock arrival,
        the port budgets and the worst 50 paths
    * - IR reports
-     - ``build/flow/ir/power.txt``, ``workload.txt``, ``bist.txt``
-     - ``make ir-workload`` and ``make ir-bist``
+     - ``build/flow/ir/CORNER/power.txt``, ``workload.txt``, ``bist.txt``
+     - ``make ir-workload`` and ``make ir-bist``, one folder for each of SS,
+       TT and FF
    * - clock report
      - ``build/flow/reports/clocks.txt``
      - ``make clocks``
@@ -105,9 +105,8 @@ takes the 5% OCV that the constraints set. Each Liberty view is written from
 the func constraints without the ports' driving cells, which the model would
 otherwise count into every arc from a clock port, so its arcs hold the block
 alone and the chip adds its own drivers. The fast view holds its own
-clock-to-output times (on the layout of commit 51252f4, the longest arc from
-``clk`` to ``s_axis_tready`` at the smallest clock slew and load was 316 ps,
-against 588 ps in the slow view).
+clock-to-output times (the longest arc from ``clk`` to ``s_axis_tready`` at the
+smallest clock slew and load is 312 ps, against 576 ps in the slow view).
 The written constraints name register clock pins of this layout as the
 reference of the port budgets, so they change with every layout. A report step
 fails when its report lacks a section or a number cannot be read, and ``make
@@ -184,10 +183,10 @@ layers.
      - M5, M7
      - x 93.756 to 96.828
    * - VDD, VSS
-     - 21, 20 straps
+     - 25, 24 straps
      - top
      - M9
-     - the whole height, see Power grid and bumps
+     - the height of the core, see Power grid, bumps and keep-outs
 
 The east and south edges have no pins. Every signal port has a buffer next to
 its pin inside the block.
@@ -220,30 +219,30 @@ from which the port budgets count (``make views``, func mode).
      - Skew SS / FF (ps)
      - Budget reference SS / FF (ps)
    * - ``clk``
-     - 16,002
-     - 308.1 / 317.8 / 335.0
-     - 160.3 / 168.7 / 181.6
-     - 27.0 / 21.3
-     - 296.3 / 181.5
+     - 16,003
+     - 309.9 / 318.6 / 331.8
+     - 162.0 / 170.2 / 181.8
+     - 21.9 / 19.8
+     - 297.5 / 182.8
    * - ``cfg_clk``
      - 185
-     - 105.6 / 108.5 / 110.0
-     - 55.5 / 56.7 / 58.1
-     - 4.4 / 2.6
-     - 100.3 / 61.5
+     - 97.5 / 99.1 / 101.5
+     - 47.3 / 48.2 / 50.0
+     - 4.0 / 2.7
+     - 91.8 / 52.2
    * - ``tck``
      - 50
-     - 216.3 / 219.2 / 228.3
-     - 116.3 / 117.4 / 120.7
-     - 12.0 / 4.5
-     - 204.2 / 125.2
+     - 241.3 / 242.9 / 247.7
+     - 122.8 / 123.4 / 125.3
+     - 6.5 / 2.5
+     - 227.6 / 131.4
 
-The 3,201 port registers of ``clk`` lie within 17.2 ps (SS) and 12.9 ps (FF) of
-that clock's mean, and the 181 of ``cfg_clk`` within 2.9 ps and 1.4 ps. The
+The 3,201 port registers of ``clk`` lie within 13.1 ps (SS) and 11.6 ps (FF) of
+that clock's mean, and the 181 of ``cfg_clk`` within 2.4 ps and 1.8 ps. The
 counts leave out the 764 observation flops and lockup latches that the func
 constraints hold off, and the TAP's falling-edge registers count from the
 falling edge. The 14 clock pins of the ten macros are sinks of the ``clk``
-tree, reached in 312.8 to 321.3 ps at SS and 166.8 to 171.3 ps at FF. The
+tree, reached in 317.3 to 323.6 ps at SS and 169.6 to 175.2 ps at FF. The
 Liberty views include the insertion delay in their arcs, so the chip balances
 its DMA and MAC registers against the clock pin of the block as those views
 give it.
@@ -274,72 +273,72 @@ input and the longest and shortest clock-to-output time of an output.
      - Worst port at SS
    * - ingress inputs
      - 400
-     - 40.8
-     - 440.8
-     - 29.0
-     - setup 240.0
-     - hold 140.8
-     - ``s_axis_tvalid``
+     - 65.0
+     - 465.0
+     - 28.0
+     - setup 214.5
+     - hold 143.3
+     - ``s_axis_tdata[4]``
    * - ``s_axis_tready``
      - 400
-     - 168.4
-     - 568.4
-     - 132.8
-     - 689.6
-     - 327.4
+     - 220.9
+     - 620.9
+     - 107.7
+     - 637.4
+     - 295.9
      -
    * - egress outputs
      - 450
-     - 120.1
-     - 570.1
-     - 44.0
-     - 688.0
-     - 238.5
-     -
+     - 145.1
+     - 595.1
+     - 44.1
+     - 663.1
+     - 239.1
+     - ``m_axis_tdata[160]``
    * - ``m_axis_tready``
      - 450
-     - 47.4
-     - 497.4
-     - 29.2
-     - setup 181.9
-     - hold 140.1
+     - 62.0
+     - 512.0
+     - 29.5
+     - setup 167.6
+     - hold 141.8
      -
    * - register inputs
      - 2,500
-     - 1,671.9
-     - 4,171.9
-     - 20.8
-     - setup 718.1
-     - hold 36.4
-     -
+     - 1,709.1
+     - 4,209.1
+     - 16.7
+     - setup 690.3
+     - hold 32.0
+     - ``cfg_addr[6]``
    * - register outputs
      - 2,500
-     - 2,197.6
-     - 4,697.6
-     - 68.8
-     - 374.3
-     - 137.4
-     -
+     - 2,218.1
+     - 4,718.1
+     - 56.6
+     - 350.6
+     - 116.5
+     - ``cfg_rdata[30]``
    * - ``tms``, ``tdi``
      - 10,000
-     - 9,215.0
-     - 19,215.0
-     - 129.2
-     - setup 565.4
-     - hold -11.7
-     -
+     - 9,426.7
+     - 19,426.7
+     - 81.1
+     - setup 328.8
+     - hold 42.8
+     - ``tms``
    * - ``tdo``, from the falling edge
      - 10,000
-     - 9,489.8
-     - 19,489.8
-     - 189.6
-     - 703.1
-     - 325.3
+     - 9,490.7
+     - 19,490.7
+     - 179.4
+     - 718.9
+     - 323.2
      -
 
-The capture mode differs from func by at most 7.7 ps, and mbist not at all.
+The capture mode differs from func by at most 7.3 ps, and mbist not at all.
 In shift every stream, register and scan port has 5 ns outside and keeps at
-least 4,171.9 ps of setup slack and 20.8 ps of hold slack. The timing summary
+least 4,209.1 ps of setup slack and 16.7 ps of hold slack. The timing summary
 of every mode is below.
 
 .. list-table::
@@ -351,27 +350,27 @@ of every mode is below.
      - Hold WNS at FF (ps)
      - Failing endpoints
    * - func
-     - +36.2
-     - +14.8
-     - none of 35,790
+     - +36.8
+     - +14.3
+     - none of 35,853
    * - shift
-     - +827.2
-     - +14.8
-     - none of 35,746
+     - +605.6
+     - +14.3
+     - none of 35,758
    * - capture
-     - +36.2
-     - +14.8
-     - none of 35,730
+     - +36.8
+     - +14.3
+     - none of 35,742
    * - mbist
-     - +36.2
-     - +14.8
-     - none of 35,790
+     - +36.8
+     - +14.3
+     - none of 35,853
 
-The worst setup path of func, capture and mbist runs from the offset engine
-to the packer's compactor (``u_offset_engine.out_slot[62]`` to
-``u_packer.u_compactor.setup_move[1]``). These figures rest on the flow's own
-extraction. The sign-off's extraction of the same layout reads +45.3 ps of
-setup at SS and +14.4 ps of hold at FF (``runs/023-electrical-r24.rst``).
+The worst setup path of func, capture and mbist runs inside the ingress,
+from ``u_ingress.in_data[72]`` to ``u_ingress.sample_bound[6]``, and so does
+the worst hold path of every mode, from ``u_ingress.e_order[6]`` to
+``u_ingress.e_sized[7]``. These figures rest on the flow's own extraction.
+The sign-off's extraction of this layout was not read for this page.
 
 
 Resets
@@ -429,7 +428,7 @@ TAP timing
 
 ``tdo`` changes on the falling edge of ``tck``. Its 10 ns output budget counts
 to the next falling edge, where the tester strobes it. The block uses at most
-0.61 ns of it (clock-to-output at SS, see Port budgets as met), and the chip
+0.72 ns of it (clock-to-output at SS, see Port budgets as met), and the chip
 path from ``tdo`` to the tester has the rest. A TAP chained after this one
 samples ``tdo`` on the next rising edge instead, so the chip must time that
 path with the clock-to-output delay of the Liberty view and not with the
@@ -532,9 +531,7 @@ specification's corner, at TT, the sign-off's power corner, and at FF, where
 the block's power is highest, with the activity named in the table and each
 macro's Liberty power plus the limits' figure. The drop is static, fed at the
 bump array's feed points, on the routed wires, against the specification's 3%
-at 1.25 times the power case, which is 2.4% at the case's own power. The
-figures are those of ``make ir-workload`` and ``make ir-bist`` on the layout
-of commit bef6343.
+at 1.25 times the power case, which is 2.4% at the case's own power.
 
 .. list-table::
    :header-rows: 1
@@ -549,39 +546,39 @@ of commit bef6343.
    * - func
      - power case (bench ``power`` run on the routed netlist, 430 to
        2,430 ns)
-     - 92.5 / 98.7 / 108.0
+     - 93.0 / 99.1 / 109.0
      - 1.84% / 1.50% / 1.25%
-     - 2.15% / 1.76% / 1.49%
+     - 2.16% / 1.77% / 1.50%
      - ``make ir-workload``
    * - func
      - throughput workload (bench ``workload``, 198 to 1,731 ns)
-     - 91.2 / 97.0 / 106.0
-     - 1.83% / 1.49% / 1.24%
-     - 2.17% / 1.79% / 1.51%
+     - 91.6 / 97.4 / 107.0
+     - 1.84% / 1.49% / 1.25%
+     - 2.18% / 1.80% / 1.53%
      - ``make ir-workload``
    * - mbist
      - group 1, lower half, macros 0, 2, 3 and 6
-     - 83.9 / 89.5 / 97.3
-     - 1.64% / 1.34% / 1.15%
-     - 2.36% / 1.92% / 1.60%
+     - 84.4 / 90.0 / 98.0
+     - 1.65% / 1.34% / 1.13%
+     - 2.36% / 1.93% / 1.61%
      - ``make ir-bist``
    * - mbist
      - group 1, upper half, macros 0, 2, 3 and 7
-     - 83.9 / 89.5 / 97.3
+     - 84.4 / 90.0 / 98.0
      - 1.75% / 1.44% / 1.21%
-     - 1.62% / 1.33% / 1.11%
+     - 1.63% / 1.33% / 1.12%
      - ``make ir-bist``
    * - mbist
      - group 2, lower half, macros 1, 4, 5 and 8
-     - 83.9 / 89.5 / 97.3
+     - 84.4 / 90.0 / 98.0
      - 2.14% / 1.74% / 1.45%
-     - 1.89% / 1.54% / 1.28%
+     - 1.89% / 1.54% / 1.29%
      - ``make ir-bist``
    * - mbist
      - group 2, upper half, macros 1, 4, 5 and 9
-     - 83.9 / 89.5 / 97.3
+     - 84.4 / 90.0 / 98.0
      - 2.14% / 1.74% / 1.45%
-     - 1.67% / 1.37% / 1.14%
+     - 1.67% / 1.37% / 1.15%
      - ``make ir-bist``
    * - shift, capture
      - not measured
@@ -594,28 +591,23 @@ In BIST each working macro is charged at twice its read power (the estimate
 of ``doc/test.rst``), the idle ones at their leakage, and the other cells at
 their clock power. The worst BIST drops lie at the template store's bank 1
 (VDD) and at the egress buffer's bank 0 (VSS), and so do the worst drops of
-both func cases. The drops of the block and of the chip add, so whatever the
-chip loses between its supply and the bump pads must fit in the rest of the
-chip's budget.
+both func cases. The drops of the block and
+of the chip add, so whatever the chip loses between its supply and the bump
+pads must fit in the rest of the chip's budget.
 
 
 Known limits
 ============
 
-- Release 1.0 is this layout, signed off with SIGNOFF PASS in a release run
-  from a fresh clone of commit 28dc7f5 (``runs/026-release.rst``). Its BIST
-  schedule misses the drop limit at SS (``runs/028-bist-drop.rst``), which
-  release 1.1 fixes. The drc check of that run and two more draws, 100 of the
-  die's 496 windows each, covered 214 distinct windows.
-- Release 1.1 was released from a fresh clone of commit cfefc5b with
-  SIGNOFF PASS at both levels (``runs/031-release-1.1.rst``). Its drc draws
-  are listed in that record; windows that no draw covered were never checked.
+- The sign-off of this layout was not read for this page, so no sign-off
+  result is given here.
 - The continuing load assertion of review row R24 (``doc/design_review.rst``)
   failed in 7 of the 12 bench runs of ``make bench-checks`` until commit
   fc92b3e, and holds in all 12 since (``runs/023-electrical-r24.rst``).
-- The timing of the views rests on the flow's extraction. On this layout it
-  reads setup at SS 9.1 ps lower and hold at FF 0.4 ps higher than the
-  sign-off's extraction (+36.2 against +45.3 ps, +14.8 against +14.4 ps).
+- The timing of the views rests on the flow's extraction. On release 1.0's
+  layout it read setup at SS 9.1 ps lower and hold at FF 0.4 ps higher than
+  the sign-off's extraction (+36.2 against +45.3 ps, +14.8 against +14.4 ps,
+  ``runs/023-electrical-r24.rst``). The two were not compared on this layout.
 - The macros have typical-corner views only and take a 10% derate, so every
   path through a macro, the BIST power and the IR figures are estimates.
 - The Liberty views model the func mode only. Their writer leaves out the
