@@ -477,8 +477,9 @@ charges every macro its Liberty power, adds the write figure to each working
 macro and the BIST logic to the controller, and holds the data of the core
 idle with every clock running. It solves the grid as sign-off does, and on the
 functional power case it agrees with sign-off within 3% on each rail
-(``runs/022-own-drop.rst``). The worst drop of each set on the layout of
-commit bef6343, whose grid is fed at one 50 um bump array, with 2.4% allowed:
+(``runs/022-own-drop.rst``). The worst drop of each set on release 1.2's
+layout, whose grid is fed at one 50 um bump array, with 2.4% allowed
+(``make ir-bist`` in ``runs/033-release-1.2.rst``):
 
 .. list-table::
    :header-rows: 1
@@ -492,37 +493,37 @@ commit bef6343, whose grid is fed at one 50 um bump array, with 2.4% allowed:
      - VDD at FF
      - VSS at FF
    * - 1, lower (0, 2, 3, 6)
-     - 1.64%
+     - 1.65%
      - 2.36%
      - 1.34%
-     - 1.92%
-     - 1.15%
-     - 1.60%
+     - 1.93%
+     - 1.13%
+     - 1.61%
    * - 1, upper (0, 2, 3, 7)
      - 1.75%
-     - 1.62%
+     - 1.63%
      - 1.44%
      - 1.33%
      - 1.21%
-     - 1.11%
+     - 1.12%
    * - 2, lower (1, 4, 5, 8)
      - 2.14%
      - 1.89%
      - 1.74%
      - 1.54%
      - 1.45%
-     - 1.28%
+     - 1.29%
    * - 2, upper (1, 4, 5, 9)
      - 2.14%
      - 1.67%
      - 1.74%
      - 1.37%
      - 1.45%
-     - 1.14%
+     - 1.15%
 
-Each set draws 83.9 mW at SS, 89.5 mW at TT and 97.3 mW at FF. The VDD drop
+Each set draws 84.4 mW at SS, 90.0 mW at TT and 98.0 mW at FF. The VDD drop
 peaks at template store bank 1 in group 2, and in group 1 at template store
-bank 0 or egress bank 1 at SS and TT. The VSS drop peaks at the egress bank
+bank 0 (lower half) or egress bank 1 (upper half). The VSS drop peaks at the egress bank
 that works. The tightest figure is egress bank 0 at SS, 0.04 points under the
 limit, where the nearest VSS bumps are 44 and 54 um away.
 

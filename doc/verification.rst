@@ -468,24 +468,18 @@ Coverage and mutants
 ====================
 
 The sign-off command measures the coverage of the runs together and
-draws mutants of the RTL (``make function``, which CI runs). On the frozen RTL
-the runs reach 100% of the lines and 99.29% of the branches, against 90%. The
-five branches not reached are the saturation of three of the ingress
-admission counts, which the queue depth keeps below their limit, and a body of
-more than eight beats, which needs width codes that the register port
-refuses. These figures were measured before the ``test_mode`` part of ``tap``,
-the last part of ``pause`` and the last six runs were added, and not again
-since.
+draws mutants of the RTL (``make function``, which CI runs). On release 1.2's
+RTL the runs reach 100% of the lines (1,457 of 1,457) and 99.30% of the
+branches (710 of 715), against 90%, in the CI run from a fresh clone of commit
+affcdc2 (``runs/033-release-1.2.rst``). The five branches not reached are the
+saturation of three of the ingress admission counts, which the queue depth
+keeps below their limit, and a body of more than eight beats, which needs
+width codes that the register port refuses.
 
-The mutants check catches 30 of 30 mutants over all modules and 20 of 20 in
-control logic, against 26 and 14. The inverted observation flop of egress
-bank 3 (``observe_data[25]``), which survived before, is caught by ``tap``.
-The check needs every run to pass with no mutant on, so it cannot run on the
-frozen RTL while ``pause`` fails, nor on the RTL of release 1.1, on which
-``strings``, ``pause`` and ``config`` fail. Both figures come from two runs of the check
-with the same draw, one with the last part of ``pause`` left out of the bench
-and one with the body slot change of R22 in the RTL, neither of them
-committed.
+The mutants check of the same run catches 30 of 30 mutants over all modules
+and 20 of 20 in control logic, against 85% and 70%. The check needs every run
+to pass with no mutant on, so it cannot run on the RTL of release 1.1, on which
+``strings``, ``pause`` and ``config`` fail.
 
 
 Mutants of the BIST schedule
@@ -555,6 +549,12 @@ On the RTL of release 1.1 the body slot assertion fires 26 times in
 ``body_slots``, first at clk edge 479 (slot 7 loaded at hold 0 and write 15),
 while the part passes without the checks, every message byte-exact. It does
 not fire in the runs before it.
+
+On release 1.2's RTL ``make bench-checks`` passes its twelve runs with no
+assertion firing, and ``make bench-checks-self-test`` sees the body slot
+assertion fire 1,350 times in ``pause`` with the R22 fix taken back and the
+continuing load assertion 387 times with the R24 fix taken back
+(``runs/033-release-1.2.rst``).
 
 
 Limits of the testbench
