@@ -46,3 +46,6 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
 030-ci,2026-12-21,debabb5,placement,,,,0,,,,make ci from a fresh clone passes in 7 min 57 s with the ECO's make rules and scripts in place; mutants and coverage of release 1.0's level
 031-release-1.1,2026-12-21,cfefc5b,routed,0.0453,0,0.0144,0,0,47703,118703,release 1.1 from a fresh clone (make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=6 OWN_JOBS=2): SIGNOFF PASS oen (30 checks) and oen_bist_groups (31 checks) with nothing pending in 3 h 7 min; peak 27.5 GB for one sign-off run; own scripts pass on the ECO layout and on release 1.0 all but ir-bist at SS; schedule mutants 14 of 14 killed
 032-ci,2026-12-22,7fd414f,placement,,,,0,,,,make ci from a fresh clone with an empty HOME passes in 6 min 59 s after the release 1.1 records; mutants 30 of 30 and 20 of 20
+033-release-1.2,2026-12-22,a5ccb56,routed,0.0368,0,0.0143,1,0,47703,118510,release 1.2 sources and the grid fed at one 50 um bump array: flow's extraction setup and hold; sign-off --record -j 8 had passed lock to corners (23 checks incl. slack 84 of 84 and ir 1.50% VDD 1.77% VSS) with the constraint audits clocks routing goals record still running at hand-over; own scripts all pass; own drop at most 2.14% VDD 2.36% VSS (BIST SS)
+033-macro-straps,2026-12-22,a5ccb56+,routed,0.0081,0,0.0152,1,0,47703,,the same with M5 at 1.35 um and M7 at 2.7 um over the macros (BIST SS VSS 1.92% on release 1.1's layout): 28.7 ps of setup lost; not taken
+034-ci,2026-12-22,affcdc2,placement,,,,0,,,,make ci from a fresh clone with an empty HOME passes in 35 min 33 s beside a whole sign-off run; coverage 100% lines 99.30% branches; mutants 30 of 30 and 20 of 20

@@ -8,211 +8,123 @@ byte stream of 32 bytes a cycle. The block is one flat level, `oen`, in the
 ASAP7 PDK at 1.0 GHz at the SS corner, with ten SRAM macros, full scan, memory
 BIST and an IEEE 1149.1 TAP.
 
-![routed layout of release 1.1](doc/oen_bist_groups_routed.png)
+![routed layout of release 1.2](doc/oen_routed.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports, formats and
 registers are in [doc/interface.rst](doc/interface.rst), scan, BIST and the TAP
 for the test team in [doc/test.rst](doc/test.rst), the test plan in
 [doc/verification.rst](doc/verification.rst), integration notes in
 [doc/integration.rst](doc/integration.rst) and the review table in
-[doc/design_review.rst](doc/design_review.rst).
+[doc/design_review.rst](doc/design_review.rst). The tools that the flow calls,
+their versions and the step each one runs are in [tools/README.rst](tools/README.rst).
 
 ## Status
 
-Release 1.1 is an ECO of the memory BIST schedule on release 1.0's routed
-database, signed off as its own level, `oen_bist_groups`. It was released from
-commit cfefc5b: `make signoff SIGNOFF_FLAGS=--release` from a fresh clone with
-an empty build folder gave **SIGNOFF PASS** at both levels, `oen` (30 checks
-passed) and `oen_bist_groups` (31 checks passed), with `signoff/pending` empty,
-in 3 hours 7 minutes (`runs/031-release-1.1.rst`). The own scripts pass on the
-ECO's layout; on release 1.0's layout all pass but `make ir-bist`, which fails
-at SS by the miss that release 1.1 fixes.
-Release 1.0 (`oen`) was signed off from commit 28dc7f5 (`runs/026-release.rst`)
-but misses the BIST drop limit at SS, which release 1.1 fixes. The RTL was
-frozen at commit bebfe40; two changes followed, for review rows R22 (commit
-27de710) and R24 (commit fc92b3e), and the ECO's patch is in
-[eco/bist_groups](eco/bist_groups). The outline is fixed at 154.44 x 308.88 um
-(47,703 um2). The block is one flat level, so flat timing across a hierarchy
-does not apply.
+Release 1.2 repairs six faults of release 1.1's RTL and feeds the power grid at
+one 50 um bump array, and the block is laid out again from its sources by the
+flow, as one level, `oen`, with no ECO. Its whole sign-off with `--record` (`runs/033-release-1.2.rst`, sources of
+commit a5ccb56, layout as built from them) had passed every check it had
+reported when this README was written (lock, rebuilt, design, size, structure,
+placement, equiv, lvs, bench, coverage, grid, rtl, gatesim, drc, mutants,
+power, crossings, macros, ir, parasitics, electrical, slack 84 of 84,
+corners; antenna and frozen not applicable), with the constraint audits
+(sdc, constrained, exceptions), clocks, routing, goals and record still
+running, so release 1.2 is **not signed off** and `runs/signoff.csv` still
+holds release 1.1's rows. Every own script passed beside it.
 
-The next layout feeds its power grid at one 50 um bump array, 9 sites a rail,
-as the chip places them (integration notes, Power grid, bumps and keep-outs).
-The drop figures of both releases below rest on a bump of each rail every 50
-um, twice the sites a rail. On the layout of commit bef6343, `make ir-workload`
-and `make ir-bist` give at most 2.14% VDD and 2.36% VSS at SS, 1.74% and 1.92%
-at TT and 1.45% and 1.60% at FF (BIST group 1, lower half, on VSS), within 2.4%
-in every case; the power case reads 1.84% VDD and 2.15% VSS at SS. Sign-off was
-not run on that layout.
+The changes, each with a bench part that fails on release 1.1's RTL and passes
+on release 1.2's (`doc/verification.rst`, `doc/design_review.rst` R29 to R36):
 
-## Release 1.1
+| Fault of release 1.1 | Repair | Bench part (run) |
+|---|---|---|
+| The string-pool pointer lapped a full record queue: hang, or a message with another entry's string | the pointer stops at the allocation pointer, retirement compares all its bits | `lapping` (`strings`) |
+| A load cut to its header cleared the data of the load behind it: hang | the skip frees the load register only if the load's own data beat filled it | `load_drop` (`strings`) |
+| A template commit or fetch met a header read: latency 14 | header reads take the template-store port first; a waiting access gets the next free cycle, with `s_axis_tready` low for one header cycle after it has waited | `register_meet` (`config`) |
+| Records accepted a few cycles after a MAC pause: latency 14 to 16 | the admission's aligner bound charges each ended record at least three cycles | `pause_latency` (`pause`) |
+| One cycle of MAC pause kept the workload at 30.4 bytes a cycle | the final step also waits with one beat in the window and one in the egress, so the beat left by the pause drains | `pause_rate` (`pause`) |
+| The body slot assertion fired on a correct buffer | the pass's hold stops at the record's arrived beats | `body_slots` (`pause`), `make bench-checks` |
+| The drop was computed with twice the bumps a rail | one bump array with 50 um between neighbours of either rail, the M8 and M9 mesh at the rules' width limit, the array moved 16.9 um south | `make ir-workload`, `make ir-bist`, sign-off's ir |
+| CI checked release 1.0's level only | the BIST schedule is in the sources and `make ci` runs every level | `make ci` |
 
-Released from commit cfefc5b (`runs/031-release-1.1.rst`): **SIGNOFF PASS
-oen_bist_groups** (31 checks passed; not applicable: antenna, levels, faults)
-and **SIGNOFF PASS oen** (30 checks passed) with the release bars,
-`signoff/pending` empty; the own scripts pass on the ECO's layout, and on
-release 1.0's layout all but `make ir-bist` at SS (the miss fixed here).
-
-The BIST controller walks the ten macros in two groups of 2,560 `clk` cycles.
-Release 1.0's groups (macros 0 to 3, then 4 to 9 with three egress banks
-together) reach 2.42% on VDD and 2.57% on VSS at SS against 2.4%
-(`runs/028-bist-drop.rst`). Release 1.1 changes only the controller's group and
-half tables (`MACRO_GROUP`, `MACRO_HALF` in `rtl/oen_mbist.sv`): group 1 takes
-template store bank 0, string pool banks 0 and 1 and egress banks 0 and 1 (one
-in each half of the walk), group 2 the other five the same way. The table is
-the one with the most margin at SS of five two-walk candidates computed on
-release 1.0's layout, and it follows the scheduling of the test document with
-the drop's constraints ([doc/test.rst](doc/test.rst), Groups). No register,
-port, pin, clock tree or scan chain changes, and the views seen by the chip
-keep their ports and timing arcs.
-
-The ECO is a script on release 1.0's routed database: `make eco-sources`
-applies the patches of `eco/bist_groups` to a copy of the sources, `make
-eco-synth` synthesizes the copy with release 1.0's settings, and `make
-eco-layout` finds the six issue registers whose logic changed, copies their
-cones in (22 cells), places them with every other cell fixed, routes the changed
-nets and writes the GDS and parasitics. Sign-off's frozen check counts 22 cells
-added, 0 removed, 0 resized, 0 moved and 199 nets rerouted. `make <target>
-LEVEL=oen_bist_groups` runs the views and own scripts on the ECO's layout.
-
-Figures of the ECO's layout, from the release run (`runs/031-release-1.1.rst`,
-commit cfefc5b) and the own scripts in it; every figure equals that of the
-level's first whole run (`runs/029-eco-bist-groups.rst`, scripts of commit
-9c9490f with the patches of commit e8384ae):
+The outline is fixed at 154.44 x 308.88 um (47,703 um2). The block is one flat
+level, so flat timing across a hierarchy does not apply. The figures below come
+from that run, its own scripts and the flow on the same layout (`runs/033-release-1.2.rst`).
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, every mode | slack >= 0 | setup WNS func +47.0 ps, capture +45.3 ps, mbist +47.0 ps, shift +828.2 ps; slack check 84 of 84 | runs/031 |
-| Hold at FF (and SS, TT) | slack >= 0 | +14.4 ps at FF in every mode; +22.3 ps at TT, +34.0 ps at SS | runs/031 |
-| Slew and load | Liberty's 320 ps, 23.04 fF | worst slew 300.1 ps at SS, at a new gate of the ECO; electrical check 25 of 25 | runs/031 |
-| Clock slew at TT | 60 ps | 31.8 ps, clocks check passed; own clk 308.2 to 335.3 ps, skew 27.1 ps | runs/031, make clocks |
-| Latency, header accepted to first byte sampled | 13 cycles | 12 | bench `workload`, runs/031 |
-| Egress throughput on the workload | goal 31.5 bytes a cycle | 31.98 | bench `workload`, runs/031 |
-| Static IR drop at 1.25 x the power case | 3% per rail (2.4% at the case's power) | sign-off 1.72% VSS (12.0 mV) at 96.06 mW (TT); own 1.62%, 2.08% (SS), 1.31%, 1.70% (TT), 1.09%, 1.42% (FF) | runs/031, make ir-workload |
-| IR on the throughput workload (own) | 2.4% | 1.62% VDD, 2.09% VSS (SS); 1.31%, 1.71% (TT); 1.09%, 1.44% (FF) | make ir-workload, runs/031 |
-| BIST-mode IR of each group and half (own), at SS, TT and FF | 2.4% | at SS 2.04% VDD (group 2), 2.37% VSS (group 1, lower half); at TT 1.66%, 1.93%; at FF 1.37%, 1.60% | make ir-bist, runs/031 |
-| Memory BIST and TAP | all ten macros, through the TAP | each macro in its new group and half, no fail bit, at zero delay and with SDF at SS and FF; a stuck bit in each macro model shows exactly its fail bit | make bist-sim, runs/031 |
-| Scan | 16 chains, shift and capture | the chains of release 1.0; shift at three phasings and one capture at zero delay and with SDF at SS and FF, 0 flops differ | make scan-sim, runs/031 |
-| Equivalence | the netlist equals the RTL | sign-off's equiv and rtl pass; own proof of the routed netlist against the patched RTL | runs/031, make equiv-routed |
-| Coverage | 90% of lines and branches | 100% of lines, 99.29% of branches | runs/031 |
-| Mutants | 26 of 30 and 14 of 20 caught | 30 of 30 and 20 of 20 | runs/031 |
-| Size | about 50,000 cells (estimate; 150,000 allowed at synthesis) | 105,584 cells after synthesis, 118,703 routed | runs/031 |
+| Core clock at SS, 5% OCV, every mode | slack >= 0 | sign-off slack check 84 of 84 and corners 17 of 17; flow's extraction: setup WNS +36.8 ps in func, capture and mbist, +605.6 ps in shift | runs/033, make views |
+| Hold at FF (and SS, TT) | slack >= 0 | sign-off slack check as above; flow's extraction +14.3 ps at FF in every mode | runs/033, make views |
+| Slew and load | Liberty's 320 ps, 23.04 fF | sign-off electrical check 25 of 25 | runs/033 |
+| Clock slew at TT | 60 ps | own 33.6 ps worst on 17,019 register and macro clock pins; `clk` 309.9 to 331.8 ps at SS, skew 21.9 ps | make clocks |
+| Latency, header accepted to first byte sampled | 13 cycles | 12 on the throughput workload; every record of every bench run within 13, the parts on register accesses and MAC pauses included | bench, runs/033 |
+| Egress throughput on the workload | goal 31.5 bytes a cycle | 31.98; 32.00 in the 1,500 cycles after a one-cycle MAC pause | bench `workload`, `pause` |
+| Static IR drop at 1.25 x the power case | 3% per rail (2.4% at the case's power) | sign-off 1.50% VDD, 1.77% VSS (TT); own 1.84%, 2.16% at 93.0 mW (SS), 1.50%, 1.77% at 99.1 mW (TT), 1.25%, 1.50% at 109.0 mW (FF) | runs/033, make ir-workload |
+| IR on the throughput workload (own) | 2.4% | 1.84% VDD, 2.18% VSS (SS); 1.49%, 1.80% (TT); 1.25%, 1.53% (FF) | make ir-workload |
+| BIST-mode IR of each group and half (own) | 2.4% | at SS 2.14% VDD (group 2), 2.36% VSS (group 1, lower half, egress bank 0); at TT 1.74%, 1.93%; at FF 1.45%, 1.61% | make ir-bist |
+| SLVT share | at most 28% of cells | 4.81% (5,697 of 118,510 cells) | make vt-share |
+| Scan | 16 chains within 10 flops, lockups at clock changes | 16 chains of 1,058 to 1,063 flops, 3 lockup latches; shift at three clock phasings and one capture at zero delay and with SDF at SS and FF, 16,952 flops, 0 differ, no timing check violation | make scan-sim |
+| Memory BIST and TAP | all ten macros, through the TAP | IDCODE 10E4E001; walk 1 at clk cycles 4 to 2,563, walk 2 at 2,564 to 5,123, each macro in its group and half, no fail bit, at zero delay and with SDF at SS and FF | make bist-sim |
+| Outline | tall 2:1 at 46%, fixed at RTL freeze | 154.44 x 308.88 um, 46.3% at the floorplan | runs/033 |
+| Coverage | 90% of lines and branches | 100% of lines, 99.30% of branches | CI, runs/033 |
+| Mutants | 26 of 30 and 14 of 20 caught | 30 of 30 and 20 of 20 | CI, runs/033 |
+| Size | about 50,000 cells (estimate; 150,000 allowed at synthesis) | 105,027 cells after synthesis, 118,510 routed | runs/033 |
 
-Closed for release 1.1: the drop scripts read the schedule from the RTL that
-they analyse and judge SS as well as TT and FF; the candidates' figures and the
-choice; the patches, the ECO's synthesis and layout stages; the ECO level's
-sign-off configuration with its own design description (a damaged patched file
-fails its design check) and frozen table; its first whole run with `--record`;
-its netlist simulations, drop analyses, clock report, own equivalence proof and
-hand-off views ([doc/views_excerpt_bist_groups.txt](doc/views_excerpt_bist_groups.txt),
-written again byte for byte in the release clone); the release run of both
-levels (`runs/031-release-1.1.rst`); a mutant of each acting bit of the BIST
-group and half tables fails the ECO bench's `tap` run, 14 of 14 (`make
-schedule-mutants LEVEL=oen_bist_groups`, `doc/verification.rst`).
-
-Open for release 1.1:
-
-- The VSS margin at SS is 0.03 points, at egress bank 0 working alone; no
-  two-walk table gives more on this layout, and the figure rests on the
-  macros' typical-only views.
-- The drc check samples windows: on the ECO's layout the release run's draw
-  and seeds 2 to 8 passed and covered 313 distinct windows of 496, so 183
-  were never checked; later draws add fewer and fewer new windows
-  (`runs/031-release-1.1.rst`). About 9 of the 22 new gates lay in the first
-  three draws' windows (`runs/029-eco-bist-groups.rst`); that count was not
-  made again for the eight draws.
-- Release 1.0's own `make ir-bist` fails at SS, so `make signoff` of both
-  levels reports that miss for level `oen` and exits with status 2 (it did in
-  the release run), and `make views` of release 1.0 stops there; it is a fact
-  of release 1.0, whose committed excerpt (`doc/views_excerpt.txt`) holds its
-  TT and FF figures.
-
-## Release 1.0
-
-Release 1.0 is `make signoff SIGNOFF_FLAGS=--release` from a fresh clone with
-an empty build folder: synthesis, the flow to GDS, the whole sign-off with the
-release bars, then the project's own scripts. It was made from commit 28dc7f5
-and took 3 hours 56 minutes (`runs/026-release.rst`). Its layout is that of commit
-806f9f8 (`runs/023-electrical-r24.rst`); the flow is pinned to a thread count,
-so every figure of the sign-off report equals that of the earlier release
-attempt (`runs/024-release.rst`), which failed the record check alone on a
-count left from an older layout. Every figure below comes from the release run
-or from the own scripts on its layout, as the last column says.
-
-| Target (the specification's) | Limit | Measured | Run |
-|---|---|---|---|
-| Core clock at SS, 5% OCV, every mode | slack >= 0 | setup WNS func +45.3 ps, capture +45.1 ps, mbist +45.3 ps, shift +828.2 ps; slack check 84 of 84 | runs/026 |
-| Hold at FF (and SS, TT) | slack >= 0 | +14.4 ps at FF in every mode; +22.3 ps at TT, +34.0 ps at SS | runs/026 |
-| Slew and load | Liberty's 320 ps, 23.04 fF | worst slew 266.4 ps at SS; electrical check 25 of 25 | runs/026 |
-| Clock slew at TT | 60 ps | sign-off 31.9 ps, clocks check 44 of 44; own 32.5 ps on 17,018 register and macro clock pins | runs/026, make clocks |
-| Latency, header accepted to first byte sampled | 13 cycles | 12 on the throughput workload; every record of every bench run within 13 | bench `workload`, runs/026 |
-| Egress throughput on the workload | goal 31.5 bytes a cycle | 31.98 | bench `workload`, runs/026 |
-| Static IR drop at 1.25 x the power case | 3% per rail (2.4% at the case's power) | sign-off 1.36% VDD, 1.72% VSS at 96.05 mW (TT); own 1.31%, 1.70% at 98.6 mW (TT), 1.09%, 1.42% at 108.0 mW (FF) | runs/026, make ir-workload |
-| IR on the throughput workload (own) | 2.4% | 1.31% VDD, 1.71% VSS at 97.2 mW (TT); 1.09%, 1.44% at 106.0 mW (FF) | make ir-workload |
-| BIST-mode IR of each group (own), at SS, TT and FF | 2.4% | **missed at SS** (fixed in release 1.1): walk 1 (macros 0 to 3) 2.42% VDD, walk 2 low (4 to 8) 2.57% VSS; at TT walk 1 1.96% VDD, 1.23% VSS, walk 2 1.36%, 2.09% (4 to 8) and 1.36%, 1.24% (4, 5, 9); at FF 1.73% at most | make ir-bist, runs/028 |
-| SLVT share | at most 28% of cells | 3.72% (4,414 of 118,681 cells) | make vt-share |
-| Scan | 16 chains within 10 flops, lockups at clock changes | 16 chains of 1,058 to 1,061 flops ordered by clock leaf, 3 lockup latches, synchronizer pairs whole; shift at three clock phasings and one capture on the routed netlist at zero delay and with SDF at SS and FF, 17,529 strobes a run, 16,951 captured flops equal to the zero-delay netlist, no timing check violation | make scan-sim, runs/026 |
-| Memory BIST and TAP | all ten macros, through the TAP | IDCODE 10E4E001; March C- in two groups (clk cycles 4 to 2,563 and 2,564 to 5,123), no fail bit, at zero delay and with SDF at SS and FF; a stuck bit in each macro model shows exactly its fail bit | make bist-sim, runs/026 |
-| Outline | tall 2:1 at 46%, fixed at RTL freeze | 154.44 x 308.88 um, 46.4% at the floorplan, 48.8% routed; goals 6 of 6 | runs/026 |
-| Coverage | 90% of lines and branches | 100% of lines, 99.29% of branches | runs/026 |
-| Mutants | 26 of 30 and 14 of 20 caught | 30 of 30 and 20 of 20 | runs/026 |
-| Size | about 50,000 cells (estimate; 150,000 allowed at synthesis) | 105,692 cells after synthesis, 118,681 routed (without fill and macros) | runs/026 |
-
-The own scripts' figures (make scan-sim, bist-sim, reset-sim, clocks,
-ir-workload, ir-bist, vt-share, floorplan-check) come from the release run's
-own scripts, which all passed (`runs/026-release.rst`). Clock skew and
-insertion delay (own, `make clocks`, SS, routed): `clk` 308.1 to 335.0 ps,
-skew 27.0 ps, the port registers within 17.2 ps of the mean, the ten macros'
-fourteen clock pins at 312.8 to 321.3 ps; `cfg_clk` 105.6 to 110.0 ps; `tck`
-216.3 to 228.3 ps. CI from a fresh clone takes 9 to 12 minutes
-(`runs/027-ci.rst`).
-
-The hand-off views (`make views`: GDS, routed database, DEF, netlists with and
-without supplies, LEF abstract, Liberty at SS and FF written one corner a
-session, SPEF, the SDC of each mode, the chain description, and the timing,
-clock and IR reports of every mode) build from the routed layout; none is
-committed, and their excerpt is [doc/views_excerpt.txt](doc/views_excerpt.txt).
-[doc/integration.rst](doc/integration.rst) gives how each is made and the
-figures for chip integration.
-
-Closed: release 1.0 with SIGNOFF PASS and nothing pending; RTL freeze and the
-two changes after it (R22, R24); the electrical misses of `runs/021` at their
-causes (slew repaired in scan shift, where the observation flops are clocked,
-at global route and on the routed wires; the port buffer of `cfg_rst_n` kept);
-the clock tree with every macro clock pin as a sink of its own leaf; the chains
-ordered by clock leaf after the tree, with the full chain listing and test
-protocol in [doc/scan_chains.txt](doc/scan_chains.txt); routing on M2 to M7,
-fill, the GDS and the hand-off views; the scan shift and capture,
-BIST-through-TAP and four-state reset simulations of the routed netlist, with
-SDF at SS and FF; every mutant caught; coverage and mutants in CI.
+Closed for release 1.2: the six faults of release 1.1's RTL, each with a bench
+part that fails on release 1.1's RTL and passes on release 1.2's; `make
+bench-checks` with no assertion firing and its self-test; the grid fed at one
+50 um bump array, with every drop case within 2.4% at SS, TT and FF by the own
+scripts and at TT by sign-off; the BIST schedule in the sources and `make ci`
+over every level of `signoff/` (from a fresh clone of commit affcdc2 it passed
+with bench, coverage 100% of lines and 99.30% of branches, and mutants 30 of 30
+and 20 of 20); the layout from the sources with 0 router markers;
+every own script (`make vt-share`, `scan-sim`, `bist-sim`, `reset-sim`,
+`ir-bist`, `ir-workload`, `clocks`, `floorplan-check`, `equiv-routed`) passed
+beside it; the hand-off views and their excerpt
+([doc/views_excerpt.txt](doc/views_excerpt.txt)); the documents.
 
 Open, and limits of what was shown:
 
-- The drc check runs its deck on a sample of windows. On the release layout
-  three draws of 100 of the die's 496 windows passed (the release run, and
-  seeds 2 and 3). Together they covered 214 distinct windows (43.1%; 100, then
-  71 and 43 not drawn before, counted by `scripts/drc_windows.py` from the
-  windows that the command's reports keep), so 282 windows were never checked.
-- The sign-off's rtl check rests 67 of its 50,129 compare points
-  (`u_ingress.e_last_count` and others) on 20,000 random cycles rather than a
-  proof. The own equivalence run of the placed netlist against the RTL
-  (`make equiv`, in CI) is a full proof.
-- The BIST schedule misses the drop limit at SS, the specification's corner,
-  on the release layout: walk 1 (macros 0 to 3) reaches 2.42% on VDD at
-  template store bank 1 and walk 2 in its low half (macros 4 to 8) 2.57% on
-  VSS at egress bank 0, against 2.4% (`make ir-bist`, `runs/028-bist-drop.rst`;
-  estimates, since the macros' views are typical only). TT and FF are within
-  it. Release 1.1 changes the schedule. The own drop scripts agree with the
-  command within 3% on each rail (`runs/022-own-drop.rst`).
-- The record (`runs/signoff.csv`) was written for this layout by partial runs
-  with `--record` (`runs/023-electrical-r24.rst`, `runs/024-release.rst`),
-  not by one whole run; its wire length stays from the layout of
-  `runs/021-whole-signoff.rst` (1,072,728 um against 1,081,337 um measured,
-  within its 2%).
+- Release 1.2 is not signed off: the whole sign-off run had not ended when
+  the work was handed over (see Status), its record rows were not written,
+  and no release run (`--release` from a fresh clone) was made.
+- The sign-off's rtl check rests 68 of its 50,134 compare points on 20,000
+  random cycles rather than a proof; the own `make equiv` (in CI) and `make
+  equiv-routed` are full proofs.
+- The tightest drop is the BIST set of egress bank 0 at SS, 2.36% on VSS
+  against 2.4%, an estimate on the macros' typical-only views. Denser M5 and M7
+  straps over the macros took it to 1.92% on release 1.1's routed layout, but
+  laid out in full on release 1.2's sources they cost 28.7 ps of setup slack
+  (+8.1 ps extracted), so they were not taken (`runs/033-release-1.2.rst`).
+- The drc check runs its deck on a sample of 100 of the die's 496 windows.
+- `make schedule-mutants` was not run to its end on release 1.2's RTL and
+  bench; it was stopped after the unchanged design's build to leave the
+  machine to the sign-off run. Its last result (14 of 14 mutants caught) is
+  release 1.1's (`runs/031-release-1.1.rst`).
+- CI from a fresh clone took 35 minutes 33 seconds on a machine shared with the
+  whole sign-off run, against the 20 minutes aimed at. Its time is mostly the
+  bench's compile, whose generated code grew by about a sixth with the new
+  parts.
+- The `lapping` part checks no latency. A run of one-step messages that each
+  flush with less than a beat in the window adds a padding beat each, which
+  the admission's beat bound does not count; this was found by reading the
+  RTL, and no bench part drives it.
+- A record accepted before `cfg_req` of a template commit rises can still get
+  the new template when its template read waits for room in the offset engine
+  behind a MAC pause (`doc/interface.rst`, Where requests meet). This was
+  read from the RTL and not simulated.
 - The macros have typical-corner views only, so paths through them, their
   power and the drop are estimates.
-- The register port's crossing path, which the shift hold repair slowed
-  (`runs/019-scan-order.rst`), is no longer among the five worst setup paths;
-  its cause was not changed.
+
+
+## Earlier releases
+
+Release 1.1 (an ECO of the BIST schedule on release 1.0's routed database,
+level `oen_bist_groups`) was released from commit cfefc5b with SIGNOFF PASS at
+both levels (`runs/031-release-1.1.rst`), and release 1.0 from commit 28dc7f5
+(`runs/026-release.rst`). Both computed the drop with two bump lattices, twice
+the bumps a rail of the array (review row R35), and both hold the six RTL
+faults of the table above.
+
 
 ## Building
 
@@ -234,11 +146,18 @@ never committed.
 | `make clocks`, `make ir-bist`, `make ir-workload`, `make vt-share VT_DEF=build/flow/final.def` | own figures: clock insertion and skew, static drop of each BIST group and of the throughput workload, SLVT share |
 | `make views`, `make views-excerpt` | hand-off views (GDS, database, DEF, netlist with and without supplies, LEF, Liberty at SS and FF, SPEF, the SDC of each mode) with the timing reports of every mode and the clock and IR reports; their short excerpt in doc/views_excerpt.txt |
 | `make image`, `make picture` | the placed cells in the colour of their units, and the routed block with the wires between units, for the documents |
-| `make eco-sources`, `make eco-synth`, `make eco-layout` | release 1.1's ECO: the patched copy of the sources, its synthesis, and the ECO's stages on release 1.0's routed database to the GDS |
-| `make <target> LEVEL=oen_bist_groups` | the views, netlist simulations, drop analyses, clock report and own equivalence (`make equiv-routed`) of the ECO's layout, and `make bench` or `make function` on its patched sources |
-| `make schedule-mutants LEVEL=oen_bist_groups` | one mutant for each acting bit of the BIST group and half tables, each built with the ECO's bench, whose `tap` run must fail; `make schedule-mutants-self-test LEVEL=oen_bist_groups` takes the bench's stopped-run checks out and must see a mutant survive |
-| `make ir-candidates` | the drop of each set of the candidate BIST tables on release 1.0's layout |
-| `make signoff` | both levels from a clean checkout to GDS, then each level's whole sign-off (one after the other) and the own checks of both beside them; `SIGNOFF_LEVELS` chooses one level, `SIGNOFF_FLAGS=--release` makes it the release run, `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` |
+| `make equiv-routed` | own equivalence proof of the routed netlist against the RTL |
+| `make schedule-mutants` | one mutant for each acting bit of the BIST group and half tables, each of which the bench's `tap` run must fail; `make schedule-mutants-self-test` takes the bench's stopped-run checks out and must see a mutant survive |
+| `make ir-candidates` | the drop of each set of the candidate BIST tables on the current layout |
+| `make signoff` | the level from a clean checkout to GDS, then its whole sign-off and the own checks beside it; `SIGNOFF_FLAGS=--release` makes it the release run, `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` |
+
+The scripts of release 1.1's ECO (`eco/`, `flow/eco_cones.tcl`, `eco_place.tcl`,
+`eco_route.tcl`, `eco_fill.tcl`, `eco_timing.tcl`, `eco_final.tcl` and
+`scripts/eco_cones.py`)
+stay in the tree outside the build and CI. They run at commit 8f3c58f, where
+`make eco-sources`, `make eco-synth` and `make eco-layout` build the ECO on
+release 1.0's routed database and `make <target> LEVEL=oen_bist_groups` checks
+it.
 
 Open items of the sign-off stand in [signoff/pending](signoff/pending).
 The flow's stages, their inputs and the stamps that decide when a stage runs again are in
