@@ -19,6 +19,7 @@ module oen_ingress
 
   // template reads
   output logic                              template_valid,
+  output logic                              template_pending,
   input  logic                              template_accept,
   input  logic                              template_wait,
   output logic [7:0]                        template_number,
@@ -140,6 +141,9 @@ module oen_ingress
   logic [QUEUE_DEPTH-1:0][4:0] e_remainder;
   logic [QUEUE_DEPTH-1:0][8:0] e_field_end;
   logic [QUEUE_DEPTH-1:0][9:0] e_length;
+  logic [QUEUE_DEPTH-1:0][9:0] e_cost;
+  logic [9:0]                  result_cost;
+  logic [9:0]                  open_pad;
   logic [QUEUE_DEPTH-1:0][9:0] e_bytes;
 
   // stream handshake
@@ -202,6 +206,23 @@ module oen_ingress
   logic [1:0]                  h_string_steps;
   logic [STRINGS-1:0][7:0]     h_string_start;
 
+  // the aligner places about two strings a step after the last slot
+  function automatic logic [1:0] string_steps(input logic [STRINGS-1:0] mask);
+    case (mask)
+      4'b0000: return 2'd0;
+      4'b0001, 4'b0010, 4'b0100, 4'b1000,
+      4'b0011, 4'b0101, 4'b0110, 4'b1001, 4'b1010, 4'b1100: return 2'd1;
+      default: return 2'd2;
+    endcase
+  endfunction
+
+  // A message of fewer than three aligner steps may end before the next
+  // one's place is known and flush, and the rest of its last beat is lost.
+  // The admission counts such a message 31 bytes longer.
+  function automatic logic [9:0] flush_pad(input logic [5:0] steps);
+    return (steps < 6'd3) ? 10'd31 : 10'd0;
+  endfunction
+
   always_comb begin
     h_kind = in_data[0];
     h_order = h_kind == KIND_ORDER;
@@ -221,13 +242,7 @@ module oen_ingress
       end
     end
     h_uses_set = h_order & ~h_string_error & (h_need != '0);
-    // the aligner places about two strings a step after the last slot
-    case (h_mask)
-      4'b0000: h_string_steps = 2'd0;
-      4'b0001, 4'b0010, 4'b0100, 4'b1000,
-      4'b0011, 4'b0101, 4'b0110, 4'b1001, 4'b1010, 4'b1100: h_string_steps = 2'd1;
-      default: h_string_steps = 2'd2;
-    endcase
+    h_string_steps = string_steps(h_mask);
     for (int k = 0; k < STRINGS; k++) begin
       h_reads = h_reads + 3'(h_uses_set & h_need[k]);
     end
@@ -308,6 +323,8 @@ module oen_ingress
   logic                        template_skip;
 
   assign template_backlog = template_pointer != alloc[QUEUE_BITS-1:0];
+  // a header in the input register or the queue still has its template to read
+  assign template_pending = template_backlog | template_valid;
   assign template_skip = template_backlog & (~entry_order[template_pointer] | e_template_done[template_pointer]);
 
   always_comb begin
@@ -688,6 +705,7 @@ module oen_ingress
         e_remainder[e] <= result_remainder;
         e_field_end[e] <= 9'(HEADER_BYTES) + result_field_bytes;
         e_length[e] <= result_length;
+        e_cost[e] <= result_cost;
       end
       if (check_ready && check_pointer == QUEUE_BITS'(e)) begin
         e_released[e] <= check_release;
@@ -740,6 +758,12 @@ module oen_ingress
   logic signed [13:0]          queued_delta;
   logic [8:0]                  open_body_bound;
 
+  // bytes counted for a sized message, and for the open record
+  assign result_cost = result_length
+                     + flush_pad(6'((9'(HEADER_BYTES) + result_field_bytes + 9'd31) >> 5) + 6'(string_steps(e_mask[result_index])));
+  // unsized, the record takes at least one slot step
+  assign open_pad = flush_pad(6'd1 + 6'(in_header ? h_string_steps : open_string_steps));
+
   // a record of K beats has at most 32 (K - 1) field bytes
   logic [8:0] open_body_next;
 
@@ -749,15 +773,16 @@ module oen_ingress
                         : ((9'(32 * int'(beat_total)) < open_field_bound) ? 9'(32 * int'(beat_total)) : open_field_bound);
   // a header alone counts as the longest one until it is sized
   assign end_bound = in_header ? 10'(SHORT_RECORD_BYTES)
-                               : 10'(HEADER_BYTES) + 10'(open_string_bytes) + 10'(open_body_bound);
-  // the bytes of the open record, worked out for the beat on the input in
-  // case that beat ends it, and used once it is in the input register
+                               : 10'(HEADER_BYTES) + 10'(open_string_bytes) + 10'(open_body_bound) + open_pad;
+  // The bytes of the open record, worked out for the beat on the input in
+  // case that beat ends it, and used once it is in the input register. An
+  // entry being allocated still holds the size of its previous record.
   logic [9:0] open_end_bytes;
 
   always_ff @(posedge clk) begin
-    open_end_bytes <= e_sized[stored_index] ? e_length[stored_index]
+    open_end_bytes <= (~allocate & e_sized[stored_index]) ? e_cost[stored_index]
                     : (10'(HEADER_BYTES) + 10'(in_header ? h_string_bytes : open_string_bytes)
-                       + ((in_valid ? 10'(open_body_next) : 10'(open_body_bound))));
+                       + ((in_valid ? 10'(open_body_next) : 10'(open_body_bound))) + open_pad);
   end
 
   assign end_bytes = in_header ? end_bound : open_end_bytes;
@@ -790,7 +815,7 @@ module oen_ingress
   always_ff @(posedge clk) begin
     late_drop_index <= check_pointer;
     late_size_index <= result_index;
-    late_size_length <= result_length;
+    late_size_length <= result_cost;
     late_done_index <= message_index;
     late_done_length <= message_length;
   end
@@ -955,7 +980,8 @@ module oen_ingress
       if (ending_order) begin
         position = {((sample_decayed > end_start) ? sample_decayed : end_start), 5'd0} + 14'(lane_sum);
       end else if (short_ended) begin
-        position = {sample_decayed, sample_next_lane} + 14'(open_string_bytes) - 14'(SHORT_RECORD_BYTES - HEADER_BYTES);
+        position = {sample_decayed, sample_next_lane} + 14'(open_string_bytes) + 14'(flush_pad(6'd1 + 6'(open_string_steps)))
+                 - 14'(SHORT_RECORD_BYTES - HEADER_BYTES);
       end else begin
         position = {sample_decayed, sample_next_lane};
       end
@@ -1080,7 +1106,7 @@ module oen_ingress
   assign open_total = (beat_total == 4'hF) ? 4'hF : beat_total + 1'b1;
   assign open_known = ~in_header & e_sized[stored_index];
   assign open_beats = in_header ? 6'((HEADER_BYTES + 32 + STRINGS * (1 + STRING_BYTES) + 31) / 32)
-                    : (open_known ? 6'((e_length[stored_index] + 10'd31) >> 5)
+                    : (open_known ? 6'((e_cost[stored_index] + 10'd31) >> 5)
                                   : 6'((end_bound + (in_valid ? 10'd32 : 10'd0) + 10'd31) >> 5));
   assign open_steps = in_header ? 6'd4
                     : ((open_known ? 6'((e_field_end[stored_index] + 9'd31) >> 5) : 6'(in_valid ? open_total : beat_total))
