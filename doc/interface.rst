@@ -484,7 +484,11 @@ An access ends with ``cfg_err`` for an unmapped address, a write to a read-only
 register, a read of a write-only register, a TPL_DATA write with a width code
 above 8, and any access to a core-domain register while the core is in reset.
 Core-domain accesses cross into ``clk`` and back, and take a few ``cfg_clk``
-cycles longer than the others.
+cycles longer than the others. A TPL_COMMIT also waits until every record
+accepted before it has read its template. Behind a MAC pause those reads can
+wait for room in the offset engine, so ``cfg_ack`` of a commit can come as late
+as the end of the pause plus the time that the queued records, eight at most,
+take to move on into the offset engine.
 
 Register map
 ------------
@@ -682,16 +686,15 @@ Where requests meet
      - The record gets the whole old template or the whole new one, never a
        mix. It gets the old one if its template read comes before the write
        cycle of the commit, and the new one otherwise. A header read takes the
-       template-store port first, and the commit writes in the first cycle
-       without one, so a commit never delays a record. After a cycle in which
-       the commit has waited, ``s_axis_tready`` is low in the next cycle if
-       that cycle would take a header. Seen from the ports, a record whose
-       header is accepted before ``cfg_req`` of the commit rises gets the old
-       template, unless its template read is still waiting for room in the
-       offset engine when the commit writes, as it can behind records held by
-       a MAC pause. One whose header is accepted after ``cfg_ack`` rises gets
-       the new one, and for a record accepted between the two the order is
-       free.
+       template-store port first, so a commit never delays a record. The
+       commit writes in the first cycle in which no accepted header still has
+       its template to read. After each cycle in which the commit has waited,
+       ``s_axis_tready`` is low in the next cycle if that cycle would take a
+       header. Seen from the ports, a record
+       whose header is accepted before ``cfg_req`` of the commit rises gets
+       the old template, one whose header is accepted after ``cfg_ack`` rises
+       gets the new one, and for a record accepted between the two the order
+       is free.
    * - Template fetch and a record's template read
      - They share the template-store port like a commit and a record. The
        header read goes first and the fetch reads in the first cycle without

@@ -540,14 +540,21 @@ A template commit writes the four staged words into both template-store macros
 in one cycle, and a template fetch reads both macros in one cycle. Header reads
 take the template-store port first, so a register access never moves a
 template read and the latency table holds at every offset of a commit or
-fetch. The access takes the first cycle in which no header read takes the
-port. After a cycle in which it has waited, the ingress keeps
-``s_axis_tready`` low in the next cycle if that cycle would take a header.
-Body beats are never held back, and latency counts from the accepted header,
-so the withheld cycle costs no record its limit. The access therefore waits
-only for the template reads of records already accepted. That is two cycles at
-most behind back-to-back one-beat records, and eight at most behind reads held
-back for room in the offset engine, one for each queue entry. The core copies
+fetch. A fetch takes the first cycle in which no header read takes the port. A
+commit waits longer, until no accepted header has its template read still to
+come (``template_pending`` from the ingress: a header in the input register
+or an entry behind the template pointer). A read held back for room in the two
+width entries would otherwise get the new template, although its record was
+accepted before the commit. After each cycle in which an access has waited,
+the ingress keeps ``s_axis_tready`` low in the next cycle if that cycle would
+take a header. Body beats are never held back, and latency counts from
+the accepted header, so the withheld cycles cost no record its limit. The
+access therefore waits only for the template reads of records already
+accepted. That is two cycles at most behind back-to-back one-beat records. A
+read held back for room waits for the offset engine, which waits for the
+packer and, behind a MAC pause, for the egress, so a commit can wait as long
+as the pause lasts plus the time that the queued records, eight at most, take
+to move on into the offset engine. The core copies
 the staged words when it first sees the request, before it asks for the port,
 so the clock ratio that keeps a commit whole (Kimball-OEN integration notes,
 Clocks) is not changed by the wait.

@@ -65,6 +65,7 @@ module oen
   logic                              body_expect;
   logic [BODY_BITS:0]                body_free;
   logic                              template_valid;
+  logic                              template_pending;
   logic                              template_accept;
   logic                              template_wait;
   logic [7:0]                        template_number;
@@ -196,6 +197,7 @@ module oen
     .body_expect           (body_expect),
     .body_free             (body_free),
     .template_valid        (template_valid),
+    .template_pending      (template_pending),
     .template_accept       (template_accept),
     .template_wait         (template_wait),
     .template_number       (template_number),
@@ -258,6 +260,7 @@ module oen
     .rst                (rst),
     .test_mode          (test_mode),
     .read_valid         (template_valid),
+    .read_pending_any   (template_pending),
     .read_accept        (template_accept),
     .access_wait        (template_wait),
     .read_number        (template_number),

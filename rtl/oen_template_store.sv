@@ -7,6 +7,7 @@ module oen_template_store
 
   // header reads
   input  logic                        read_valid,
+  input  logic                        read_pending_any,
   output logic                        read_accept,
   output logic                        access_wait,
   input  logic [7:0]                  read_number,
@@ -44,8 +45,10 @@ module oen_template_store
 
   localparam int ENTRY_BITS = QUEUE_BITS + 8 + FIELDS + 8;
 
-  // port arbitration: a header read goes first, and a commit or fetch takes
-  // a cycle without one
+  // Port arbitration: a header read goes first, and a fetch takes a cycle
+  // without one. A commit also waits until no accepted header has its read
+  // still to come, since a read held back for room in the width entries must
+  // still get the old template.
   logic                        commit_wanted;
   logic                        fetch_wanted;
   logic                        commit;
@@ -72,12 +75,12 @@ module oen_template_store
   assign slot_count = 2'(slot_valid[0]) + 2'(slot_valid[1]);
   assign header_read = read_valid & (slot_count + 2'(read_pending) < 2'd2);
   assign read_accept = header_read;
-  assign commit = commit_wanted & ~header_read;
+  assign commit = commit_wanted & ~read_pending_any;
   assign fetch = fetch_wanted & ~commit_wanted & ~header_read;
 
   // The ingress takes no header in the cycle after an access has waited, so
   // that back-to-back headers cannot hold the port from it for long.
-  assign access_wait = (commit_wanted | fetch_wanted) & header_read;
+  assign access_wait = (commit_wanted & read_pending_any) | (fetch_wanted & header_read);
 
   assign port_ce = commit | fetch | header_read;
   assign port_we = commit;
