@@ -110,7 +110,7 @@ module oen_ingress
   logic                        open_load;
   logic                        open_keep_ok;
   logic [3:0]                  open_count;
-  logic [7:0]                  open_string_bytes;
+  logic [9:0]                  open_fixed_bytes;
   logic [8:0]                  open_field_bound;
   logic [1:0]                  open_string_steps;
 
@@ -143,7 +143,7 @@ module oen_ingress
   logic [QUEUE_DEPTH-1:0][9:0] e_length;
   logic [QUEUE_DEPTH-1:0][9:0] e_cost;
   logic [9:0]                  result_cost;
-  logic [9:0]                  open_pad;
+  logic [9:0]                  h_fixed_bytes;
   logic [QUEUE_DEPTH-1:0][9:0] e_bytes;
 
   // stream handshake
@@ -290,7 +290,7 @@ module oen_ingress
       if (in_header) begin
         open_order <= h_order;
         open_load <= h_load;
-        open_string_bytes <= h_string_bytes;
+        open_fixed_bytes <= h_fixed_bytes;
         open_field_bound <= h_field_bound;
         open_string_steps <= h_string_steps;
       end
@@ -758,11 +758,11 @@ module oen_ingress
   logic signed [13:0]          queued_delta;
   logic [8:0]                  open_body_bound;
 
-  // bytes counted for a sized message, and for the open record
+  // Bytes counted for a sized message, and the header and strings of an
+  // unsized one, which takes at least one slot step.
   assign result_cost = result_length
                      + flush_pad(6'((9'(HEADER_BYTES) + result_field_bytes + 9'd31) >> 5) + 6'(string_steps(e_mask[result_index])));
-  // unsized, the record takes at least one slot step
-  assign open_pad = flush_pad(6'd1 + 6'(in_header ? h_string_steps : open_string_steps));
+  assign h_fixed_bytes = 10'(HEADER_BYTES) + 10'(h_string_bytes) + flush_pad(6'd1 + 6'(h_string_steps));
 
   // a record of K beats has at most 32 (K - 1) field bytes
   logic [8:0] open_body_next;
@@ -773,7 +773,7 @@ module oen_ingress
                         : ((9'(32 * int'(beat_total)) < open_field_bound) ? 9'(32 * int'(beat_total)) : open_field_bound);
   // a header alone counts as the longest one until it is sized
   assign end_bound = in_header ? 10'(SHORT_RECORD_BYTES)
-                               : 10'(HEADER_BYTES) + 10'(open_string_bytes) + 10'(open_body_bound) + open_pad;
+                               : open_fixed_bytes + 10'(open_body_bound);
   // The bytes of the open record, worked out for the beat on the input in
   // case that beat ends it, and used once it is in the input register. An
   // entry being allocated still holds the size of its previous record.
@@ -781,8 +781,8 @@ module oen_ingress
 
   always_ff @(posedge clk) begin
     open_end_bytes <= (~allocate & e_sized[stored_index]) ? e_cost[stored_index]
-                    : (10'(HEADER_BYTES) + 10'(in_header ? h_string_bytes : open_string_bytes)
-                       + ((in_valid ? 10'(open_body_next) : 10'(open_body_bound))) + open_pad);
+                    : ((in_header ? h_fixed_bytes : open_fixed_bytes)
+                       + (in_valid ? 10'(open_body_next) : 10'(open_body_bound)));
   end
 
   assign end_bytes = in_header ? end_bound : open_end_bytes;
@@ -980,8 +980,7 @@ module oen_ingress
       if (ending_order) begin
         position = {((sample_decayed > end_start) ? sample_decayed : end_start), 5'd0} + 14'(lane_sum);
       end else if (short_ended) begin
-        position = {sample_decayed, sample_next_lane} + 14'(open_string_bytes) + 14'(flush_pad(6'd1 + 6'(open_string_steps)))
-                 - 14'(SHORT_RECORD_BYTES - HEADER_BYTES);
+        position = {sample_decayed, sample_next_lane} + 14'(open_fixed_bytes) - 14'(SHORT_RECORD_BYTES);
       end else begin
         position = {sample_decayed, sample_next_lane};
       end
