@@ -381,7 +381,8 @@ meet the latency limit. The work ahead is bounded in five ways.
      - Limit
    * - output beats ahead of the first byte of the new record
      - the beats held in the egress, at least one, and the bytes of ended
-       orders not yet sent
+       orders not yet sent, with 31 more for each message of one or two
+       aligner steps
      - 14
    * - cycles until the aligner is free for the new record
      - the steps of each ended order, at least three, after the time at which
@@ -405,6 +406,18 @@ its last step, or flushes and has the next place worked out again, and a record
 that gives no message is skipped with the same wait. Records accepted during a
 MAC pause form such a run, so the aligner bound charges each ended record at
 least three cycles.
+
+A message of one or two steps that flushes leaves the rest of its last beat
+empty, and short messages flush in runs. The beat bound, and the bound on the
+edge at which the MAC samples the new record's first byte, therefore count
+each such message 31 bytes longer than it is. Until the offset engine has
+sized an order, the ingress takes it as one slot step and the string steps
+of its header, which never counts it shorter than the exact figure that
+replaces it. A message of three steps or more is counted at its length,
+because the next one's place is known by its last step and the burst goes on
+whenever the next record is ready. The throughput workload's messages take
+11 steps (nine slot steps and two string steps), so the allowance costs it
+nothing.
 
 The ingress keeps each bound from the state two edges before it takes the
 header, for timing, and the limits allow for those two edges. With
