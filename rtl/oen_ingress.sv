@@ -141,7 +141,8 @@ module oen_ingress
   logic [QUEUE_DEPTH-1:0][4:0] e_remainder;
   logic [QUEUE_DEPTH-1:0][8:0] e_field_end;
   logic [QUEUE_DEPTH-1:0][9:0] e_length;
-  logic [QUEUE_DEPTH-1:0][9:0] e_cost;
+  logic [QUEUE_DEPTH-1:0]      e_padded;
+  logic                        result_padded;
   logic [9:0]                  result_cost;
   logic [9:0]                  h_fixed_bytes;
   logic [QUEUE_DEPTH-1:0][9:0] e_bytes;
@@ -221,6 +222,10 @@ module oen_ingress
   // The admission counts such a message 31 bytes longer.
   function automatic logic [9:0] flush_pad(input logic [5:0] steps);
     return (steps < 6'd3) ? 10'd31 : 10'd0;
+  endfunction
+
+  function automatic logic [9:0] padded_length(input logic [9:0] length, input logic padded);
+    return length + (padded ? 10'd31 : 10'd0);
   endfunction
 
   always_comb begin
@@ -705,7 +710,7 @@ module oen_ingress
         e_remainder[e] <= result_remainder;
         e_field_end[e] <= 9'(HEADER_BYTES) + result_field_bytes;
         e_length[e] <= result_length;
-        e_cost[e] <= result_cost;
+        e_padded[e] <= result_padded;
       end
       if (check_ready && check_pointer == QUEUE_BITS'(e)) begin
         e_released[e] <= check_release;
@@ -760,8 +765,8 @@ module oen_ingress
 
   // Bytes counted for a sized message, and the header and strings of an
   // unsized one, which takes at least one slot step.
-  assign result_cost = result_length
-                     + flush_pad(6'((9'(HEADER_BYTES) + result_field_bytes + 9'd31) >> 5) + 6'(string_steps(e_mask[result_index])));
+  assign result_padded = flush_pad(6'((9'(HEADER_BYTES) + result_field_bytes + 9'd31) >> 5) + 6'(string_steps(e_mask[result_index]))) != 10'd0;
+  assign result_cost = padded_length(result_length, result_padded);
   assign h_fixed_bytes = 10'(HEADER_BYTES) + 10'(h_string_bytes) + flush_pad(6'd1 + 6'(h_string_steps));
 
   // a record of K beats has at most 32 (K - 1) field bytes
@@ -780,7 +785,7 @@ module oen_ingress
   logic [9:0] open_end_bytes;
 
   always_ff @(posedge clk) begin
-    open_end_bytes <= (~allocate & e_sized[stored_index]) ? e_cost[stored_index]
+    open_end_bytes <= (~allocate & e_sized[stored_index]) ? padded_length(e_length[stored_index], e_padded[stored_index])
                     : ((in_header ? h_fixed_bytes : open_fixed_bytes)
                        + (in_valid ? 10'(open_body_next) : 10'(open_body_bound)));
   end
@@ -1105,7 +1110,7 @@ module oen_ingress
   assign open_total = (beat_total == 4'hF) ? 4'hF : beat_total + 1'b1;
   assign open_known = ~in_header & e_sized[stored_index];
   assign open_beats = in_header ? 6'((HEADER_BYTES + 32 + STRINGS * (1 + STRING_BYTES) + 31) / 32)
-                    : (open_known ? 6'((e_cost[stored_index] + 10'd31) >> 5)
+                    : (open_known ? 6'((e_length[stored_index] + (e_padded[stored_index] ? 10'd62 : 10'd31)) >> 5)
                                   : 6'((end_bound + (in_valid ? 10'd32 : 10'd0) + 10'd31) >> 5));
   assign open_steps = in_header ? 6'd4
                     : ((open_known ? 6'((e_field_end[stored_index] + 9'd31) >> 5) : 6'(in_valid ? open_total : beat_total))
