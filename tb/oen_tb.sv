@@ -117,6 +117,7 @@ module oen_tb;
         run_strings();
         run_lapping();
         run_load_drop();
+        run_entry_reuse();
       end
       "pause": begin
         run_pause();
@@ -139,6 +140,7 @@ module oen_tb;
       "pause_latency": run_pause_latency();
       "pause_rate": run_pause_rate();
       "body_slots": run_body_slots();
+      "entry_reuse": run_entry_reuse();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();

@@ -268,6 +268,7 @@
   int latency_checked = 0;
   int latency_exempt = 0;
   int latency_last = -1;
+  int latency_of [int];
   bit latency_held = 1;
   string latency_note = "";
   int old_taken = 0;
@@ -300,6 +301,7 @@
     received.delete();
     latency = int'(at_edge - current.header_edge);
     latency_last = latency;
+    latency_of[current.serial] = latency;
     subject = latency_held && current.continuous && last_ready_low_edge < current.header_edge - 1;
     if (subject) begin
       latency_checked++;

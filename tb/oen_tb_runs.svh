@@ -1756,3 +1756,46 @@
     inner_gap_percent = 0;
     check_counters();
   endtask
+
+  // A MAC pause takes in two one-beat orders and a two-beat one, and
+  // admission meters the one-beat orders behind them. The eighth record
+  // after the first, which reuses its queue entry, is a two-beat order of
+  // 171 bytes, and more one-beat orders follow it on the stream.
+  task automatic run_entry_reuse();
+    Record big;
+    Record behind;
+    start_run();
+    ready_percent = 100;
+    gap_percent = 0;
+    inner_gap_percent = 0;
+    write_template(1, uniform_code(1, 32));
+    write_template(3, '0);
+    load_strings(20, 8);
+    drain();
+    for (int length = 5; length <= 8; length++) begin
+      for (int lead = 0; lead <= 3; lead++) begin
+        Record records[$];
+        longint paused;
+        repeat (2) records.push_back(order_record(3, '0, 4'h0, '0));
+        records.push_back(order_record(1, 32'h0000_0007, 4'h0, '0));
+        repeat (5) records.push_back(order_record(3, '0, 4'h0, '0));
+        big = order_record(1, FULL_KEEP, 4'hF, strings4(20, 32, 21, 32, 22, 32, 23, 32));
+        behind = order_record(3, '0, 4'h0, '0);
+        records.push_back(big);
+        records.push_back(behind);
+        repeat (4) records.push_back(order_record(3, '0, 4'h0, '0));
+        records[0].gap[0] = lead;
+        latency_note = $sformatf(", MAC pause of %0d cycles with the first header %0d edges into it", length, lead + 1);
+        @(negedge clk);
+        pause_request = length;
+        wait (pause_request == 0);
+        paused = cycle + 1;
+        foreach (records[i]) send(records[i]);
+        drain();
+        $display("pause of %0d cycles at edge 0: headers at edges %0d, %0d and %0d, the 171-byte order at %0d (first byte after %0d edges), the order behind it at %0d (after %0d edges)",
+                 length, records[0].header_edge - paused, records[1].header_edge - paused, records[2].header_edge - paused,
+                 big.header_edge - paused, latency_of[big.serial], behind.header_edge - paused, latency_of[behind.serial]);
+      end
+    end
+    latency_note = "";
+  endtask
