@@ -124,6 +124,7 @@ module oen_tb;
         run_pause_latency();
         run_pause_rate();
         run_body_slots();
+        run_short_flush();
       end
       "config": begin
         run_config();
@@ -141,6 +142,7 @@ module oen_tb;
       "pause_rate": run_pause_rate();
       "body_slots": run_body_slots();
       "entry_reuse": run_entry_reuse();
+      "short_flush": run_short_flush();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();

@@ -1799,3 +1799,83 @@
     end
     latency_note = "";
   endtask
+
+  int pattern_position = 0;
+  Record pattern_big;
+
+  task automatic pattern_orders(input int cycles);
+    repeat (cycles) begin
+      @(negedge clk);
+      while (send_queue.size() < 3) begin
+        if (pattern_position % 7 == 6) begin
+          pattern_big = order_record(1, FULL_KEEP, 4'hF, strings4(20, 32, 21, 32, 22, 32, 23, 32));
+          send(pattern_big);
+        end else begin
+          send(order_record(3, '0, 4'h0, '0));
+        end
+        pattern_position++;
+      end
+    end
+  endtask
+
+  task automatic random_bitmap_orders(input int cycles);
+    repeat (cycles) begin
+      @(negedge clk);
+      while (send_queue.size() < 3) send(order_record(1, 32'(random64()), 4'h0, '0));
+    end
+  endtask
+
+  // Six one-beat orders and a 171-byte order of template 1, over and over,
+  // through MAC pauses of 43 to 57 cycles. Many of the one-beat messages then
+  // flush alone or in pairs, and each such partial beat takes a whole egress
+  // cycle. Last, two-beat orders of random bitmaps through random pauses.
+  task automatic run_short_flush();
+    int lengths [$] = '{43, 44, 49, 51, 52, 53, 54, 56, 57};
+    int after [$] = '{11, 15, 1, 11, 15, 15, 8, 11, 15};
+    int part = 0;
+    Record target;
+    void'($value$plusargs("part=%d", part));
+    start_run();
+    ready_percent = 100;
+    gap_percent = 0;
+    inner_gap_percent = 0;
+    write_template(1, uniform_code(1, 32));
+    write_template(3, '0);
+    load_strings(20, 8);
+    drain();
+
+    // pauses that start a set number of edges after the header of a 171-byte order
+    if (part == 0 || part == 1) begin
+      foreach (lengths[n]) begin
+        latency_note = n == 0 ? ", before the first MAC pause" : $sformatf(", after a MAC pause of %0d cycles", lengths[n - 1]);
+        pattern_orders(40);
+        target = pattern_big;
+        while (pattern_big == target) pattern_orders(1);
+        target = pattern_big;
+        while (target.header_edge == 0 || cycle + 2 - target.header_edge < after[n]) pattern_orders(1);
+        latency_note = $sformatf(", after a MAC pause of %0d cycles from %0d edges after a 171-byte order", lengths[n], after[n]);
+        pause_request = lengths[n];
+        wait (pause_request == 0);
+        while (pause_left > 0) pattern_orders(1);
+        pattern_orders(40);
+      end
+      drain();
+    end
+
+    if (part == 0 || part == 2) begin
+      for (int stream = 0; stream < 3; stream++) begin
+        random_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(stream + 1) * 64'h94D0_49BB_1331_11EB);
+        for (int round = 0; round < 12; round++) begin
+          int length = 5 + random_below(56);
+          latency_note = $sformatf(", after a MAC pause of %0d cycles in stream %0d", length, stream);
+          random_bitmap_orders(30 + random_below(30));
+          pause_request = length;
+          wait (pause_request == 0);
+          while (pause_left > 0) random_bitmap_orders(1);
+          random_bitmap_orders(40);
+        end
+      end
+      drain();
+    end
+    latency_note = "";
+  endtask
