@@ -129,6 +129,7 @@ module oen_tb;
       "config": begin
         run_config();
         run_register_meet();
+        run_commit_backlog();
       end
       "malformed": run_malformed();
       "registers": run_registers();
@@ -143,6 +144,7 @@ module oen_tb;
       "body_slots": run_body_slots();
       "entry_reuse": run_entry_reuse();
       "short_flush": run_short_flush();
+      "commit_backlog": run_commit_backlog();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();

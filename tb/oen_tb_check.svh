@@ -91,6 +91,7 @@
     int beats;
     int ahead;
     logic [127:0] shape;
+    bit optional;
   endclass
 
   // model state
@@ -110,6 +111,8 @@
   int unsigned count_drop [1:5];
   logic [31:0] last_error = '0;
   int record_serial = 0;
+  // a record met by a commit may be dropped under one template and not the other
+  bit either_outcome = 0;
 
   function automatic int unsigned width_of(input logic [127:0] code, input int field);
     return int'(code[4 * field +: 4]);
@@ -215,7 +218,18 @@
     end
     cause = record_cause(r, r.code);
     if (r.code_open && record_cause(r, r.code_new) != cause) begin
-      fail($sformatf("bench error: record %0d has a different drop outcome under the old and new template", r.serial));
+      if (!either_outcome) fail($sformatf("bench error: record %0d has a different drop outcome under the old and new template", r.serial));
+      if (head[7:0] == KIND_ORDER && (cause == CAUSE_NONE || record_cause(r, r.code_new) == CAUSE_NONE)) begin
+        e = new;
+        build_message(r, cause == CAUSE_NONE ? r.code : r.code_new, e, 1'b0);
+        e.optional = 1'b1;
+        e.header_edge = r.header_edge;
+        e.serial = r.serial;
+        e.beats = r.data.size();
+        e.shape = head[127:0];
+        expected.push_back(e);
+      end
+      return;
     end
     if (r.model_known && r.model_cause != cause) begin
       fail($sformatf("model and bench disagree on record %0d: cause %0d against %0d", r.serial, r.model_cause, cause));
@@ -322,7 +336,11 @@
     bit same_first;
     bit same_second;
     int length;
-    if (offset == 0) start_message(at_edge, position);
+    if (offset == 0) begin
+      // an optional message whose first byte differs was dropped
+      while (expected.size() > 1 && expected[0].optional && expected[0].first[0] != value) void'(expected.pop_front());
+      start_message(at_edge, position);
+    end
     received.push_back(value);
     same_first = match_first && offset < current.first.size() && current.first[offset] == value;
     same_second = match_second && offset < current.second.size() && current.second[offset] == value;
@@ -364,6 +382,12 @@
       measure_last_edge = at_edge;
       measure_bytes += $countones(keep);
     end
+  endfunction
+
+  function automatic int required_messages();
+    int count = 0;
+    foreach (expected[i]) count += !expected[i].optional;
+    return count;
   endfunction
 
   function automatic void forget_messages();

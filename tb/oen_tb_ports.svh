@@ -230,10 +230,10 @@
     wait_sent();
     while (quiet < 40) begin
       @(negedge clk);
-      if (expected.size() == 0 && offset == 0 && !m_axis_tvalid) quiet++;
+      if (required_messages() == 0 && offset == 0 && !m_axis_tvalid) quiet++;
       else quiet = 0;
       if (cycle - start > limit) begin
-        fail($sformatf("drain: %0d messages still expected after %0d cycles, offset %0d", expected.size(), limit, offset));
+        fail($sformatf("drain: %0d messages still expected after %0d cycles, offset %0d", required_messages(), limit, offset));
       end
     end
   endtask

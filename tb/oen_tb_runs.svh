@@ -1879,3 +1879,50 @@
     end
     latency_note = "";
   endtask
+
+  // Nine-beat orders of template 78 and one-beat orders of template 77 fill
+  // the egress and the record queue behind a MAC pause, and template 77 is
+  // then committed with one body beat while the last template reads wait.
+  // Every order taken before the request rose must keep the old template.
+  task automatic run_commit_backlog();
+    longint quiet_from;
+    longint taken;
+    int sent = 0;
+    int held_orders;
+    start_run();
+    write_template(77, '0);
+    write_template(78, uniform_code(8, 32));
+    drain();
+
+    pause_request = 480;
+    wait (pause_request == 0);
+    quiet_from = cycle;
+    taken = headers_accepted;
+    while (cycle - quiet_from < 16) begin
+      @(negedge clk);
+      if (headers_accepted != taken) begin
+        taken = headers_accepted;
+        quiet_from = cycle;
+      end
+      while (send_queue.size() < 2) begin
+        if (sent % 9 == 0) send(order_record(78, FULL_KEEP, 4'h0, '0));
+        else send(order_record(77, '0, 4'h0, '0));
+        sent++;
+      end
+    end
+    // orders never put on the stream are withdrawn, the one on it stays
+    send_queue.delete();
+    held_orders = expected.size();
+    require(pause_left > 100, "stimulus: the ingress took headers until late in the MAC pause");
+    $display("ingress stopped with %0d messages held, %0d cycles of MAC pause left", held_orders, pause_left);
+
+    either_outcome = 1'b1;
+    write_template(77, uniform_code(2, 4));
+    drain(2000);
+    either_outcome = 1'b0;
+    if (required_messages() == 0) expected.delete();
+
+    // the new template after the commit
+    repeat (4) send(order_record(77, 32'hF, 4'h0, '0));
+    drain(2000);
+  endtask
