@@ -117,16 +117,19 @@ module oen_tb;
         run_strings();
         run_lapping();
         run_load_drop();
+        run_entry_reuse();
       end
       "pause": begin
         run_pause();
         run_pause_latency();
         run_pause_rate();
         run_body_slots();
+        run_short_flush();
       end
       "config": begin
         run_config();
         run_register_meet();
+        run_commit_backlog();
       end
       "malformed": run_malformed();
       "registers": run_registers();
@@ -139,6 +142,9 @@ module oen_tb;
       "pause_latency": run_pause_latency();
       "pause_rate": run_pause_rate();
       "body_slots": run_body_slots();
+      "entry_reuse": run_entry_reuse();
+      "short_flush": run_short_flush();
+      "commit_backlog": run_commit_backlog();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();

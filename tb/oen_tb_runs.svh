@@ -1756,3 +1756,173 @@
     inner_gap_percent = 0;
     check_counters();
   endtask
+
+  // A MAC pause takes in two one-beat orders and a two-beat one, and
+  // admission meters the one-beat orders behind them. The eighth record
+  // after the first, which reuses its queue entry, is a two-beat order of
+  // 171 bytes, and more one-beat orders follow it on the stream.
+  task automatic run_entry_reuse();
+    Record big;
+    Record behind;
+    start_run();
+    ready_percent = 100;
+    gap_percent = 0;
+    inner_gap_percent = 0;
+    write_template(1, uniform_code(1, 32));
+    write_template(3, '0);
+    load_strings(20, 8);
+    drain();
+    for (int length = 5; length <= 8; length++) begin
+      for (int lead = 0; lead <= 3; lead++) begin
+        Record records[$];
+        longint paused;
+        repeat (2) records.push_back(order_record(3, '0, 4'h0, '0));
+        records.push_back(order_record(1, 32'h0000_0007, 4'h0, '0));
+        repeat (5) records.push_back(order_record(3, '0, 4'h0, '0));
+        big = order_record(1, FULL_KEEP, 4'hF, strings4(20, 32, 21, 32, 22, 32, 23, 32));
+        behind = order_record(3, '0, 4'h0, '0);
+        records.push_back(big);
+        records.push_back(behind);
+        repeat (4) records.push_back(order_record(3, '0, 4'h0, '0));
+        records[0].gap[0] = lead;
+        latency_note = $sformatf(", MAC pause of %0d cycles with the first header %0d edges into it", length, lead + 1);
+        @(negedge clk);
+        pause_request = length;
+        wait (pause_request == 0);
+        paused = cycle + 1;
+        foreach (records[i]) send(records[i]);
+        drain();
+        $display("pause of %0d cycles at edge 0: headers at edges %0d, %0d and %0d, the 171-byte order at %0d (first byte after %0d edges), the order behind it at %0d (after %0d edges)",
+                 length, records[0].header_edge - paused, records[1].header_edge - paused, records[2].header_edge - paused,
+                 big.header_edge - paused, latency_of[big.serial], behind.header_edge - paused, latency_of[behind.serial]);
+      end
+    end
+    latency_note = "";
+  endtask
+
+  int pattern_position = 0;
+  Record pattern_big;
+
+  task automatic pattern_orders(input int cycles);
+    repeat (cycles) begin
+      @(negedge clk);
+      while (send_queue.size() < 3) begin
+        if (pattern_position % 7 == 6) begin
+          pattern_big = order_record(1, FULL_KEEP, 4'hF, strings4(20, 32, 21, 32, 22, 32, 23, 32));
+          send(pattern_big);
+        end else begin
+          send(order_record(3, '0, 4'h0, '0));
+        end
+        pattern_position++;
+      end
+    end
+  endtask
+
+  task automatic random_bitmap_orders(input int cycles);
+    repeat (cycles) begin
+      @(negedge clk);
+      while (send_queue.size() < 3) send(order_record(1, 32'(random64()), 4'h0, '0));
+    end
+  endtask
+
+  // Six one-beat orders and a 171-byte order of template 1, over and over,
+  // through MAC pauses of 43 to 57 cycles. Many of the one-beat messages then
+  // flush alone or in pairs, and each such partial beat takes a whole egress
+  // cycle. Last, two-beat orders of random bitmaps through random pauses.
+  task automatic run_short_flush();
+    int lengths [$] = '{43, 44, 49, 51, 52, 53, 54, 56, 57};
+    int after [$] = '{11, 15, 1, 11, 15, 15, 8, 11, 15};
+    int part = 0;
+    Record target;
+    void'($value$plusargs("part=%d", part));
+    start_run();
+    ready_percent = 100;
+    gap_percent = 0;
+    inner_gap_percent = 0;
+    write_template(1, uniform_code(1, 32));
+    write_template(3, '0);
+    load_strings(20, 8);
+    drain();
+
+    // pauses that start a set number of edges after the header of a 171-byte order
+    if (part == 0 || part == 1) begin
+      foreach (lengths[n]) begin
+        latency_note = n == 0 ? ", before the first MAC pause" : $sformatf(", after a MAC pause of %0d cycles", lengths[n - 1]);
+        pattern_orders(40);
+        target = pattern_big;
+        while (pattern_big == target) pattern_orders(1);
+        target = pattern_big;
+        while (target.header_edge == 0 || cycle + 2 - target.header_edge < after[n]) pattern_orders(1);
+        latency_note = $sformatf(", after a MAC pause of %0d cycles from %0d edges after a 171-byte order", lengths[n], after[n]);
+        pause_request = lengths[n];
+        wait (pause_request == 0);
+        while (pause_left > 0) pattern_orders(1);
+        pattern_orders(40);
+      end
+      drain();
+    end
+
+    if (part == 0 || part == 2) begin
+      for (int stream = 0; stream < 3; stream++) begin
+        random_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(stream + 1) * 64'h94D0_49BB_1331_11EB);
+        for (int round = 0; round < 12; round++) begin
+          int length = 5 + random_below(56);
+          latency_note = $sformatf(", after a MAC pause of %0d cycles in stream %0d", length, stream);
+          random_bitmap_orders(30 + random_below(30));
+          pause_request = length;
+          wait (pause_request == 0);
+          while (pause_left > 0) random_bitmap_orders(1);
+          random_bitmap_orders(40);
+        end
+      end
+      drain();
+    end
+    latency_note = "";
+  endtask
+
+  // Nine-beat orders of template 78 and one-beat orders of template 77 fill
+  // the egress and the record queue behind a MAC pause, and template 77 is
+  // then committed with one body beat while the last template reads wait.
+  // Every order taken before the request rose must keep the old template.
+  task automatic run_commit_backlog();
+    longint quiet_from;
+    longint taken;
+    int sent = 0;
+    int held_orders;
+    start_run();
+    write_template(77, '0);
+    write_template(78, uniform_code(8, 32));
+    drain();
+
+    pause_request = 480;
+    wait (pause_request == 0);
+    quiet_from = cycle;
+    taken = headers_accepted;
+    while (cycle - quiet_from < 16) begin
+      @(negedge clk);
+      if (headers_accepted != taken) begin
+        taken = headers_accepted;
+        quiet_from = cycle;
+      end
+      while (send_queue.size() < 2) begin
+        if (sent % 9 == 0) send(order_record(78, FULL_KEEP, 4'h0, '0));
+        else send(order_record(77, '0, 4'h0, '0));
+        sent++;
+      end
+    end
+    // orders never put on the stream are withdrawn, the one on it stays
+    send_queue.delete();
+    held_orders = expected.size();
+    require(pause_left > 100, "stimulus: the ingress took headers until late in the MAC pause");
+    $display("ingress stopped with %0d messages held, %0d cycles of MAC pause left", held_orders, pause_left);
+
+    either_outcome = 1'b1;
+    write_template(77, uniform_code(2, 4));
+    drain(2000);
+    either_outcome = 1'b0;
+    if (required_messages() == 0) expected.delete();
+
+    // the new template after the commit
+    repeat (4) send(order_record(77, 32'hF, 4'h0, '0));
+    drain(2000);
+  endtask
