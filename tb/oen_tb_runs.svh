@@ -1504,6 +1504,7 @@
       drain();
       $display("part 3: %0d messages", messages_seen);
     end
+    ready_percent = 100;
     stall_limit = 0;
     latency_held = 1'b1;
     check_counters();
