@@ -16,7 +16,8 @@ ECO), made from the requirements, that plan and the signed-off design, with
 three read-only trials on a copy (the lock and design checks, one with a
 damaged copied RTL file, and an include-order test of the simulator).
 R29 to R36 are faults of release 1.1 seen in simulation at its ports, in its
-power grid and in its CI, and release 1.2 fixes them.
+power grid and in its CI, and release 1.2 fixes them. R37 to R39 are faults
+of release 1.2 seen in simulation at its ports, and release 1.3 fixes them.
 Each fault is fixed in ``doc/plan.rst`` or ``doc/interface.rst``, and no target
 was eased. The covering runs are those of the testbench, named as in
 ``doc/verification.rst``, or runs of the flow.
@@ -412,6 +413,39 @@ was eased. The covering runs are those of the testbench, named as in
      - The schedule is in the sources, and ``make ci`` runs every level of
        ``signoff/``.
      - ``make ci``
+   * - R37
+     - An order that ends in the beat after its header was counted with the
+       length of its queue entry's previous record, because the entry's sized
+       flag and length clear only at the allocating edge. A 171-byte order on
+       the entry of a 7-byte message was counted as 7 bytes until the offset
+       engine sized it, and a header admitted meanwhile was sampled 15 edges
+       after it was accepted.
+     - medium
+     - The open record's byte bound reads the entry only when no header is
+       being allocated.
+     - ``strings`` (part ``entry_reuse``)
+   * - R38
+     - Short messages flush in runs after a MAC pause, since the aligner
+       spends at least three cycles on each, and every flush leaves the rest
+       of a beat empty. The admission's beat bound counted bytes only, so a
+       one-beat order behind such a run was sampled 14 edges after its
+       header.
+     - medium
+     - Each message of one or two aligner steps is counted 31 bytes longer in
+       the beat bound and the sample bound. Longer messages are counted at
+       their length, so the throughput workload keeps its rate.
+     - ``pause`` (part ``short_flush``)
+   * - R39
+     - A template commit took the template-store port in any cycle without a
+       header read, so a read held back for room in the width entries behind
+       a MAC pause got the new template although its record was accepted
+       before the commit's request. Two such orders were dropped as FRAME
+       errors under the new template.
+     - high
+     - The commit waits until no accepted header has its template read still
+       to come, and the ingress takes no header in the cycle after each cycle
+       in which it waited. Header reads still go first.
+     - ``config`` (part ``commit_backlog``)
 
 The review after freeze traced the following and found that they hold: the
 compactor's beat sizes, masks, rotations, split and empty passes, its room

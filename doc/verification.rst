@@ -10,10 +10,10 @@ the two streams, the register port and the TAP, predicts every message byte,
 every drop and every register value, and checks the latency of each order
 record. It runs in Verilator (``--binary --timing``) in twelve runs, which
 the sign-off bench check allows 40 s together. The sign-off bench check takes
-at most twelve runs, so ``strings`` goes on with the parts ``lapping`` and
-``load_drop``, ``pause`` with ``pause_latency``, ``pause_rate`` and
-``body_slots``, and ``config`` with ``register_meet``, each part after a reset
-of its own. ``+test=NAME`` also runs a part alone.
+at most twelve runs, so ``strings`` goes on with the parts ``lapping``,
+``load_drop`` and ``entry_reuse``, ``pause`` with ``pause_latency``,
+``pause_rate``, ``body_slots`` and ``short_flush``, and ``config`` with
+``register_meet`` and ``commit_backlog``, each part after a reset of its own. ``+test=NAME`` also runs a part alone.
 
 Assertions on the internal state of the packer are bound into its modules
 from a file of their own (``tb/oen_checks.sv``). The sign-off bench check
@@ -403,6 +403,35 @@ at 5.0 ns and ``tck`` at 20 ns, offset so that no two clock edges meet.
        ``s_axis_tlast`` mixed in. Byte-exact, and with ``tb/oen_checks.sv``
        compiled in the body slot assertion must not fire.
      -
+   * - entry_reuse (in strings)
+     - Template 1 of 32 one-byte fields, template 3 with none, pool entries
+       20 to 23 of 32 bytes. MAC pauses of 5 to 8 cycles, with the first
+       header 1 to 4 edges into the pause: two one-beat orders, a two-beat
+       order of three fields, five one-beat orders, then a two-beat order of
+       every field and four strings from entries 20 to 23 (171 bytes) on the
+       queue entry that last held a 7-byte message, and one-beat orders
+       behind it. Byte-exact, and every record taken with ``m_axis_tready``
+       high is held to the latency limit.
+     - R37
+   * - short_flush (in pause)
+     - Six one-beat orders of template 3 and one 171-byte order of template
+       1, over and over, through nine MAC pauses of 43 to 57 cycles that
+       start a set number of edges after a 171-byte header, so that many
+       7-byte messages flush alone or in pairs after the pause. Then two-beat
+       orders of template 1 with random bitmaps (7 to 39 bytes) in three
+       streams of twelve pauses of 5 to 60 cycles. Byte-exact, every record
+       taken with ``m_axis_tready`` high held to the latency limit.
+     - R38
+   * - commit_backlog (in config)
+     - Template 77 with no field, template 78 of 32 8-byte fields. A nine-beat
+       order of template 78 and eight one-beat orders of template 77, over
+       and over, with ``m_axis_tready`` low for 480 cycles, until the ingress
+       has taken no header for 16 cycles. Then TPL_DATA of four 2-byte fields
+       and TPL_COMMIT of template 77 while the last template reads wait for
+       room. Every order accepted before ``cfg_req`` rose must give its
+       message under the old template, and one accepted after ``cfg_ack``
+       rose under the new one.
+     - R39
 
 
 Figures
