@@ -477,9 +477,9 @@ charges every macro its Liberty power, adds the write figure to each working
 macro and the BIST logic to the controller, and holds the data of the core
 idle with every clock running. It solves the grid as sign-off does, and on the
 functional power case it agrees with sign-off within 3% on each rail
-(``runs/022-own-drop.rst``). The worst drop of each set on release 1.2's
+(``runs/022-own-drop.rst``). The worst drop of each set on release 1.3's
 layout, whose grid is fed at one 50 um bump array, with 2.4% allowed
-(``make ir-bist`` in ``runs/033-release-1.2.rst``):
+(``make ir-bist`` in ``runs/035-release-1.3.rst``):
 
 .. list-table::
    :header-rows: 1
@@ -495,7 +495,7 @@ layout, whose grid is fed at one 50 um bump array, with 2.4% allowed
    * - 1, lower (0, 2, 3, 6)
      - 1.65%
      - 2.36%
-     - 1.34%
+     - 1.35%
      - 1.93%
      - 1.13%
      - 1.61%
@@ -509,22 +509,23 @@ layout, whose grid is fed at one 50 um bump array, with 2.4% allowed
    * - 2, lower (1, 4, 5, 8)
      - 2.14%
      - 1.89%
-     - 1.74%
+     - 1.75%
      - 1.54%
-     - 1.45%
+     - 1.46%
      - 1.29%
    * - 2, upper (1, 4, 5, 9)
      - 2.14%
      - 1.67%
-     - 1.74%
+     - 1.75%
      - 1.37%
-     - 1.45%
-     - 1.15%
+     - 1.46%
+     - 1.14%
 
-Each set draws 84.4 mW at SS, 90.0 mW at TT and 98.0 mW at FF. The VDD drop
+Each set draws 84.3 mW at SS, 89.9 mW at TT and 97.8 mW at FF. The VDD drop
 peaks at template store bank 1 in group 2, and in group 1 at template store
 bank 0 (lower half) or egress bank 1 (upper half). The VSS drop peaks at the egress bank
-that works. The tightest figure is egress bank 0 at SS, 0.04 points under the
+that works, except in group 1's upper half, where it peaks at egress bank 0
+beside the working bank 1. The tightest figure is egress bank 0 at SS, 0.04 points under the
 limit, where the nearest VSS bumps are 44 and 54 um away.
 
 The figures at SS divide the macros' typical-only power by 0.63 V, so they
