@@ -10,16 +10,16 @@ leave the north edge. The ports and their behaviour are specified in
 ``doc/plan.rst``. This page gives what the chip needs beyond them.
 
 The figures on this page come from the layout that the flow builds from the
-release 1.2 sources, through the reports of ``make views``, ``make clocks``,
+release 1.3 sources, through the reports of ``make views``, ``make clocks``,
 ``make ir-bist`` and ``make ir-workload`` on that layout, unless a sentence
 names another. Their short excerpt is ``doc/views_excerpt.txt``, which ``make
 views-excerpt`` writes. The sign-off state is in Known limits.
 
 
-Release 1.2
+Release 1.3
 ===========
 
-Release 1.2 is laid out from its sources by the flow, with no ECO. Release
+Release 1.3 is laid out from its sources by the flow, with no ECO. Release
 1.1's ECO level and its views no longer exist. For the chip the ports, pin
 order, outline and scan chain count are those of the earlier releases, and the
 BIST run through the TAP keeps its instructions, registers and length (5,126
@@ -219,30 +219,30 @@ from which the port budgets count (``make views``, func mode).
      - Skew SS / FF (ps)
      - Budget reference SS / FF (ps)
    * - ``clk``
-     - 16,003
-     - 309.9 / 318.6 / 331.8
-     - 162.0 / 170.2 / 181.8
-     - 21.9 / 19.8
-     - 297.5 / 182.8
+     - 16,013
+     - 344.2 / 351.0 / 361.4
+     - 179.0 / 184.9 / 193.7
+     - 17.3 / 14.7
+     - 327.9 / 198.5
    * - ``cfg_clk``
      - 185
-     - 97.5 / 99.1 / 101.5
-     - 47.3 / 48.2 / 50.0
-     - 4.0 / 2.7
-     - 91.8 / 52.2
+     - 167.9 / 171.2 / 172.7
+     - 83.9 / 85.8 / 86.8
+     - 4.8 / 3.0
+     - 159.9 / 91.9
    * - ``tck``
      - 50
-     - 241.3 / 242.9 / 247.7
-     - 122.8 / 123.4 / 125.3
-     - 6.5 / 2.5
-     - 227.6 / 131.4
+     - 250.8 / 251.2 / 251.9
+     - 119.1 / 126.3 / 127.7
+     - 1.0 / 8.6
+     - 236.3 / 135.6
 
-The 3,201 port registers of ``clk`` lie within 13.1 ps (SS) and 11.6 ps (FF) of
-that clock's mean, and the 181 of ``cfg_clk`` within 2.4 ps and 1.8 ps. The
+The 3,201 port registers of ``clk`` lie within 6.9 ps (SS) and 5.0 ps (FF) of
+that clock's mean, and the 181 of ``cfg_clk`` within 3.2 ps and 1.9 ps. The
 counts leave out the 764 observation flops and lockup latches that the func
 constraints hold off, and the TAP's falling-edge registers count from the
 falling edge. The 14 clock pins of the ten macros are sinks of the ``clk``
-tree, reached in 317.3 to 323.6 ps at SS and 169.6 to 175.2 ps at FF. The
+tree, reached in 348.4 to 354.4 ps at SS and 181.0 to 189.5 ps at FF. The
 Liberty views include the insertion delay in their arcs, so the chip balances
 its DMA and MAC registers against the clock pin of the block as those views
 give it.
@@ -273,72 +273,72 @@ input and the longest and shortest clock-to-output time of an output.
      - Worst port at SS
    * - ingress inputs
      - 400
-     - 65.0
-     - 465.0
-     - 28.0
-     - setup 214.5
-     - hold 143.3
-     - ``s_axis_tdata[4]``
+     - 63.4
+     - 463.4
+     - 21.0
+     - setup 184.4
+     - hold 166.0
+     - ``s_axis_tdata[2]``
    * - ``s_axis_tready``
      - 400
-     - 220.9
-     - 620.9
-     - 107.7
-     - 637.4
-     - 295.9
+     - 255.4
+     - 655.4
+     - 83.8
+     - 631.6
+     - 297.0
      -
    * - egress outputs
      - 450
-     - 145.1
-     - 595.1
-     - 44.1
-     - 663.1
-     - 239.1
+     - 108.6
+     - 558.6
+     - 47.0
+     - 734.0
+     - 256.6
      - ``m_axis_tdata[160]``
    * - ``m_axis_tready``
      - 450
-     - 62.0
-     - 512.0
-     - 29.5
-     - setup 167.6
-     - hold 141.8
+     - 50.5
+     - 500.5
+     - 39.7
+     - setup 147.3
+     - hold 145.2
      -
    * - register inputs
      - 2,500
-     - 1,709.1
-     - 4,209.1
-     - 16.7
-     - setup 690.3
-     - hold 32.0
-     - ``cfg_addr[6]``
+     - 1,658.8
+     - 4,158.8
+     - 19.6
+     - setup 668.7
+     - hold 66.7
+     - ``cfg_addr[4]``
    * - register outputs
      - 2,500
-     - 2,218.1
-     - 4,718.1
-     - 56.6
-     - 350.6
-     - 116.5
-     - ``cfg_rdata[30]``
+     - 2,227.0
+     - 4,727.0
+     - 53.6
+     - 413.9
+     - 156.2
+     - ``cfg_rdata[31]``
    * - ``tms``, ``tdi``
      - 10,000
-     - 9,426.7
-     - 19,426.7
-     - 81.1
-     - setup 328.8
-     - hold 42.8
+     - 9,532.3
+     - 19,532.3
+     - 30.7
+     - setup 214.8
+     - hold 97.3
      - ``tms``
    * - ``tdo``, from the falling edge
      - 10,000
-     - 9,490.7
-     - 19,490.7
-     - 179.4
-     - 718.9
-     - 323.2
+     - 9,737.7
+     - 19,737.7
+     - 62.7
+     - 490.3
+     - 214.8
      -
 
-The capture mode differs from func by at most 7.3 ps, and mbist not at all.
+The capture mode differs from func by at most 5.9 ps, and mbist not at all.
 In shift every stream, register and scan port has 5 ns outside and keeps at
-least 4,209.1 ps of setup slack and 16.7 ps of hold slack. The timing summary
+least 4,158.8 ps of setup slack and 19.6 ps of hold slack. The timing summary
 of every mode is below.
 
 .. list-table::
@@ -350,27 +350,31 @@ of every mode is below.
      - Hold WNS at FF (ps)
      - Failing endpoints
    * - func
-     - +36.8
-     - +14.3
-     - none of 35,853
+     - +28.9
+     - +15.0
+     - none of 35,895
    * - shift
-     - +605.6
-     - +14.3
-     - none of 35,758
+     - +793.2
+     - +15.0
+     - none of 35,792
    * - capture
-     - +36.8
-     - +14.3
-     - none of 35,742
+     - +12.6
+     - +15.0
+     - none of 35,776
    * - mbist
-     - +36.8
-     - +14.3
-     - none of 35,853
+     - +28.9
+     - +15.0
+     - none of 35,895
 
-The worst setup path of func, capture and mbist runs inside the ingress,
-from ``u_ingress.in_data[72]`` to ``u_ingress.sample_bound[6]``, and so does
-the worst hold path of every mode, from ``u_ingress.e_order[6]`` to
-``u_ingress.e_sized[7]``. These figures rest on the flow's own extraction.
-The sign-off's extraction of this layout was not read for this page.
+The worst setup path of func and mbist runs inside the offset engine, from
+``u_offset_engine.width_2[33]`` to ``u_offset_engine.out_passes[1]``, and that
+of capture runs from the string pool's bank 0 observation register
+``u_string_pool.g_bank[0].u_ram.observe_control[1]`` to
+``u_mbist.mismatch[2]``. The worst hold path of every mode runs inside the
+packer's aligner, from ``u_packer.u_aligner.step_placed[3]`` to
+``u_packer.u_aligner.step_placed[1]``. These figures rest on the flow's own
+extraction. The sign-off's extraction of this layout was not read for this
+page.
 
 
 Resets
@@ -428,7 +432,7 @@ TAP timing
 
 ``tdo`` changes on the falling edge of ``tck``. Its 10 ns output budget counts
 to the next falling edge, where the tester strobes it. The block uses at most
-0.72 ns of it (clock-to-output at SS, see Port budgets as met), and the chip
+0.49 ns of it (clock-to-output at SS, see Port budgets as met), and the chip
 path from ``tdo`` to the tester has the rest. A TAP chained after this one
 samples ``tdo`` on the next rising edge instead, so the chip must time that
 path with the clock-to-output delay of the Liberty view and not with the
@@ -544,41 +548,41 @@ at 1.25 times the power case, which is 2.4% at the case's own power.
      - VSS drop SS / TT / FF
      - Made by
    * - func
-     - power case (bench ``power`` run on the routed netlist, 430 to
-       2,430 ns)
-     - 93.0 / 99.1 / 109.0
-     - 1.84% / 1.50% / 1.25%
-     - 2.16% / 1.77% / 1.50%
+     - power case (bench ``power`` run on the routed netlist, 407 to
+       2,407 ns)
+     - 93.0 / 99.0 / 109.0
+     - 1.85% / 1.50% / 1.26%
+     - 2.16% / 1.78% / 1.50%
      - ``make ir-workload``
    * - func
      - throughput workload (bench ``workload``, 198 to 1,731 ns)
-     - 91.6 / 97.4 / 107.0
-     - 1.84% / 1.49% / 1.25%
-     - 2.18% / 1.80% / 1.53%
+     - 91.8 / 97.5 / 107.0
+     - 1.84% / 1.50% / 1.25%
+     - 2.19% / 1.80% / 1.53%
      - ``make ir-workload``
    * - mbist
      - group 1, lower half, macros 0, 2, 3 and 6
-     - 84.4 / 90.0 / 98.0
-     - 1.65% / 1.34% / 1.13%
+     - 84.3 / 89.9 / 97.8
+     - 1.65% / 1.35% / 1.13%
      - 2.36% / 1.93% / 1.61%
      - ``make ir-bist``
    * - mbist
      - group 1, upper half, macros 0, 2, 3 and 7
-     - 84.4 / 90.0 / 98.0
+     - 84.3 / 89.9 / 97.8
      - 1.75% / 1.44% / 1.21%
      - 1.63% / 1.33% / 1.12%
      - ``make ir-bist``
    * - mbist
      - group 2, lower half, macros 1, 4, 5 and 8
-     - 84.4 / 90.0 / 98.0
-     - 2.14% / 1.74% / 1.45%
+     - 84.3 / 89.9 / 97.8
+     - 2.14% / 1.75% / 1.46%
      - 1.89% / 1.54% / 1.29%
      - ``make ir-bist``
    * - mbist
      - group 2, upper half, macros 1, 4, 5 and 9
-     - 84.4 / 90.0 / 98.0
-     - 2.14% / 1.74% / 1.45%
-     - 1.67% / 1.37% / 1.15%
+     - 84.3 / 89.9 / 97.8
+     - 2.14% / 1.75% / 1.46%
+     - 1.67% / 1.37% / 1.14%
      - ``make ir-bist``
    * - shift, capture
      - not measured
@@ -599,8 +603,9 @@ pads must fit in the rest of the chip's budget.
 Known limits
 ============
 
-- The sign-off of this layout was not read for this page, so no sign-off
-  result is given here.
+- Release 1.3's whole sign-off run is described in
+  ``runs/035-release-1.3.rst``. Its result was not known when this page was
+  written, so no sign-off result is given here.
 - The continuing load assertion of review row R24 (``doc/design_review.rst``)
   failed in 7 of the 12 bench runs of ``make bench-checks`` until commit
   fc92b3e, and holds in all 12 since (``runs/023-electrical-r24.rst``).
