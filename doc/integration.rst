@@ -106,7 +106,7 @@ the func constraints without the ports' driving cells, which the model would
 otherwise count into every arc from a clock port, so its arcs hold the block
 alone and the chip adds its own drivers. The fast view holds its own
 clock-to-output times (the longest arc from ``clk`` to ``s_axis_tready`` at the
-smallest clock slew and load is 312 ps, against 576 ps in the slow view).
+smallest clock slew and load is 308.0 ps, against 569.1 ps in the slow view).
 The written constraints name register clock pins of this layout as the
 reference of the port budgets, so they change with every layout. A report step
 fails when its report lacks a section or a number cannot be read, and ``make
