@@ -497,13 +497,13 @@ Coverage and mutants
 ====================
 
 The sign-off command measures the coverage of the runs together and
-draws mutants of the RTL (``make function``, which CI runs). On release 1.2's
-RTL the runs reach 100% of the lines (1,457 of 1,457) and 99.30% of the
-branches (710 of 715), against 90%, in the CI run from a fresh clone of commit
-affcdc2 (``runs/033-release-1.2.rst``). The five branches not reached are the
-saturation of three of the ingress admission counts, which the queue depth
-keeps below their limit, and a body of more than eight beats, which needs
-width codes that the register port refuses.
+draws mutants of the RTL (``make function``, which CI runs). On release 1.3's
+RTL the runs reach 100% of the lines (1,461 of 1,461) and 99.58% of the
+branches (711 of 714), against 90%, in the CI run from a fresh clone of commit
+d7193fe (``runs/035-release-1.3.rst``). The three branches not reached are the
+saturation of the compactor bound of the ingress admission, which the queue
+depth keeps below its limit, and two for a body of more than eight beats,
+which needs width codes that the register port refuses.
 
 The mutants check of the same run catches 30 of 30 mutants over all modules
 and 20 of 20 in control logic, against 85% and 70%. The check needs every run
@@ -579,7 +579,7 @@ On the RTL of release 1.1 the body slot assertion fires 26 times in
 while the part passes without the checks, every message byte-exact. It does
 not fire in the runs before it.
 
-On release 1.2's RTL ``make bench-checks`` passes its twelve runs with no
+On release 1.3's RTL ``make bench-checks`` passes its twelve runs with no
 assertion firing, and ``make bench-checks-self-test`` sees the body slot
 assertion fire 1,350 times in ``pause`` with the R22 fix taken back and the
 continuing load assertion 387 times with the R24 fix taken back
@@ -616,3 +616,11 @@ Limits of the testbench
   and both outcomes are legal at the ports.
 - Latency is checked only on records presented back to back. Records with
   idle cycles inside them, as in the ``random`` run, are counted as exempt.
+- The ``lapping`` part checks no latency.
+- The second half of ``short_flush`` (two-beat orders of random bitmaps
+  through random MAC pauses) gave no latency over 13 on release 1.2's RTL or
+  on a copy with only R37 mended, in 50 streams searched, so it is not shown
+  to catch a fault. The first half catches R38 on that copy.
+- The stimulus of ``entry_reuse`` and ``short_flush`` was tuned on release
+  1.2's RTL. A later change to the admission or the packer can move the edges
+  at which their faults would show.

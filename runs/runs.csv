@@ -49,3 +49,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
 033-release-1.2,2026-12-22,a5ccb56,routed,0.0368,0,0.0143,1,0,47703,118510,release 1.2 sources and the grid fed at one 50 um bump array: flow's extraction setup and hold; sign-off --record -j 8 had passed lock to corners (23 checks incl. slack 84 of 84 and ir 1.50% VDD 1.77% VSS) with the constraint audits clocks routing goals record still running at hand-over; own scripts all pass; own drop at most 2.14% VDD 2.36% VSS (BIST SS)
 033-macro-straps,2026-12-22,a5ccb56+,routed,0.0081,0,0.0152,1,0,47703,,the same with M5 at 1.35 um and M7 at 2.7 um over the macros (BIST SS VSS 1.92% on release 1.1's layout): 28.7 ps of setup lost; not taken
 034-ci,2026-12-22,affcdc2,placement,,,,0,,,,make ci from a fresh clone with an empty HOME passes in 35 min 33 s beside a whole sign-off run; coverage 100% lines 99.30% branches; mutants 30 of 30 and 20 of 20
+036-ci,2026-12-23,d7193fe,placement,,,,0,,,,make ci from a fresh clone with an empty HOME passes in 44 min 3 s at nice 19 beside a whole sign-off run; coverage 100% lines 99.58% branches; mutants 30 of 30 and 20 of 20
