@@ -582,8 +582,8 @@ not fire in the runs before it.
 On release 1.3's RTL ``make bench-checks`` passes its twelve runs with no
 assertion firing, and ``make bench-checks-self-test`` sees the body slot
 assertion fire 1,350 times in ``pause`` with the R22 fix taken back and the
-continuing load assertion 387 times with the R24 fix taken back
-(``runs/033-release-1.2.rst``).
+continuing load assertion 444 times with the R24 fix taken back
+(``runs/035-release-1.3.rst``).
 
 
 Limits of the testbench

@@ -72,7 +72,10 @@ parts load eight strings first so that they also run on release 1.2.
 Every bench run passes on release 1.3 (``make bench`` under the sign-off command: bench 17 of 17 in
 1,887 s, most of it the compile): workload 31.98 bytes a cycle and latency 12, the throughput
 workload 32.00 bytes a cycle before and after a one-cycle MAC pause, every record of every run
-within 13. Seeds 2 to 6 of ``pause`` also passed, on the first version of the R38 mend.
+within 13. Seeds 2 to 6 of ``pause`` also passed, on the first version of the R38 mend. ``make bench-checks``
+passes its twelve runs with no assertion firing, and ``make bench-checks-self-test`` sees the body
+slot assertion fire 1,350 times in ``pause`` with the R22 fix taken back and the continuing load
+assertion 444 times with the R24 fix taken back.
 
 Flow
 ----
