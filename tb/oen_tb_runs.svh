@@ -1590,15 +1590,15 @@
       string name = "TPL_COMMIT";
       if (accesses[a] == REG_TPL_FETCH) name = "TPL_FETCH";
       if (part != 0 && part != a + 1) continue;
-      for (int lead = -4; lead <= 16; lead++) begin
+      for (int offset = -4; offset <= 16; offset++) begin
         Record r = order_record(3, bitmap, 4'h0, '0);
         longint sampled = -1;
         drain();
         @(negedge cfg_clk);
         // cfg_req rises at the next falling cfg_clk edge, 5 ns on, and the edge after that samples it
-        ingress_hold_until = int'(cycle) + 5 + lead;
+        ingress_hold_until = int'(cycle) + 5 + offset;
         send(r);
-        latency_note = $sformatf(", header at edge %0d from the first edge that samples cfg_req of a %s", lead, name);
+        latency_note = $sformatf(", header at edge %0d from the first edge that samples cfg_req of a %s", offset, name);
         fork
           reg_write(accesses[a], 32'd9);
           begin
@@ -1607,9 +1607,9 @@
           end
         join
         drain();
-        if (r.header_edge - sampled != longint'(lead)) fail($sformatf("stimulus: header %0d edges after cfg_req, not %0d", r.header_edge - sampled, lead));
+        if (r.header_edge - sampled != longint'(offset)) fail($sformatf("stimulus: header %0d edges after cfg_req, not %0d", r.header_edge - sampled, offset));
         $display("header at edge %0d from the first edge that samples cfg_req of a %s: first byte after %0d edges",
-                 lead, name, latency_last);
+                 offset, name, latency_last);
       end
     end
     latency_note = "";
@@ -1774,7 +1774,7 @@
     load_strings(20, 8);
     drain();
     for (int length = 5; length <= 8; length++) begin
-      for (int lead = 0; lead <= 3; lead++) begin
+      for (int offset = 0; offset <= 3; offset++) begin
         Record records[$];
         longint paused;
         repeat (2) records.push_back(order_record(3, '0, 4'h0, '0));
@@ -1785,8 +1785,8 @@
         records.push_back(big);
         records.push_back(behind);
         repeat (4) records.push_back(order_record(3, '0, 4'h0, '0));
-        records[0].gap[0] = lead;
-        latency_note = $sformatf(", MAC pause of %0d cycles with the first header %0d edges into it", length, lead + 1);
+        records[0].gap[0] = offset;
+        latency_note = $sformatf(", MAC pause of %0d cycles with the first header %0d edges into it", length, offset + 1);
         @(negedge clk);
         pause_request = length;
         wait (pause_request == 0);
