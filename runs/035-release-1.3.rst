@@ -118,7 +118,8 @@ Sign-off
 The whole sign-off ran with ``--record`` in the working build, on commit db22eaf with the layout
 above (``make signoff-command SIGNOFF_FLAGS=--record SIGNOFF_JOBS=8``, from 02:36:50), with the own
 scripts' second pass, ``make bench-checks``, its self-test, the views and a CI clone at low priority
-beside it. Checks reported by 06:10, when the records were committed::
+beside it. Later commits changed documents and records and renamed one loop variable of the bench
+(commit f5dbc12), nothing that the run reads otherwise. Checks reported by 06:10, when the records were committed::
 
     PASS  lock, rebuilt (3 of 3), design (14 of 14), size, structure (3 latches listed),
           equiv (6 of 6) 6,647 s, bench (17 of 17) 7,796 s, lvs (7 of 7), rtl (7 of 7; 69 of
