@@ -119,19 +119,20 @@ The whole sign-off ran with ``--record`` in the working build, on commit db22eaf
 above (``make signoff-command SIGNOFF_FLAGS=--record SIGNOFF_JOBS=8``, from 02:36:50), with the own
 scripts' second pass, ``make bench-checks``, its self-test, the views and a CI clone at low priority
 beside it. Later commits changed documents and records and renamed one loop variable of the bench
-(commit f5dbc12), nothing that the run reads otherwise. Checks reported by 06:10, when the records were committed::
+(commit f5dbc12), nothing that the run reads otherwise. Checks reported by 06:41, when the records were committed::
 
     PASS  lock, rebuilt (3 of 3), design (14 of 14), size, structure (3 latches listed),
           equiv (6 of 6) 6,647 s, bench (17 of 17) 7,796 s, lvs (7 of 7), rtl (7 of 7; 69 of
           50,179 compare points on 20,000 random cycles), coverage (3 of 3), gatesim (24 of 24),
           placement (4 of 4), drc (100 of 496 windows), crossings (14 of 14), mutants (2 of 2),
           grid (7 of 7), macros (11 of 11), power (5 of 5), parasitics (3 of 3), electrical (25 of
-          25), slack (84 of 84), corners (17 of 17) 10,565 s
+          25), slack (84 of 84), corners (17 of 17) 10,565 s, ir (2 of 2; 1.50% VDD, 1.78% VSS
+          at TT) 13,555 s, routing (5 of 5) 14,588 s
     N/A   frozen, antenna
 
-Still running then: ir (VDD had read 1.50% at TT, VSS not yet run), the constraint audits of every
+Still running then: the constraint audits of every
 mode (``sdc``, ``constrained``, ``exceptions``; ``timing/MODE/SS/audit.tcl`` for func, capture and
-shift had each run over 30 minutes), ``clocks``, ``routing`` (its tiles), ``goals`` and ``record``.
+shift had each run over 30 minutes), ``clocks``, ``goals`` and ``record``.
 Release 1.2's run stopped at the same audits after 2 h 50 min. On this machine the bench compile
 alone takes one compiler process about half an hour, and the run kept at most three jobs busy in its
 last hour although it was given eight. No verdict line and no record rows exist for this run, so
@@ -139,4 +140,4 @@ last hour although it was given eight. No verdict line and no record rows exist 
 
 The sign-off's own timing (``timing/MODE/CORNER/sta.tsv``): setup WNS at SS +41.2 ps in func and
 mbist, +35.8 ps in capture, +795.1 ps in shift; hold WNS at FF +14.9 ps and at SS +34.5 ps in every
-mode. Its IR run gave 1.50% on VDD at TT.
+mode.

@@ -28,10 +28,9 @@ by the flow, as one level, `oen`, with no ECO. Its whole sign-off with `--record
 sources) had passed every check it had reported when this README was written
 (lock, rebuilt, design, size, structure, equiv, bench, lvs, rtl, coverage,
 gatesim, placement, drc, crossings, mutants, grid, macros, power, parasitics,
-electrical, slack 84 of 84, corners 17 of 17; antenna and frozen not
-applicable), with ir (VDD read 1.50% at TT, VSS not yet), the constraint
-audits (sdc, constrained, exceptions), clocks, routing, goals and record
-still running after 3 h 20 min, so release 1.3 is **not signed off** and
+electrical, slack 84 of 84, corners 17 of 17, ir, routing; antenna and
+frozen not applicable), with the constraint audits (sdc, constrained,
+exceptions), clocks, goals and record still running after 4 h, so release 1.3 is **not signed off** and
 `runs/signoff.csv` still holds release 1.1's rows. Every own script passed
 on the same layout.
 
@@ -57,7 +56,7 @@ from that run, its own scripts and the flow on the same layout
 | Clock slew at TT | 60 ps | own 34.7 ps worst on 17,029 register and macro clock pins; `clk` 344.2 to 361.4 ps at SS, skew 17.3 ps | make clocks |
 | Latency, header accepted to first byte sampled | 13 cycles | 12 on the throughput workload; every record of every bench run within 13, the parts on register accesses, MAC pauses, reused queue entries and flushing messages included | bench, runs/035 |
 | Egress throughput on the workload | goal 31.5 bytes a cycle | 31.98; 32.00 before and after a one-cycle MAC pause | bench `workload`, `pause` |
-| Static IR drop at 1.25 x the power case | 3% per rail (2.4% at the case's power) | sign-off 1.50% VDD (TT), VSS not reported by hand-over; own 1.85%, 2.16% at 93.0 mW (SS), 1.50%, 1.78% at 99.0 mW (TT), 1.26%, 1.50% at 109.0 mW (FF) | runs/035, make ir-workload |
+| Static IR drop at 1.25 x the power case | 3% per rail (2.4% at the case's power) | sign-off 1.50% VDD, 1.78% VSS (TT); own 1.85%, 2.16% at 93.0 mW (SS), 1.50%, 1.78% at 99.0 mW (TT), 1.26%, 1.50% at 109.0 mW (FF) | runs/035, make ir-workload |
 | IR on the throughput workload (own) | 2.4% | 1.84% VDD, 2.19% VSS (SS); 1.50%, 1.80% (TT); 1.25%, 1.53% (FF) | make ir-workload |
 | BIST-mode IR of each group and half (own) | 2.4% | at SS 2.14% VDD (group 2), 2.36% VSS (group 1, lower half, egress bank 0); at TT 1.75%, 1.93%; at FF 1.46%, 1.61% | make ir-bist |
 | SLVT share | at most 28% of cells | 5.69% (6,733 of 118,360 cells) | make vt-share |
