@@ -385,6 +385,7 @@ module oen
     .pk_last             (pk_last),
     .pk_ready            (pk_ready),
     .egress_queued       (egress_level > 9'd1),
+    .egress_backlog      (egress_level > 9'd2),
     .aligner_pointer     (aligner_pointer),
     .compactor_busy      (compactor_busy),
     .compactor_index     (compactor_index),

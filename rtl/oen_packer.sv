@@ -57,6 +57,7 @@ module oen_packer
   output logic                              pk_last,
   input  logic                              pk_ready,
   input  logic                              egress_queued,
+  input  logic                              egress_backlog,
 
   // progress
   output logic [QUEUE_BITS-1:0]             aligner_pointer,
@@ -173,6 +174,7 @@ module oen_packer
     .pk_last             (pk_last),
     .pk_ready            (pk_ready),
     .egress_queued       (egress_queued),
+    .egress_backlog      (egress_backlog),
     .pointer             (aligner_pointer),
     .done_valid          (done_valid),
     .done_index          (done_index),

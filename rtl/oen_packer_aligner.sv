@@ -46,6 +46,7 @@ module oen_packer_aligner
   output logic                              pk_last,
   input  logic                              pk_ready,
   input  logic                              egress_queued,
+  input  logic                              egress_backlog,
 
   // progress, for the record queue and the admission rule
   output logic [QUEUE_BITS-1:0]             pointer,
@@ -200,7 +201,7 @@ module oen_packer_aligner
   assign head_ready = entry_valid[head] & entry_order[head] & entry_sized[head]
                     & (head_seen == head) & head_seen_sized;
   assign skip_head = entry_valid[head] & ~entry_order[head] & (~cur_valid | final_step);
-  assign load = head_ready & (~cur_valid | final_step) & ~skip_current;
+  assign load = head_ready & (~cur_valid | (final_step & (flush | cont_placed))) & ~skip_current;
 
   // a dropped order is skipped once its slots and strings are settled
   assign skip_current = cur_valid & ~cur_started & entry_dropped[cur_index] & compacted[cur_index]
@@ -239,7 +240,7 @@ module oen_packer_aligner
                       & ((cur_left & ~place_wanted) == '0);
   assign hold_final = final_wanted & ~next_continues & entry_valid[head] & entry_order[head]
                     & ~entry_dropped[head]
-                    & ((fill >= 7'd64) | ((fill >= 7'd32) & egress_queued & (step_placed >= 9'd32)) | cont_ready);
+                    & ((fill >= 7'd64) | ((fill >= 7'd32) & egress_queued & (step_placed >= 9'd32)));
   assign do_slot = do_slot_wanted & ~hold_final;
   assign place = place_wanted & {STRINGS{~hold_final}};
   assign step = do_slot | (|place);
@@ -263,16 +264,46 @@ module oen_packer_aligner
   // step at once would hold that beat, and with it the first byte of a
   // short message, past the latency limit.
   //
-  // It goes on only once the next message's place has been worked out for
-  // the lane and beat where the current one ends (cont_placed), which is one
-  // cycle after head_ready can first be seen; until then a final step whose
-  // next message is otherwise ready waits that one cycle, so that a message
-  // loaded at a final step that continues the burst has geometry_ok set.
+  // A final step that goes on before the next message's place is worked out
+  // for the lane and beat where the current one ends (cont_placed) does not
+  // load it. It is loaded in the next cycle with that place, and steps when
+  // it would have after a load and a fix.
+  //
+  // A partial last beat is left open while the beats ahead of it keep the
+  // MAC busy, and is closed with tlast once they do not. Closed then, it
+  // still reaches the MAC in the edge after the beats ahead, and a next
+  // message that becomes ready meanwhile goes on in it, so messages that
+  // end behind a backlog add no partial beats to it.
+  logic tail_wait;
+  logic tail_open;
+  logic tail_close;
+  logic [1:0] tail_beat;
+  logic [5:0] tail_count;
+
   assign cont_ready = head_ready
                     & (entry_released[head] | (release_now & release_now_index == head))
                     & (~entry_uses_set[head] | entry_strings_ready[head]);
-  assign next_continues = cont_ready & cont_placed;
-  assign flush = final_step & ~next_continues;
+  assign next_continues = cont_ready;
+  assign tail_wait = (fill >= 7'd64) | ((fill >= 7'd32) & egress_queued) | egress_backlog;
+  assign flush = final_step & ~next_continues & ~(tail_wait & (cont_lane != 5'd0));
+  assign tail_close = tail_open & ~step & ~tail_wait;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tail_open <= 1'b0;
+    end else if (final_step) begin
+      tail_open <= ~next_continues & ~flush;
+    end else if (step || tail_close) begin
+      tail_open <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (final_step) begin
+      tail_beat <= last_beat_index;
+      tail_count <= last_beat_count;
+    end
+  end
 
   // message end in the stream, as lane and window beat, kept from the load
   logic [4:0] end_lane;
@@ -295,6 +326,9 @@ module oen_packer_aligner
     end else if (final_step) begin
       next_lane <= flush ? flush_lane : cont_lane;
       next_beat <= flush ? flush_beat : cont_beat;
+    end else if (tail_close) begin
+      next_lane <= '0;
+      next_beat <= beat_add(tail_beat, 6'd1);
     end
   end
 
@@ -314,8 +348,9 @@ module oen_packer_aligner
       if (load) begin
         cur_valid <= 1'b1;
         cur_started <= 1'b0;
-        geometry_ok <= ahead_same & (final_step ? ~flush & (ahead_lane_used == cont_lane) & (ahead_beat_used == cont_beat)
-                                                : (ahead_lane_used == next_lane) & (ahead_beat_used == next_beat));
+        geometry_ok <= ahead_same & ~tail_close
+                     & (final_step ? ~flush & (ahead_lane_used == cont_lane) & (ahead_beat_used == cont_beat)
+                                   : (ahead_lane_used == next_lane) & (ahead_beat_used == next_beat));
         head <= head + 1'b1;
       end else begin
         if (final_step || skip_current) begin
@@ -324,7 +359,9 @@ module oen_packer_aligner
         if (step) begin
           cur_started <= 1'b1;
         end
-        if (fix_geometry) begin
+        if (tail_close) begin
+          geometry_ok <= 1'b0;
+        end else if (fix_geometry) begin
           geometry_ok <= 1'b1;
         end
         if (skip_head) begin
@@ -600,7 +637,7 @@ module oen_packer_aligner
       out_beat <= '0;
       beat_last <= '0;
     end else begin
-      if (flush) begin
+      if (flush || tail_close) begin
         // the partial beat counts as full once it is closed
         fill <= 7'(((9'(fill) + 9'(step_bytes) + 9'd31) & ~9'd31) - (send ? 9'd32 : 9'd0));
       end else begin
@@ -613,12 +650,18 @@ module oen_packer_aligner
       if (flush) begin
         beat_last[last_beat_index] <= 1'b1;
       end
+      if (tail_close) begin
+        beat_last[tail_beat] <= 1'b1;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (flush) begin
       beat_count[last_beat_index] <= last_beat_count;
+    end
+    if (tail_close) begin
+      beat_count[tail_beat] <= tail_count;
     end
   end
 

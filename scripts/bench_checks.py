@@ -19,7 +19,7 @@ from pathlib import Path
 # each fix taken back: review row, fixed text, text before the fix, run, words of the assertion that must fire
 TAKEN_BACK = [
     ("R22", "body_expect & (body_free != '0) & (body_write", "body_expect & (body_write", "+test=pause", "body slot"),
-    ("R24", "assign next_continues = cont_ready & cont_placed;", "assign next_continues = cont_ready;",
+    ("R24", "(~cur_valid | (final_step & (flush | cont_placed)))", "(~cur_valid | final_step)",
      "+test=strings", "continuing loads"),
 ]
 
