@@ -35,9 +35,9 @@ bus pins were not compared. The power bumps are one 50 um array (see Power
 grid, bumps and keep-outs).
 
 The RTL changes that the ports show are those of ``doc/interface.rst`` (Where
-requests meet). A template commit or fetch now waits for the header reads of
-the template store, and ``s_axis_tready`` may be low for one header cycle after
-such an access has waited.
+requests meet). A template commit waits for the template reads of every
+accepted header, and a fetch for the header reads of the template store, as
+``doc/interface.rst`` gives under Where requests meet and Register port.
 
 
 Hand-off views
