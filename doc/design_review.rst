@@ -18,6 +18,8 @@ damaged copied RTL file, and an include-order test of the simulator).
 R29 to R36 are faults of release 1.1 seen in simulation at its ports, in its
 power grid and in its CI, and release 1.2 fixes them. R37 to R39 are faults
 of release 1.2 seen in simulation at its ports, and release 1.3 fixes them.
+R40 and R41 are faults of release 1.3 seen in the same way, and release 1.4
+fixes them.
 Each fault is fixed in ``doc/plan.rst`` or ``doc/interface.rst``, and no target
 was eased. The covering runs are those of the testbench, named as in
 ``doc/verification.rst``, or runs of the flow.
@@ -274,10 +276,10 @@ was eased. The covering runs are those of the testbench, named as in
        one edge before the final step of the one ahead is loaded with
        ``geometry_ok`` low and takes one more cycle to fix its place.
      - low
-     - Commit fc92b3e. The burst goes on only once the next message's place
-       has been worked out for the lane and beat where the current one ends
-       (``cont_placed``); a final step whose next message is otherwise ready
-       waits that one cycle. Before the fix the assertion that a continuing
+     - A message is taken at a final step that continues the burst only
+       once its place has been worked out for the lane and beat where the
+       current one ends (``cont_placed``), and otherwise in the next cycle
+       (R41). Commit fc92b3e made that final step wait the cycle instead. Before the fix the assertion that a continuing
        load has ``geometry_ok`` set failed in seven of the twelve runs
        (latency, strings, tap, random, pause, reset_cfg, reset_core), with
        every message byte-exact and within the latency limit; with it, it
@@ -446,6 +448,30 @@ was eased. The covering runs are those of the testbench, named as in
        to come, and the ingress takes no header in the cycle after each cycle
        in which it waited. Header reads still go first.
      - ``config`` (part ``commit_backlog``)
+   * - R40
+     - Header-only orders of three or four strings take three aligner steps.
+       Behind the egress backlog of a MAC pause each flushed when the next
+       order's strings were not yet read, and the admission rule counted
+       them at their length. A four-string order taken 23 edges after the
+       pause had its first byte sampled 14 edges after its header, behind 14
+       beats of which seven were partial.
+     - medium
+     - A partial last beat is kept open while two beats wait ahead of it
+       and closed once they do not, which brings it to the output at the
+       same edge as a flush. Messages that end behind a backlog add no
+       partial beat to it.
+     - ``pause`` (part ``string_flush``)
+   * - R41
+     - The last step of a 288-byte order waited one cycle for the place of
+       the next, a 7-byte order sized in that cycle, while the window held
+       one beat and the egress none behind its output register. No beat
+       reached the MAC at one edge, and the 7-byte message was sampled 14
+       edges after its header. The admission rule counts no such wait.
+     - medium
+     - The last step goes on without waiting, and the next message is taken
+       in the following cycle with its place worked out. It steps when it
+       did before, and the beats ahead of the last one are not held.
+     - ``latency`` (part ``long_gap``)
 
 The review after freeze traced the following and found that they hold: the
 compactor's beat sizes, masks, rotations, split and empty passes, its room

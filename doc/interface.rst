@@ -411,14 +411,15 @@ in the byte after the end of the one before. A run of beats up to
 - The message after a burst starts in byte 0 of a new beat.
 - ``m_axis_tvalid`` may be low between the beats of a burst.
 
-A flush ends a burst. It is decided in the cycle in which the packer places the
-last bytes of a message. When no further record has been released to the packer
-by that cycle, the beat holding those bytes leaves with ``m_axis_tlast`` and
-``m_axis_tkeep`` set to its filled bytes. When a released record's place in the
-window is not yet worked out, the packer places those last bytes one cycle
-later and the burst goes on. A checker can thus concatenate the
-kept bytes, parse the messages by L and require each ``m_axis_tlast`` to fall on
-the end of a message.
+A flush ends a burst. The packer decides it in the cycle in which it places
+the last bytes of a message. When no further record has been released to the
+packer by that cycle, the beat holding those bytes leaves with
+``m_axis_tlast`` and ``m_axis_tkeep`` set to its filled bytes. If that beat is
+partial and at least two beats wait to be sent ahead of it, besides the one on
+the output, it is kept open instead. A record released meanwhile continues the
+burst in it, and it is closed with ``m_axis_tlast`` once fewer beats wait ahead.
+A checker can thus concatenate the kept bytes, parse the messages by L and
+require each ``m_axis_tlast`` to fall on the end of a message.
 
 Example
 -------
@@ -712,10 +713,10 @@ Where requests meet
      - An entry is never read in the cycle in which it is written. The
        cut-through path serves that case, and it is not visible at the ports.
    * - Flush and a newly released record
-     - A record released in the cycle of the flush decision or earlier
-       continues the burst. One released a cycle later starts in a new beat
-       after the flushed one. Seen from the ports the order is free, and both
-       outcomes meet the framing rules.
+     - A record released in the cycle of the flush decision or earlier, or
+       while the last beat is kept open, continues the burst. One released
+       after the beat is closed starts in a new beat. Seen from the ports the
+       order is free, and both outcomes meet the framing rules.
    * - CONTROL clear and a counted event
      - The order is free. An event in the cycle of the clear may or may not be
        counted.

@@ -269,19 +269,31 @@ A flush is decided in the step that places the last bytes of a message. When no
 further record has been released by then, the beat holding those bytes leaves
 with ``m_axis_tlast`` and P returns to 0. The next message then starts in byte
 0 of a new beat, and its place in the window is worked out again in the cycle
-after it is taken. The last step of a message waits while the next order is
-still arriving and two whole beats are ahead of the MAC, so that the burst
-goes on without a flush and the egress is not starved. The two beats are two
-in the window, or, once the message has placed 32 bytes, one in the window and
-one in the egress behind its output register. The second case lets a beat left
-in the egress by a MAC pause drain. A flush there would add a partial beat to
-every message, keep the egress one beat fuller and so delay each admission by
-a cycle for as long as the stream goes on. The burst goes on only
-once the next message's place has been worked out for the lane and beat where
-the current one ends; a next message that is ready one cycle before its place
-is known makes the last step wait that one cycle, so that a message taken at
-the last step of the one ahead never has its place worked out again (review
-row R24).
+after it is taken.
+
+The last step of a message waits while the next order is still arriving and
+two whole beats are ahead of the MAC, so that the burst goes on without a flush
+and the egress is not starved. The two beats are two in the window, or, once
+the message has placed 32 bytes, one in the window and one in the egress behind
+its output register.
+
+A partial last beat is kept open, in place of the flush, while two beats wait
+to be sent ahead of it: two in the window, one in the window and one in the
+egress behind its output register, or two in the egress behind it. A record
+released meanwhile continues the burst in that beat. Once fewer beats are
+ahead, the beat is closed with ``m_axis_tlast`` and P returns to 0. Closed
+then, it reaches the output register in the cycle after the last beat ahead of
+it, the edge at which an immediate flush would have brought it, so keeping it
+open delays no byte. A flush behind a backlog would instead add a partial beat
+that the admission rule does not count (review row R40).
+
+The next message's place for the lane and beat where the current one ends is
+known one cycle after the message can first be taken. A last step that goes on
+before then does not take the next message, which is taken in the following
+cycle with its place already worked out. It steps in the cycle in which it
+would have after being taken at the last step and worked out again, and the
+last step does not wait, so the beats ahead of its last one are not held back
+(review rows R24 and R41).
 
 Egress
 ------
@@ -401,9 +413,10 @@ meet the latency limit. The work ahead is bounded in five ways.
 
 The aligner spends at least three cycles on each record in a run of queued
 ones, because the place of the next message is worked out two cycles after
-that message becomes the head. A message of one or two steps therefore holds
-its last step, or flushes and has the next place worked out again, and a record
-that gives no message is skipped with the same wait. Records accepted during a
+that message becomes the head. After a message of one or two steps the next
+one is therefore taken a cycle after the last step, or has its place worked
+out again after a flush, and a record that gives no message is skipped with
+the same wait. Records accepted during a
 MAC pause form such a run, so the aligner bound charges each ended record at
 least three cycles.
 
@@ -413,11 +426,12 @@ edge at which the MAC samples the new record's first byte, therefore count
 each such message 31 bytes longer than it is. Until the offset engine has
 sized an order, the ingress takes it as one slot step and the string steps
 of its header, which never counts it shorter than the exact figure that
-replaces it. A message of three steps or more is counted at its length,
-because the next one's place is known by its last step and the burst goes on
-whenever the next record is ready. The throughput workload's messages take
-11 steps (nine slot steps and two string steps), so the allowance costs it
-nothing.
+replaces it. A message of three steps or more is counted at its length. When
+it ends behind a backlog its partial last beat is kept open (Packer), so it
+adds no beat there, and a beat closed once fewer than two beats wait ahead of
+it reaches the output register at the edge at which a flush would have. The
+throughput workload's messages take 11 steps (nine slot steps and two string
+steps), so the allowance costs it nothing.
 
 The ingress keeps each bound from the state two edges before it takes the
 header, for timing, and the limits allow for those two edges. With

@@ -217,9 +217,9 @@ module oen_ingress
     endcase
   endfunction
 
-  // A message of fewer than three aligner steps may end before the next
-  // one's place is known and flush, and the rest of its last beat is lost.
-  // The admission counts such a message 31 bytes longer.
+  // A message of fewer than three aligner steps that flushes loses the rest
+  // of its last beat, and short messages flush in runs. The admission counts
+  // such a message 31 bytes longer.
   function automatic logic [9:0] flush_pad(input logic [5:0] steps);
     return (steps < 6'd3) ? 10'd31 : 10'd0;
   endfunction
@@ -918,9 +918,9 @@ module oen_ingress
 
   // The aligner spends at least three cycles on each record behind which
   // another waits, since the next message's place is known only two cycles
-  // after that message becomes the head. A shorter message holds its final
-  // step or flushes and has the next place worked out again, and a record
-  // that gives no message is skipped with the same wait.
+  // after that message becomes the head. After a shorter message the next is
+  // taken a cycle after the final step, or worked out again after a flush,
+  // and a record that gives no message is skipped with the same wait.
   function automatic logic [5:0] aligner_cycles(input logic [5:0] steps);
     return (steps < 6'd3) ? 6'd3 : steps;
   endfunction
