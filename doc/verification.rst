@@ -432,6 +432,33 @@ at 5.0 ns and ``tck`` at 20 ns, offset so that no two clock edges meet.
        message under the old template, and one accepted after ``cfg_ack``
        rose under the new one.
      - R39
+   * - string_flush (in pause)
+     - Header-only orders of template 3, which defines no field, back to back
+       on pool entries 5 to 8. Four orders in five have four strings and the
+       rest three, with lengths of 0 to 12 bytes in half of the orders and 0
+       to 32 in the others. 100 MAC pauses of 30 to 200 cycles, three in four
+       of them 30 to 50 cycles long, come 100 to 140 cycles apart. Most
+       messages leave in bursts of their own. The stream is fixed inside the
+       part. Byte-exact, every record taken with ``m_axis_tready`` high
+       held to the latency limit, and at least 800 such records. On release
+       1.3's RTL a latency of 14 came only for the first record taken 21 to
+       30 cycles after a pause of 30 to 51 cycles, after about one such pause
+       in twenty, hence the weighting. The part fails there, and with it the
+       ``pause`` run.
+     -
+   * - long_gap (in latency)
+     - Template 142 of 32 fields of 4 to 8 bytes (215 body bytes, so
+       eight-beat orders), pool entries 1, 2, 3 and 200, and
+       ``m_axis_tready`` high throughout. An order of every field and two
+       32-byte strings (a 288-byte message) with an order of no field and no
+       string (7 bytes) right behind it, four times on an idle encoder. Then
+       the same pair behind an order of every field whose length puts the
+       first byte of the 288-byte message in each of the 32 lanes, which must
+       all be reached. Last, 300 random orders of template 142 with the pair
+       after every third. Every order must be held to the latency limit.
+       On release 1.3's RTL the part fails at its first pair (latency 14),
+       and with it the ``latency`` run.
+     -
 
 
 Figures

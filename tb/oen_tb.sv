@@ -110,7 +110,10 @@ module oen_tb;
     $display("run %s seed %0d period %0.3f ns", test_name, seed, period_ns);
     case (test_name)
       "workload": run_workload();
-      "latency": run_latency();
+      "latency": begin
+        run_latency();
+        run_long_gap();
+      end
       "power": run_power();
       "random": run_random();
       "strings": begin
@@ -125,6 +128,7 @@ module oen_tb;
         run_pause_rate();
         run_body_slots();
         run_short_flush();
+        run_string_flush();
       end
       "config": begin
         run_config();
@@ -144,7 +148,9 @@ module oen_tb;
       "body_slots": run_body_slots();
       "entry_reuse": run_entry_reuse();
       "short_flush": run_short_flush();
+      "string_flush": run_string_flush();
       "commit_backlog": run_commit_backlog();
+      "long_gap": run_long_gap();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();

@@ -1881,6 +1881,58 @@
     latency_note = "";
   endtask
 
+  // header-only orders on entries 5 to 8, topped up for a number of cycles
+  task automatic string_orders(input int cycles);
+    repeat (cycles) begin
+      @(negedge clk);
+      while (send_queue.size() < 3) begin
+        logic [3:0] mask = chance(80) ? 4'hF : 4'hF ^ (4'h1 << random_below(4));
+        int longest = chance(50) ? 12 : 32;
+        logic [63:0] references = '0;
+        for (int k = 0; k < 4; k++) begin
+          references[16 * k +: 8] = 8'(5 + random_below(4));
+          references[16 * k + 8 +: 8] = 8'(random_below(longest + 1));
+        end
+        send(order_record(3, '0, mask, references));
+      end
+    end
+  endtask
+
+  // Header-only orders of three or four strings from entries 5 to 8, back to
+  // back through MAC pauses of 30 to 200 cycles about 120 cycles apart. Half
+  // the orders have strings of at most 12 bytes, and most of the messages
+  // leave in bursts of their own.
+  task automatic run_string_flush();
+    int checked_before;
+    start_run();
+    ready_percent = 100;
+    gap_percent = 0;
+    inner_gap_percent = 0;
+    // the stream is fixed here, so that the part is the same alone and in its group
+    random_state = 64'h6A09_E667_F3BC_C908;
+    write_template(3, '0);
+    load_strings(5, 4);
+    drain();
+
+    checked_before = latency_checked;
+    latency_note = ", before the first MAC pause";
+    string_orders(120);
+    for (int round = 0; round < 100; round++) begin
+      // Three pauses in four are drawn from 30 to 50 cycles, because only pauses
+      // that short left a backlog that gave a late first byte on release 1.3.
+      int length = chance(75) ? 30 + random_below(21) : 51 + random_below(150);
+      latency_note = $sformatf(", after MAC pause %0d of %0d cycles", round, length);
+      pause_request = length;
+      wait (pause_request == 0);
+      while (pause_left > 0) string_orders(1);
+      string_orders(100 + random_below(41));
+    end
+    latency_note = "";
+    drain();
+    $display("string_flush: %0d records held to the latency limit", latency_checked - checked_before);
+    require(latency_checked - checked_before >= 800, "fewer than 800 records held to the latency limit");
+  endtask
+
   // Nine-beat orders of template 78 and one-beat orders of template 77 fill
   // the egress and the record queue behind a MAC pause, and template 77 is
   // then committed with one body beat while the last template reads wait.
@@ -1926,4 +1978,89 @@
     // the new template after the commit
     repeat (4) send(order_record(77, 32'hF, 4'h0, '0));
     drain(2000);
+  endtask
+
+  // 32 fields of 4 to 8 bytes, 215 in all, so seven body beats
+  localparam logic [127:0] LONG_CODE = 128'h4876_8578_5876_8578_5876_8578_5876_8578;
+
+  function automatic Record long_order(input logic [31:0] bitmap, input logic [3:0] mask, input logic [63:0] references);
+    return order_record(142, bitmap, mask, references);
+  endfunction
+
+  function automatic Record random_long_order();
+    int entries [4] = '{1, 2, 3, 200};
+    logic [63:0] references = '0;
+    for (int k = 0; k < 4; k++) begin
+      references[16 * k +: 8] = 8'(entries[random_below(4)]);
+      references[16 * k + 8 +: 8] = 8'(chance(25) ? 32 : random_below(33));
+    end
+    return long_order(32'(random64()), 4'(random_below(16)), references);
+  endfunction
+
+  // a 288-byte message, then a 7-byte one right behind it
+  task automatic long_pair();
+    Record full = long_order(FULL_KEEP, 4'h3, strings4(200, 32, 1, 32, 0, 0, 0, 0));
+    full.probe = 1'b1;
+    send(full);
+    send(long_order('0, 4'h0, '0));
+  endtask
+
+  // Eight-beat orders of template 142 back to back with m_axis_tready high.
+  // The pair of a 288-byte and a 7-byte message comes first on an idle
+  // encoder, then behind orders that end in every lane, then among random
+  // orders of the same template.
+  task automatic run_long_gap();
+    int orders = 0;
+    int missing = 0;
+    int checked_before;
+    int exempt_before;
+    start_run();
+    ready_percent = 100;
+    gap_percent = 0;
+    inner_gap_percent = 0;
+    random_state = 64'hBB67_AE85_84CA_A73B;
+    write_template(142, LONG_CODE);
+    require(body_bytes(template_code[142]) == 215, "stimulus: template 142 does not hold 215 body bytes");
+    send(load_record(1, random_beat()));
+    send(load_record(2, random_beat()));
+    send(load_record(3, random_beat()));
+    send(load_record(200, random_beat()));
+    drain();
+    checked_before = latency_checked;
+    exempt_before = latency_exempt;
+
+    // the pair alone
+    latency_note = ", 7-byte order behind a 288-byte one on an idle encoder";
+    repeat (4) begin
+      long_pair();
+      orders += 2;
+      drain();
+    end
+
+    // a lead of every field and L mod 32 = lane, so the 288-byte message starts in that lane
+    for (int lane = 0; lane < 32; lane++) begin
+      int extra = (lane + 2) % 32;
+      latency_note = $sformatf(", pair behind a %0d-byte order", 222 + extra);
+      send(long_order(FULL_KEEP, 4'(extra != 0), strings4(3, extra == 0 ? 0 : extra - 1, 0, 0, 0, 0, 0, 0)));
+      long_pair();
+      orders += 3;
+      drain();
+    end
+    for (int p = 0; p < 32; p++) missing += !pointer_seen[p];
+    $display("lanes reached by the first byte of the 288-byte message: %0d of 32", 32 - missing);
+    require(missing == 0, "not every lane was reached by the first byte of the 288-byte message");
+
+    latency_note = ", among random orders of template 142";
+    for (int n = 0; n < 300; n++) begin
+      send(random_long_order());
+      orders++;
+      if (n % 3 == 2) begin
+        long_pair();
+        orders += 2;
+      end
+    end
+    drain();
+    latency_note = "";
+    require(latency_exempt == exempt_before, "a record of the full-rate part was exempt from the latency limit");
+    require(latency_checked - checked_before == orders, "not every order of template 142 was held to the latency limit");
   endtask
