@@ -438,7 +438,9 @@
   // order of six ring slots and two header-only orders fill the ring. A
   // nine-beat order then waits for ring room with all eight body beats
   // buffered, while the next order holds its first body beat on the stream.
-  // The waiting order's message must still carry its own body.
+  // The waiting order's message must still carry its own body. The 139-byte
+  // messages pack back to back behind the pause, so it takes 31 of them
+  // (135 beats) to fill the 131 beats of egress and window.
   task automatic body_buffer_full();
     Record waiting;
     Record following;
@@ -447,7 +449,7 @@
     write_template(8, uniform_code(8, 23));
     pause_request = 1500;
     wait (pause_request == 0);
-    repeat (27) send(order_record(2, '0, 4'hF, strings4(0, 32, 1, 32, 2, 32, 3, 32)));
+    repeat (31) send(order_record(2, '0, 4'hF, strings4(0, 32, 1, 32, 2, 32, 3, 32)));
     send(order_record(8, 32'h007F_FFFF, 4'h0, '0));
     repeat (2) send(order_record(2, '0, 4'h0, '0));
     waiting = order_record(0, FULL_KEEP, 4'h0, '0);
@@ -1947,7 +1949,7 @@
     write_template(78, uniform_code(8, 32));
     drain();
 
-    pause_request = 480;
+    pause_request = 540;
     wait (pause_request == 0);
     quiet_from = cycle;
     taken = headers_accepted;
