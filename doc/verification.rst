@@ -11,9 +11,11 @@ every drop and every register value, and checks the latency of each order
 record. It runs in Verilator (``--binary --timing``) in twelve runs, which
 the sign-off bench check allows 40 s together. The sign-off bench check takes
 at most twelve runs, so ``strings`` goes on with the parts ``lapping``,
-``load_drop`` and ``entry_reuse``, ``pause`` with ``pause_latency``,
-``pause_rate``, ``body_slots`` and ``short_flush``, and ``config`` with
-``register_meet`` and ``commit_backlog``, each part after a reset of its own. ``+test=NAME`` also runs a part alone.
+``load_drop`` and ``entry_reuse``, ``latency`` with ``long_gap``, ``pause``
+with ``pause_latency``, ``pause_rate``, ``body_slots``, ``short_flush`` and
+``string_flush``, and ``config`` with ``register_meet`` and
+``commit_backlog``, each part after a reset of its own. ``+test=NAME`` also
+runs a part alone.
 
 Assertions on the internal state of the packer are bound into its modules
 from a file of their own (``tb/oen_checks.sv``). The sign-off bench check
@@ -443,9 +445,9 @@ at 5.0 ns and ``tck`` at 20 ns, offset so that no two clock edges meet.
        held to the latency limit, and at least 800 such records. On release
        1.3's RTL a latency of 14 came only for the first record taken 21 to
        30 cycles after a pause of 30 to 51 cycles, after about one such pause
-       in twenty, hence the weighting. The part fails there, and with it the
-       ``pause`` run.
-     -
+       in twenty, hence the weighting. The part fails there and passes on
+       release 1.4's.
+     - R40
    * - long_gap (in latency)
      - Template 142 of 32 fields of 4 to 8 bytes (215 body bytes, so
        eight-beat orders), pool entries 1, 2, 3 and 200, and
@@ -457,8 +459,8 @@ at 5.0 ns and ``tck`` at 20 ns, offset so that no two clock edges meet.
        all be reached. Last, 300 random orders of template 142 with the pair
        after every third. Every order must be held to the latency limit.
        On release 1.3's RTL the part fails at its first pair (latency 14),
-       and with it the ``latency`` run.
-     -
+       and it passes on release 1.4's.
+     - R41
 
 
 Figures
@@ -649,5 +651,18 @@ Limits of the testbench
   on a copy with only R37 mended, in 50 streams searched, so it is not shown
   to catch a fault. The first half catches R38 on that copy.
 - The stimulus of ``entry_reuse`` and ``short_flush`` was tuned on release
-  1.2's RTL. A later change to the admission or the packer can move the edges
-  at which their faults would show.
+  1.2's RTL, and that of ``string_flush`` (its pause lengths and fixed stream)
+  on release 1.3's. A later change to the admission or the packer can move the
+  edges at which their faults would show.
+- The lane sweep of ``long_gap`` (the pair behind orders that put the 288-byte
+  message in each of the 32 lanes) gave no latency over 13 on release 1.3's
+  RTL, so that stage is not shown to catch R41. Its pairs on an idle encoder
+  and in the random stretch are.
+- The filling stimulus of the body buffer case at the end of the ``pause``
+  part (31 orders of 139 bytes, 27 before
+  release 1.4) and the MAC pause of ``commit_backlog`` (540 cycles, 480
+  before) were lengthened for release 1.4, whose messages pack back to back
+  behind a pause. Each reaches the state its comment gives, with its checks
+  unchanged.
+- ``start_run`` does not reset the edge count or the latency counts, so edge
+  numbers in a run count from its start and the summary line spans its parts.
