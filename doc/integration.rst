@@ -10,32 +10,29 @@ leave the north edge. The ports and their behaviour are specified in
 ``doc/plan.rst``. This page gives what the chip needs beyond them.
 
 The figures on this page come from the layout that the flow builds from the
-release 1.3 sources, through the reports of ``make views``, ``make clocks``,
-``make ir-bist`` and ``make ir-workload`` on that layout, unless a sentence
-names another. Their short excerpt is ``doc/views_excerpt.txt``, which ``make
-views-excerpt`` writes. The sign-off state is in Known limits.
+release 1.4 sources (commit 63714fd), through the reports of ``make views``,
+``make clocks``, ``make ir-bist`` and ``make ir-workload`` on that layout,
+unless a sentence names another. Their short excerpt is
+``doc/views_excerpt.txt``, which ``make views-excerpt`` writes. The sign-off
+state is in Known limits.
 
 
-Release 1.3
+Release 1.4
 ===========
 
-Release 1.3 is laid out from its sources by the flow, with no ECO. Release
-1.1's ECO level and its views no longer exist. For the chip the ports, pin
-order, outline and scan chain count are those of the earlier releases, and the
-BIST run through the TAP keeps its instructions, registers and length (5,126
-``clk`` cycles from the start bit to done, ``doc/test.rst``). Every pin keeps
-its edge and layer, and every group keeps the span given in Pins. On the north
-edge some M7 pins lie on other tracks. The pin script takes the tracks that
-the supply wires leave free and the power grid has changed, which is the likely
-cause, not traced further. Of the pins whose
-release 1.0 positions are in that release's excerpt of the views, ``cfg_we``,
-``cfg_err``, ``rst_n`` and ``scan_out[0]`` moved along the edge by 0.256,
-0.064, 0.064 and 0.320 um, and the others are where they were. The remaining
-bus pins were not compared. The power bumps are one 50 um array (see Power
-grid, bumps and keep-outs).
+Release 1.4 is laid out from its sources by the flow, with no ECO. For the
+chip the ports, pin order, outline (154.44 by 308.88 um) and the 16 scan chains
+are those of release 1.3, and the BIST run through the TAP keeps its
+instructions, registers and length (5,126 ``clk`` cycles from the start bit to
+done, ``doc/test.rst``). Every pin keeps its edge and layer, and every group
+keeps the span that release 1.3's excerpt of the views gave, as listed in Pins.
+The positions of single pins were not compared with those of earlier releases.
+The power bumps are one 50 um array (see Power grid, bumps and keep-outs).
 
-The RTL changes that the ports show are those of ``doc/interface.rst`` (Where
-requests meet). A template commit waits for the template reads of every
+The one change that the ports show is in how a burst ends behind a backlog, as
+``doc/interface.rst`` gives under Output framing and in the row Flush and a
+newly released record of Where requests meet. The framing rules themselves are
+unchanged. A template commit waits for the template reads of every
 accepted header, and a fetch for the header reads of the template store, as
 ``doc/interface.rst`` gives under Where requests meet and Register port.
 
@@ -106,7 +103,7 @@ the func constraints without the ports' driving cells, which the model would
 otherwise count into every arc from a clock port, so its arcs hold the block
 alone and the chip adds its own drivers. The fast view holds its own
 clock-to-output times (the longest arc from ``clk`` to ``s_axis_tready`` at the
-smallest clock slew and load is 308.0 ps, against 569.1 ps in the slow view).
+smallest clock slew and load is 319.0 ps, against 575.1 ps in the slow view).
 The written constraints name register clock pins of this layout as the
 reference of the port budgets, so they change with every layout. A report step
 fails when its report lacks a section or a number cannot be read, and ``make
@@ -219,30 +216,30 @@ from which the port budgets count (``make views``, func mode).
      - Skew SS / FF (ps)
      - Budget reference SS / FF (ps)
    * - ``clk``
-     - 16,013
-     - 344.2 / 351.0 / 361.4
-     - 179.0 / 184.9 / 193.7
-     - 17.3 / 14.7
-     - 327.9 / 198.5
+     - 16,022
+     - 317.1 / 325.5 / 334.9
+     - 166.1 / 176.3 / 186.0
+     - 17.8 / 20.0
+     - 303.0 / 189.9
    * - ``cfg_clk``
      - 185
-     - 167.9 / 171.2 / 172.7
-     - 83.9 / 85.8 / 86.8
-     - 4.8 / 3.0
-     - 159.9 / 91.9
+     - 115.7 / 118.3 / 119.7
+     - 57.8 / 58.9 / 59.9
+     - 4.0 / 2.1
+     - 110.2 / 63.4
    * - ``tck``
      - 50
-     - 250.8 / 251.2 / 251.9
-     - 119.1 / 126.3 / 127.7
-     - 1.0 / 8.6
-     - 236.3 / 135.6
+     - 221.1 / 221.8 / 222.2
+     - 113.1 / 117.0 / 117.8
+     - 1.1 / 4.6
+     - 208.7 / 125.3
 
-The 3,201 port registers of ``clk`` lie within 6.9 ps (SS) and 5.0 ps (FF) of
-that clock's mean, and the 181 of ``cfg_clk`` within 3.2 ps and 1.9 ps. The
+The 3,201 port registers of ``clk`` lie within 9.4 ps (SS) and 7.1 ps (FF) of
+that clock's mean, and the 181 of ``cfg_clk`` within 2.6 ps and 1.2 ps. The
 counts leave out the 764 observation flops and lockup latches that the func
 constraints hold off, and the TAP's falling-edge registers count from the
 falling edge. The 14 clock pins of the ten macros are sinks of the ``clk``
-tree, reached in 348.4 to 354.4 ps at SS and 181.0 to 189.5 ps at FF. The
+tree, reached in 320.1 to 328.8 ps at SS and 172.3 to 180.7 ps at FF. The
 Liberty views include the insertion delay in their arcs, so the chip balances
 its DMA and MAC registers against the clock pin of the block as those views
 give it.
@@ -273,72 +270,72 @@ input and the longest and shortest clock-to-output time of an output.
      - Worst port at SS
    * - ingress inputs
      - 400
-     - 63.4
-     - 463.4
-     - 21.0
-     - setup 184.4
-     - hold 166.0
-     - ``s_axis_tdata[2]``
+     - 54.4
+     - 454.4
+     - 30.7
+     - setup 219.5
+     - hold 146.6
+     - ``s_axis_tdata[5]``
    * - ``s_axis_tready``
      - 400
-     - 255.4
-     - 655.4
-     - 83.8
-     - 631.6
-     - 297.0
+     - 232.2
+     - 632.2
+     - 100.7
+     - 633.6
+     - 302.3
      -
    * - egress outputs
      - 450
-     - 108.6
-     - 558.6
-     - 47.0
-     - 734.0
-     - 256.6
-     - ``m_axis_tdata[160]``
+     - 149.3
+     - 599.3
+     - 51.5
+     - 666.5
+     - 248.7
+     - ``m_axis_tdata[180]``
    * - ``m_axis_tready``
      - 450
-     - 50.5
-     - 500.5
-     - 39.7
-     - setup 147.3
-     - hold 145.2
+     - 63.1
+     - 513.1
+     - 37.7
+     - setup 160.9
+     - hold 139.6
      -
    * - register inputs
      - 2,500
-     - 1,658.8
-     - 4,158.8
-     - 19.6
-     - setup 668.7
-     - hold 66.7
-     - ``cfg_addr[4]``
+     - 1,713.5
+     - 4,213.5
+     - 18.6
+     - setup 666.9
+     - hold 41.0
+     - ``cfg_addr[1]``
    * - register outputs
      - 2,500
-     - 2,227.0
-     - 4,727.0
-     - 53.6
-     - 413.9
-     - 156.2
-     - ``cfg_rdata[31]``
+     - 2,231.2
+     - 4,731.2
+     - 57.2
+     - 348.2
+     - 129.3
+     - ``cfg_rdata[10]``
    * - ``tms``, ``tdi``
      - 10,000
-     - 9,532.3
-     - 19,532.3
-     - 30.7
-     - setup 214.8
-     - hold 97.3
+     - 9,470.5
+     - 19,470.5
+     - 82.0
+     - setup 305.6
+     - hold 36.5
      - ``tms``
    * - ``tdo``, from the falling edge
      - 10,000
-     - 9,737.7
-     - 19,737.7
-     - 62.7
-     - 490.3
-     - 214.8
+     - 9,574.8
+     - 19,574.8
+     - 148.0
+     - 627.1
+     - 283.8
      -
 
-The capture mode differs from func by at most 5.9 ps, and mbist not at all.
+The capture mode differs from func by at most 11.0 ps, and mbist not at all.
 In shift every stream, register and scan port has 5 ns outside and keeps at
-least 4,158.8 ps of setup slack and 19.6 ps of hold slack. The timing summary
+least 4,213.5 ps of setup slack and 18.6 ps of hold slack. The timing summary
 of every mode is below.
 
 .. list-table::
@@ -350,31 +347,28 @@ of every mode is below.
      - Hold WNS at FF (ps)
      - Failing endpoints
    * - func
-     - +28.9
+     - +48.8
      - +15.0
-     - none of 35,895
+     - none of 35,892
    * - shift
-     - +793.2
+     - +818.2
      - +15.0
-     - none of 35,792
+     - none of 35,806
    * - capture
-     - +12.6
+     - +48.8
      - +15.0
-     - none of 35,776
+     - none of 35,790
    * - mbist
-     - +28.9
+     - +48.8
      - +15.0
-     - none of 35,895
+     - none of 35,892
 
-The worst setup path of func and mbist runs inside the offset engine, from
-``u_offset_engine.width_2[33]`` to ``u_offset_engine.out_passes[1]``, and that
-of capture runs from the string pool's bank 0 observation register
-``u_string_pool.g_bank[0].u_ram.observe_control[1]`` to
-``u_mbist.mismatch[2]``. The worst hold path of every mode runs inside the
-packer's aligner, from ``u_packer.u_aligner.step_placed[3]`` to
-``u_packer.u_aligner.step_placed[1]``. These figures rest on the flow's own
-extraction. The sign-off's extraction of this layout was not read for this
-page.
+The worst setup path of func, capture and mbist runs inside the register
+block, from ``u_regs.core_state[2]`` to ``u_regs.access_address[0]``. The
+worst hold path of every mode runs inside the ingress, from
+``u_ingress.open_keep[15]`` to ``u_ingress.in_keep[31]``. These figures rest
+on the flow's own extraction. The sign-off's extraction of this layout was not
+read for this page.
 
 
 Resets
@@ -410,9 +404,10 @@ and the MAC with the same reset as the core.
 goes on for as long as records keep arriving in time. A MAC that cannot accept
 gaps inside a frame must collect a whole burst before it sends it.
 
-``m_axis_tready`` is used inside the block without a register, and it is the
-tightest input of the block. The MAC must meet its budget in
-``doc/interface.rst``, most simply by driving it from a flop. A pause of the
+``m_axis_tready`` is used inside the block without a register, and with its
+budget outside it keeps only 63.1 ps of setup slack (see Port budgets as met).
+The MAC must meet its budget in ``doc/interface.rst``, most simply by driving
+it from a flop. A pause of the
 MAC is absorbed by the egress buffer, and after the pause the latency limit
 holds again once the backlog has drained.
 
@@ -432,7 +427,7 @@ TAP timing
 
 ``tdo`` changes on the falling edge of ``tck``. Its 10 ns output budget counts
 to the next falling edge, where the tester strobes it. The block uses at most
-0.49 ns of it (clock-to-output at SS, see Port budgets as met), and the chip
+0.63 ns of it (clock-to-output at SS, see Port budgets as met), and the chip
 path from ``tdo`` to the tester has the rest. A TAP chained after this one
 samples ``tdo`` on the next rising edge instead, so the chip must time that
 path with the clock-to-output delay of the Liberty view and not with the
@@ -449,10 +444,12 @@ Scan
 Scan runs with ``test_mode`` high. Shift holds ``scan_en`` high, with ``clk``
 and ``cfg_clk`` at the shift period, and capture lowers ``scan_en`` and runs
 the clocks at their functional periods. Chain i runs from ``scan_in[i]`` to
-``scan_out[i]``, for the 16 chains. The chain description, with the test
-protocol, is ``doc/scan_chains.txt``, generated by the flow step that orders
-the chains after the clock tree. It gives each chain with its order, its
-length, the clock of each element, the lockup latches and the inversions.
+``scan_out[i]``, for the 16 chains. On this layout they hold 16,971 flops,
+1,060 to 1,062 a chain, and 2 lockup latches (``doc/scan_chains.rst``). The
+chain description, with the test protocol, is ``doc/scan_chains.txt``,
+generated by the flow step that orders the chains after the clock tree. It
+gives each chain with its order, its length, the clock of each element, the
+lockup latches and the inversions.
 
 Hold ``trst_n`` low during scan, since the TAP flops are not in the chains. In
 ``test_mode`` the macros are disabled, and the wrappers capture and drive their
@@ -550,39 +547,39 @@ at 1.25 times the power case, which is 2.4% at the case's own power.
    * - func
      - power case (bench ``power`` run on the routed netlist, 407 to
        2,407 ns)
-     - 93.0 / 99.0 / 109.0
-     - 1.85% / 1.50% / 1.26%
+     - 92.4 / 98.6 / 108.2
+     - 1.84% / 1.50% / 1.25%
      - 2.16% / 1.78% / 1.50%
      - ``make ir-workload``
    * - func
      - throughput workload (bench ``workload``, 198 to 1,731 ns)
-     - 91.8 / 97.5 / 107.0
-     - 1.84% / 1.50% / 1.25%
-     - 2.19% / 1.80% / 1.53%
+     - 91.0 / 96.8 / 105.9
+     - 1.83% / 1.49% / 1.24%
+     - 2.18% / 1.79% / 1.52%
      - ``make ir-workload``
    * - mbist
      - group 1, lower half, macros 0, 2, 3 and 6
-     - 84.3 / 89.9 / 97.8
-     - 1.65% / 1.35% / 1.13%
-     - 2.36% / 1.93% / 1.61%
+     - 83.8 / 89.3 / 97.0
+     - 1.64% / 1.34% / 1.12%
+     - 2.38% / 1.94% / 1.63%
      - ``make ir-bist``
    * - mbist
      - group 1, upper half, macros 0, 2, 3 and 7
-     - 84.3 / 89.9 / 97.8
-     - 1.75% / 1.44% / 1.21%
-     - 1.63% / 1.33% / 1.12%
+     - 83.8 / 89.3 / 97.0
+     - 1.73% / 1.42% / 1.19%
+     - 1.64% / 1.35% / 1.13%
      - ``make ir-bist``
    * - mbist
      - group 2, lower half, macros 1, 4, 5 and 8
-     - 84.3 / 89.9 / 97.8
-     - 2.14% / 1.75% / 1.46%
-     - 1.89% / 1.54% / 1.29%
+     - 83.8 / 89.3 / 97.0
+     - 2.14% / 1.74% / 1.45%
+     - 1.90% / 1.55% / 1.29%
      - ``make ir-bist``
    * - mbist
      - group 2, upper half, macros 1, 4, 5 and 9
-     - 84.3 / 89.9 / 97.8
-     - 2.14% / 1.75% / 1.46%
-     - 1.67% / 1.37% / 1.14%
+     - 83.8 / 89.3 / 97.0
+     - 2.14% / 1.74% / 1.45%
+     - 1.68% / 1.37% / 1.15%
      - ``make ir-bist``
    * - shift, capture
      - not measured
@@ -603,9 +600,8 @@ pads must fit in the rest of the chip's budget.
 Known limits
 ============
 
-- Release 1.3's whole sign-off run is described in
-  ``runs/035-release-1.3.rst``. Its result was not known when this page was
-  written, so no sign-off result is given here.
+- Release 1.4's whole sign-off run is described in
+  ``runs/037-release-1.4.rst``.
 - The continuing load assertion of review row R24 (``doc/design_review.rst``)
   failed in 7 of the 12 bench runs of ``make bench-checks`` until commit
   fc92b3e, and holds in all 12 since (``runs/023-electrical-r24.rst``).
