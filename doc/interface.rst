@@ -216,7 +216,10 @@ the edge. ``tdo`` changes on the falling edge of ``tck``, and its budget counts
 to the next falling edge, where the tester strobes it.
 
 In operation ``test_mode`` and ``scan_en`` are held low. ``scan_in`` is then
-unused and ``scan_out`` is low.
+unused and ``scan_out`` is low. With ``test_mode`` high, ``scan_en`` high
+shifts the scan chains, which hold flops of ``clk`` and ``cfg_clk``, so the
+state of both domains is lost. Before the ports are used again, ``rst_n`` and
+``cfg_rst_n`` must both be applied.
 
 
 West edge pin order

@@ -37,8 +37,11 @@ buffers of the design (``runs/019-scan-order.rst``).
 
 In shift, ``test_mode`` and ``scan_en`` are high and the tester drives ``clk``
 and ``cfg_clk`` from one 100 MHz waveform. A chain of odd length returns its
-pattern complemented at ``scan_out``. The ordering step writes every element of
-every chain in shift order, with its clock, edge and inversion parity, and the
+pattern complemented at ``scan_out``. Shift loads every flop of the chains,
+those of ``cfg_clk`` included, so after scan test ``rst_n`` and ``cfg_rst_n``
+must both be applied before the ports are used again. The ordering step
+writes every element of every chain in shift order, with its clock, edge and
+inversion parity, and the
 test protocol to ``build/flow/scan_chains.txt``, which is committed as
 ``doc/scan_chains.txt``. It writes the same order for the netlist simulation to
 ``build/flow/scan_order.json``. The summary, for the routed design of this
