@@ -1414,7 +1414,9 @@
       @(negedge clk);
       scan_en = 1'b0;
       test_mode = 1'b0;
+      // both resets, because the shift also loads the cfg_clk flops
       core_reset(8);
+      port_reset(0.4, 30.0);
       shadow = 1'b0;
       ports_live = 1'b1;
       for (int i = 0; i < 4; i++) begin
