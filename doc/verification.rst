@@ -599,20 +599,24 @@ The continuing load assertion failed on the RTL before commit fc92b3e
        again, at the cost of one cycle. The messages stay byte-exact and
        within the latency limit.
 
-With commit fc92b3e the burst goes on only once the next message's place is
-worked out for where the current one ends, and the assertion holds in all
-twelve runs of ``make bench-checks`` (``runs/023-electrical-r24.rst``).
+With commit fc92b3e the burst went on only once the next message's place was
+worked out for where the current one ends, and the assertion held in all
+twelve runs of ``make bench-checks`` (``runs/023-electrical-r24.rst``). From
+release 1.4 a final step that goes on before then loads the next message in
+the following cycle, with its place (R41), and the self-test takes that rule
+back in the load term.
 
 On the RTL of release 1.1 the body slot assertion fires 26 times in
 ``body_slots``, first at clk edge 479 (slot 7 loaded at hold 0 and write 15),
 while the part passes without the checks, every message byte-exact. It does
 not fire in the runs before it.
 
-On release 1.3's RTL ``make bench-checks`` passes its twelve runs with no
-assertion firing, and ``make bench-checks-self-test`` sees the body slot
-assertion fire 1,350 times in ``pause`` with the R22 fix taken back and the
-continuing load assertion 444 times with the R24 fix taken back
-(``runs/035-release-1.3.rst``).
+On release 1.4's RTL ``make bench-checks`` passes its twelve runs with no
+assertion firing (bench of commit 02e4eb6, before the tap run's register port
+reset), and ``make bench-checks-self-test`` sees the body slot assertion fire
+1,335 times in ``pause`` with the R22 fix taken back and the continuing load
+assertion 540 times in ``strings`` with the continuation rule taken back
+(``runs/037-release-1.4.rst``).
 
 
 Limits of the testbench
