@@ -75,7 +75,10 @@ assertion 540 times with the continuation rule taken back); the layout
 from the sources with 0 router markers; every own script (`make vt-share`,
 `scan-sim`, `bist-sim`, `reset-sim`, `ir-bist`, `ir-workload`, `clocks`,
 `floorplan-check`, `equiv-routed`); the hand-off views and their excerpt
-([doc/views_excerpt.txt](doc/views_excerpt.txt)); the documents.
+([doc/views_excerpt.txt](doc/views_excerpt.txt)); `make ci` from a fresh
+clone of commit 3e527d3 with an empty HOME (bench 17 of 17, coverage 100% of
+lines and 99.59% of branches, mutants 30 of 30 and 20 of 20, the flow to
+placement with its checks); the documents.
 
 Open, and limits of what was shown:
 
@@ -93,8 +96,9 @@ Open, and limits of what was shown:
 - The drc check runs its deck on a sample of the die's windows.
 - `make schedule-mutants` was not run on releases 1.2 to 1.4. Its last result
   (14 of 14 mutants caught) is release 1.1's (`runs/031-release-1.1.rst`).
-- CI from a fresh clone took 44 minutes for release 1.3, against the 20
-  minutes aimed at. Most of it is the compile of the bench.
+- CI from a fresh clone takes longer than the 20 minutes aimed at: `make ci`
+  from a clone of commit 3e527d3 with an empty HOME passed in 37 min 45 s at
+  low priority beside a sign-off run. Most of it is the compile of the bench.
 - The `lapping` part checks no latency, the random second half of
   `short_flush` and the lane sweep of `long_gap` are not shown to catch a
   fault, and the stimulus of `string_flush` was tuned on release 1.3's RTL
