@@ -173,3 +173,11 @@ item stands in ``signoff/pending``.
 with no assertion firing. ``make bench-checks-self-test`` saw the body slot assertion fire 1,335
 times in ``pause`` with the R22 fix taken back, and the continuing load assertion 540 times in
 ``strings`` with the continuation rule taken back in the load term.
+
+CI
+--
+
+``.ci/run`` on a fresh clone of commit 3e527d3 with an empty HOME, at nice 19 beside a sign-off run,
+passed in 2,265 s: bench 17 of 17 (1,873 s, most of it the compile), mutants 30 of 30 and 20 of 20,
+coverage 100% of lines and 99.59% of branches, the flow to placement, equivalence of the placed
+netlist, the early sign-off and the floorplan rules.
