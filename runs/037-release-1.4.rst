@@ -166,8 +166,17 @@ and test documents now say that scan shift loads the flops of both domains and t
 ``cfg_rst_n`` must both be applied after it (commit 75b1ad5), and the bench resets the register port
 after that step (commit 476838b). The same build with the bench of commit 476838b passed the
 ``tap`` run from seeds 1 to 3 and from all ones. The fault lies in the bench's stimulus, not in the
-design, whose RTL and layout are unchanged. No whole sign-off has run with the mended bench, so the
-item stands in ``signoff/pending``.
+design, whose RTL and layout are unchanged.
+
+The sign-off's gatesim check alone, on the same layout and the tree of commit f401934
+(``signoff run signoff/oen.toml --only gatesim -j 10``, with the row above in ``signoff/pending``),
+then passed every netlist run and failed only on the pending row itself, which was removed::
+
+    FAIL  gatesim      24 of 25 items passed, 2191 s
+            fail pending/final/test=tap: nothing fails under the pending row
+            oen:gatesim:final/test=tap: remove the row
+
+No whole sign-off has run with the mended bench, so release 1.4 is not signed off.
 
 ``make bench-checks`` on release 1.4's RTL and the bench of commit 02e4eb6 passed its twelve runs
 with no assertion firing. ``make bench-checks-self-test`` saw the body slot assertion fire 1,335

@@ -29,11 +29,10 @@ checks passed and one failed, gatesim, whose `tap` run stopped on the routed
 netlist. That run's `test_mode` step toggled `scan_en`, which shifts the scan
 chains and the `cfg_clk` flops in them, and then reset only the core, so the
 register port was left in a shifted state. The interface now requires both
-resets after scan shift, and the bench applies them (commit 476838b), which
-passes that run on the same routed netlist outside the sign-off, but no whole
-sign-off has run since, so release 1.4 is **not signed off**
-([signoff/pending](signoff/pending)). Every own script passed on the same
-layout.
+resets after scan shift, and the bench applies them (commit 476838b). The
+sign-off's gatesim check alone (`--only gatesim`) then passed all 24 netlist
+runs on the same layout, but no whole sign-off has run since, so release 1.4
+is **not signed off**. Every own script passed on the same layout.
 
 The changes, each with a bench part that fails on release 1.3's RTL and passes
 on release 1.4's (`doc/verification.rst`, `doc/design_review.rst` R40 and R41):
@@ -83,10 +82,10 @@ placement with its checks); the documents.
 Open, and limits of what was shown:
 
 - Release 1.4 is not signed off: its whole sign-off failed gatesim on the
-  bench's `tap` run (see Status). The bench is mended at commit 476838b and
-  that run passes on the routed netlist outside the sign-off, but the whole
-  sign-off has not been run again. `runs/signoff.csv` holds the figures of the
-  failed run, written by `--record`.
+  bench's `tap` run (see Status). With the bench mended at commit 476838b the
+  gatesim check alone passes 24 of 24 runs, but the whole sign-off has not
+  been run again. `runs/signoff.csv` holds the figures of the failed run,
+  written by `--record`.
 - No release run (`--release` from a fresh clone with an empty build) was made
   for release 1.4.
 - The tightest drop is the BIST set of egress bank 0 at SS, 2.38% on VSS
