@@ -53,3 +53,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
 035-release-1.3,2026-12-23,db22eaf,routed,0.0412,0,0.0149,2,0,47703,118360,release 1.3 sources (R37 to R39 mended): sign-off --record -j 8 had passed lock to corners (22 checks incl. slack 84 of 84 and corners 17 of 17) with ir VSS and the constraint audits clocks routing goals record still running after 3 h 30 min; WNS and hold from its own timing; flow's extraction +28.9 and +15.0 ps; own scripts all pass
 037-release-1.4,2026-12-28,63714fd,routed,0.0556,0,0.0147,2,0,47703,119048,release 1.4 sources (R40 and R41 mended): sign-off --record -j 10 from a build filled this session; all checks reported pass but gatesim 23 of 24 (tap on the routed netlist: the bench shifted the chains without a register port reset); WNS and hold from its own timing; flow extraction +48.8 and +15.0 ps; own scripts all pass
 038-ci,2026-12-28,3e527d3,placement,,,,0,,,,make ci from a fresh clone with an empty HOME passes in 37 min 45 s at nice 19 beside a sign-off run; bench 17 of 17; coverage 100% lines 99.59% branches; mutants 30 of 30 and 20 of 20
+039-gatesim,2026-12-28,f401934,routed,,,,,,,,sign-off --only gatesim on the release 1.4 layout with the bench resetting the register port after scan shift: 24 of 24 netlist runs pass; the pending row for the tap run removed
